@@ -1,0 +1,213 @@
+Interface
+=========
+
+This is what the block shows at its ports and registers. The arithmetic and
+the pipeline are in :doc:`spec`.
+
+Ports
+-----
+
+======================= ===== ===== ======= ================================================
+Port                    Dir   Width Clock   Meaning
+======================= ===== ===== ======= ================================================
+clk                     in    1             core clock, 1.41 GHz
+rst_n                   in    1     async   core reset, active low
+hclk                    in    1             AHB clock, 400 MHz
+hresetn                 in    1     hclk    AHB reset, active low, released in step with hclk
+in_valid                in    1     clk     input beat valid
+in_data                 in    96    clk     four complex samples
+in_tone                 in    12    clk     tone index of the beat
+in_sym                  in    1     clk     first beat of a symbol
+in_ready                out   1     clk     input beat accepted when high with in_valid
+out_valid               out   1     clk     output beat valid
+out_data                out   96    clk     four complex samples
+out_tone                out   12    clk     tone index of the beat
+out_sym                 out   1     clk     first beat of a symbol
+out_ready               in    1     clk     output beat taken when high with out_valid
+ahb_hsel                in    1     hclk    AHB-Lite slave select
+ahb_haddr               in    12    hclk    byte address
+ahb_htrans              in    2     hclk    transfer type
+ahb_hwrite              in    1     hclk    write
+ahb_hsize               in    3     hclk    transfer size
+ahb_hwdata              in    32    hclk    write data
+ahb_hready              in    1     hclk    bus ready
+ahb_hrdata              out   32    hclk    read data
+ahb_hreadyout           out   1     hclk    slave ready
+ahb_hresp               out   1     hclk    error response
+scan_en                 in    1             scan shift enable
+test_mode               in    1             test mode
+scan_in                 in    16            scan chain inputs (15 on clk, chain 15 on hclk)
+scan_out                out   16            scan chain outputs
+======================= ===== ===== ======= ================================================
+
+Every output is driven from a register. in_ready and out_valid are also
+cleared by the synchronized core reset, which changes only on a clk edge.
+In the functional mode scan_en and test_mode are low.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the block's registers.
+
+============== =================== ==================
+Ports          Input delay         Output delay
+============== =================== ==================
+in_*           280 ps              280 ps
+out_*          320 ps              320 ps
+ahb_*          1.25 ns             1.25 ns
+hresetn        1.25 ns
+============== =================== ==================
+
+Streams
+-------
+
+Both streams transfer a beat in a cycle where valid and ready are both high.
+A source holds its beat stable while valid is high and ready low, and never
+takes valid back before the transfer.
+
+A tone is four beats, tone-major. Beat ``j`` carries lines ``4j`` to
+``4j+3``. Sample ``k`` of a beat is line ``4j+k``, with I in bits
+``24k+11..24k`` and Q in bits ``24k+23..24k+12``. All four beats of a tone
+carry its tone index. The symbol flag is set on beat 0 of a symbol's first
+tone only, and is 0 on every other beat.
+
+Input rules:
+
+- The four beats of a tone arrive on consecutive cycles. The block keeps
+  in_ready high from a tone's first beat to its last, so a tone's beats are
+  never split by the block. A gap from the source is allowed and is handled
+  correctly, but the tone and those after it are then later than the bound.
+- in_ready falls only between tones, apart from a core reset.
+- After a core reset, and before any other beat is kept, the block accepts and
+  discards beats until a beat with in_sym set.
+
+Output rules:
+
+- Tones leave in the order they arrived, with their tone index and symbol
+  flag. Windowed tones carry the cancelled samples, other tones the input
+  samples unchanged.
+- At four lanes the beats of a tone leave on consecutive cycles while
+  out_ready is high. At three and two lanes there may be cycles without a
+  beat inside a tone.
+- out_ready may fall at any cycle. No beat is lost or repeated.
+
+Latency is counted from the cycle in which a tone's first beat is accepted to
+the cycle in which its first output beat is offered: 25 cycles at four lanes,
+28 at three and 30 at two, and at most 32, for tones covered by the bound in
+:doc:`spec`. Throughput is one beat a cycle for passed tones and
+``ceil(16/LANES)`` cycles a windowed tone.
+
+AHB-Lite
+--------
+
+The slave takes 32-bit transfers only. A transfer starts in a cycle with
+ahb_hsel, ahb_hready and ahb_htrans NONSEQ or SEQ. Writes take effect at the
+end of their data phase. The slave answers with no wait states except for the
+count reads below.
+
+An ERROR response has the usual two cycles (ahb_hresp high with ahb_hreadyout
+low, then both high), and a write that gets it changes nothing. A transfer
+gets ERROR when:
+
+- ahb_hsize is not 2 (word), or ahb_haddr[1:0] is not 0;
+- the address is not in the map;
+- it writes a read-only register;
+- it writes a staged register or COMMIT while a commit is pending;
+- it reads a count while the core is in reset, or the core enters reset
+  while the read waits.
+
+Register map
+~~~~~~~~~~~~
+
+============= ============== ====== ======================= ===================================
+Offset        Name           Access Reset                   Contents
+============= ============== ====== ======================= ===================================
+0x000         ID             RO     0x5246491L              [31:8] 0x524649, [7:4] version 1,
+                                                            [3:0] LANES
+0x004         STATUS         RO                             [0] commit pending, [1] core in
+                                                            reset, [2] sweep running
+0x008         COMMIT         WO     0                       [0] commit, [1] clear request
+0x00C         STEP           RW     0x4                     [3:0] LMS step exponent s
+0x010         INIT_COEF      RW     0x0000_2000             [15:0] I, [31:16] Q of the
+                                                            initial coefficient
+0x014         INJECT_BANKS   RW     0                       [15:0] one bit a bank
+0x018         INJECT_BITS    RW     0                       [5:0] first bit, [6] first enable,
+                                                            [13:8] second bit, [14] second
+                                                            enable
+0x020         ECC_CORR       RO     0                       [15:0] corrected words
+0x024         ECC_UNCORR     RO     0                       [15:0] uncorrectable words
+0x040 + 8w    WIN_RANGE w    RW     0                       [11:0] first tone, [27:16] last
+                                                            tone, window w = 0..7
+0x044 + 8w    WIN_BASE w     RW     0                       [10:0] base address, [31] enable
+============= ============== ====== ======================= ===================================
+
+Unused bits read as 0 and are ignored on write. L in the ID reset value is
+LANES. Reading COMMIT returns 0. STATUS bits 1 and 2 come from the core
+through two-stage synchronizers and lag it by up to three hclk cycles.
+
+STEP, INIT_COEF, the injection registers and the windows are staged. They take
+effect in the core only through a commit. Writing COMMIT with bit 0 set copies
+them into the held copy and sets the commit pending bit, which clears when the
+core has taken the copy. Writing COMMIT with bit 0 clear does nothing. Bit 1
+asks for a sweep with the committed initial coefficient.
+
+The reset values of the core's active configuration equal the staged reset
+values above, so after both resets no window is enabled and every tone
+passes.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+When a commit is taken with INJECT_BANKS not zero, each chosen bank arms a
+one-shot injection. The next word written to that bank, by a sweep or an
+update, has the enabled bit positions (0 to 38, see :doc:`spec`) inverted
+after encoding, and the bank then disarms. A commit with INJECT_BANKS zero
+leaves armed banks armed. Positions above 38 are ignored.
+
+Count reads
+~~~~~~~~~~~
+
+A read of ECC_CORR or ECC_UNCORR takes a snapshot of both counts in the core,
+through a request and acknowledge, and holds ahb_hreadyout low until it
+returns (about 12 hclk cycles). Both counts are from the same core cycle. The
+counts are cleared only by the core reset.
+
+Where requests meet
+-------------------
+
+======================================== ===================================================
+Case                                     Outcome
+======================================== ===================================================
+Commit against traffic                   The core takes the commit at the first tone with
+                                         in_sym that is admitted after the request arrives,
+                                         or at once if no beat was accepted since the core
+                                         reset. Tones before it finish with the old
+                                         configuration.
+Commit with clear against a symbol start The in_sym tone is accepted and waits. Every earlier
+                                         tone finishes its writes, the sweep runs with the
+                                         new initial coefficient, then the in_sym tone reads
+                                         the swept memories.
+Commit during a sweep                    Held until the sweep ends, then taken as above.
+Count read against a core reset          A read that finds the core in reset, or sees it
+                                         enter reset while waiting, gets ERROR. A read that
+                                         completes returns counts from one core cycle,
+                                         before or after the reset.
+Scale read against a read-modify-write   The read-modify-write completes first. The read
+                                         waits up to two cycles and returns the new word.
+Bank read against a write-back           The read goes first. The write waits in the bank's
+                                         one-entry buffer. A read of the buffered address
+                                         cannot happen, because of the next row.
+Two tones on one coefficient address     The later tone waits at the front until the earlier
+                                         one has written its coefficients and scale, so it
+                                         reads the updated values, exactly as in sequential
+                                         order.
+Staged writes while a commit is pending  ERROR, and the register keeps its value.
+COMMIT while a commit is pending         ERROR, and nothing changes.
+Reads while a commit is pending          Served, with the staged values.
+AHB reset during a commit                The held copy is kept. The core takes it whole or
+                                         not at all. STATUS shows no commit pending.
+Core reset during a commit               The core takes the commit after its sweep, as it
+                                         has accepted no beat yet.
+Core reset against stream transfers      No transfer completes on either stream from the
+                                         clk edge on which the synchronized reset asserts.
+======================================== ===================================================

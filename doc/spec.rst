@@ -1,0 +1,488 @@
+Queenstown-RFI specification
+============================
+
+The block ``rfi_canceller`` removes common-mode narrowband ingress from the
+upstream tones of a 16-port G.fast distribution-point vectoring processor. It
+sits between the per-line FFT reorder (west) and the vectoring canceller
+(east). Amateur and broadcast radio ingress reaches every line of a binder as
+one source with a different coupling per line and tone, so on every tone in up
+to eight programmable windows we estimate that source from all 16 lines,
+subtract each line's share of it, and track the couplings by LMS. Crosstalk
+that is not common to all lines is left for the vectoring canceller. Tones
+outside the windows pass through unchanged, at the same latency.
+
+The block is one flat hard macro in ASAP7 with 16 coefficient SRAMs, one
+scale SRAM and about 85,000 placed standard cells. Ports and registers are
+specified in :doc:`interface`. This document fixes the arithmetic, the
+pipeline, the memories, the clocks and resets, and the floorplan.
+
+Algorithm
+---------
+
+For a windowed tone with line samples :math:`x_l` and stored coefficients
+:math:`c_l`, :math:`l = 0..15`, the block computes, in order:
+
+========= ==========================================================
+Step      Operation
+========= ==========================================================
+read      read the 16 coefficients and the tone's scale, correct ECC,
+          renormalize (halve) if needed
+combine   :math:`S = \sum_l \overline{c12_l}\, x_l`
+reference :math:`r = \mathrm{sat15}(\mathrm{round}(S \cdot \mathrm{scale}))`
+cancel    :math:`e_l = \mathrm{sat12}(x_l - \mathrm{round}(c12_l\, r))`
+update    :math:`c'_l = \mathrm{sat16}(c_l + \mathrm{round}(2^{-s} e_l \overline{r}))`
+new scale :math:`\mathrm{scale}' = \mathrm{recip}(\sum_l |c12'_l|^2)`
+write     write the 16 updated coefficients and the new scale
+========= ==========================================================
+
+:math:`r` is the least-squares estimate of the ingress given the couplings, so
+:math:`c_l r` is line :math:`l`'s share of it. The output sample of line
+:math:`l` is :math:`e_l`. The scale that a tone uses is the one written with
+its coefficients at their last update, so the reciprocal runs after the cancel
+pass and stays off the latency path. The new coefficients and scale are used
+the next time the same coefficient address is read (normally the same tone in
+the next symbol).
+
+Number formats
+--------------
+
+All values are two's complement unless stated. Every rounding is half up
+(add half an LSB of the result, then shift right arithmetically), and every
+narrowing saturates to the most negative or most positive code.
+
+=================== ===== =========================================== ==========
+Quantity            Bits  Meaning                                     LSB
+=================== ===== =========================================== ==========
+sample x, I and Q   12    line sample                                 2^-11
+coefficient c       16    coupling, Q1.15                             2^-15
+c12                 12    ``c[15:4]``, the top 12 bits (truncation)   2^-11
+S, I and Q          29    combine sum, full precision                 2^-22
+P                   28    power :math:`\sum |c12|^2`, unsigned        2^-22
+scale               16    ``{E[4:0], M[10:0]}``, see below            
+r, I and Q          15    reference, Q4.11                            2^-11
+e, I and Q          12    cancelled sample                            2^-11
+step s              4     LMS step exponent, 0..15                    
+=================== ===== =========================================== ==========
+
+The combine and cancel products use only ``c12``. The update adds to the full
+16-bit coefficient.
+
+Combine
+~~~~~~~
+
+With :math:`c12 = a + jb` and :math:`x = u + jv` (raw integers),
+
+.. code-block:: text
+
+   S_I = sum over l of ( a*u + b*v )        29 bits, no rounding
+   S_Q = sum over l of ( a*v - b*u )
+
+Reference
+~~~~~~~~~
+
+The scale word holds a mantissa ``M`` (11 bits, unsigned) and a right shift
+``E`` (5 bits), with :math:`\mathrm{scale} = M \cdot 2^{-E}` in units that make
+:math:`r = S \cdot 2^{11} / P` in raw integers. If the tone was halved on read
+(see `Coefficient renormalization`_), the shift used is ``E' = E - 2``, or 0 if
+``E`` is below 2. Then, for each of I and Q,
+
+.. code-block:: text
+
+   t = S * M                                   40 bits signed
+   r = sat15( (t + 2^(E'-1)) >>> E' )          for E' >= 1
+   r = sat15( t )                              for E' = 0
+
+``sat15`` limits to -16384..16383. The 15-bit reference (three integer bits
+above the sample format) is needed because halved coefficients ask for a
+reference of up to several times full scale: with real ingress of 0.6 on all
+lines and coefficients halved to 0.25, :math:`r = 2.4`.
+
+Cancel
+~~~~~~
+
+With :math:`r = p + jq`,
+
+.. code-block:: text
+
+   y_I = a*p - b*q                             28 bits
+   y_Q = a*q + b*p
+   e_I = sat12( u - ((y_I + 2^10) >>> 11) )
+   e_Q = sat12( v - ((y_Q + 2^10) >>> 11) )
+
+Update
+~~~~~~
+
+With :math:`e = g + jh` and the tone's step ``s``, and the full coefficient
+:math:`c = C_I + j C_Q` (after any halving),
+
+.. code-block:: text
+
+   z_I = g*p + h*q                             28 bits
+   z_Q = h*p - g*q
+   C'_I = sat16( C_I + ((z_I + 2^(6+s)) >>> (7+s)) )
+   C'_Q = sat16( C_Q + ((z_Q + 2^(6+s)) >>> (7+s)) )
+
+A step of 0 is the largest. The tone's step is the one active when the tone
+was admitted (see `Configuration`_).
+
+Power and reciprocal
+~~~~~~~~~~~~~~~~~~~~
+
+The new power is :math:`P = \sum_l (a'^2 + b'^2)` over the updated
+coefficients' top 12 bits, an unsigned value of at most :math:`2^{27}`. The
+reciprocal ``recip(P)`` gives the scale word:
+
+1. If ``P = 0``: ``M = 2047``, ``E = 0`` (the largest scale).
+2. Otherwise let ``k`` be the position of the leading one of ``P`` (0..27).
+   ``E = k``.
+3. Normalize: ``p16`` is the 16 bits starting at the leading one, that is
+   ``(P << (27 - k)) >> 12`` taken as an unsigned Q1.15 value in [1, 2).
+4. Seed: ``i = p16[14:7]`` (8 bits) indexes a 256-entry table of 12-bit
+   values ``y0[i] = round(4096 / (1 + (2i + 1) / 512))``, rounded to nearest.
+   The first entries are 4088, 4072, 4056, 4041 and the last is 2050.
+5. One Newton step:
+
+   .. code-block:: text
+
+      t = p16 * y0                             28 bits unsigned
+      d = (2^28 - t) >> 12                     16 bits
+      M = min(2047, (y0 * d + 2^15) >> 16)
+
+Then :math:`M \cdot 2^{-E} \approx 2^{11} / P`, so that the reference step
+above gives :math:`r \approx S \cdot 2^{11} / P`. The table is generated by
+the formula at elaboration; the model and the RTL each compute it.
+
+Coefficient renormalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because :math:`r` is the least-squares fit, each update is orthogonal to the
+coefficient vector, so the norm of a tone's coefficients only grows. When any
+I or Q component of the 16 coefficients read for a tone (after ECC) is 16384
+or more, or -16384 or less, all 32 components are halved as
+``C_h = (C + 1) >>> 1`` before use. The halved coefficients feed the combine,
+cancel and update steps, the shift ``E' = E - 2`` compensates the stored
+scale, and the update writes back the halved coefficients' update. The new
+scale is computed from what is written, so a scale always belongs to the
+coefficients stored beside it.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/rfi_model_pkg.sv`` is a package of functions, bit-exact with this
+section, that the testbench calls. It keeps the coefficient and scale
+memories as arrays and processes tones in admission order. The block gives
+exactly the model's results for every tone, because a tone whose coefficient
+address is still being updated by an earlier tone waits for it
+(`Hazards`_).
+
+Windows and addresses
+---------------------
+
+Eight windows are set over AHB, each with a first tone, a last tone
+(inclusive), a base address and an enable. A tone ``t`` is in window ``w``
+if the window is enabled and ``first <= t <= last``. If several windows
+hold a tone, the lowest-numbered wins. A window with ``first > last`` holds
+no tone.
+
+A windowed tone's coefficient address is ``(base + t - first) mod 2048``.
+Its scale is entry ``addr mod 8`` (bits ``16*(addr mod 8) + 15`` down to
+``16*(addr mod 8)``) of scale word ``addr div 8``.
+
+Software must keep the windows' address ranges disjoint. If they overlap,
+results are still exact (see `Hazards`_) but the latency bound does not hold.
+
+Memories
+--------
+
+===================== ==================== ============================================
+Instance              Macro                Contents
+===================== ==================== ============================================
+``u_bank[0..15]``     fakeram7_2048x39     line l's coefficient at each address
+``u_scale``           fakeram_256x128      eight scales a word
+===================== ==================== ============================================
+
+Both macros are single-port, with a registered read (data valid one cycle
+after the address edge) and no write mask. Their Liberty is typical-only, so
+timing sign-off derates them by 10% and every figure that rests on them is an
+estimate. The project's own simulation models (``rtl/sim``) overwrite on
+write, unlike the kit's, which ORs the written data into the array.
+
+Coefficient word and SEC-DED code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank word is ``{p, h[5:0], d[31:0]}`` with ``d = {C_Q, C_I}``. The check
+bits form an extended Hamming code over 38 positions. Number the positions
+1 to 38, put the check bits ``h[j]`` at positions :math:`2^j`
+(``j = 0..5``), and the data bits ``d[0]`` to ``d[31]`` in order at the
+other positions (3, 5, 6, 7, 9, ...). ``h[j]`` is the XOR of the data bits
+whose position has bit ``j`` set. ``p`` is the XOR of all 38 other bits.
+
+On read, the syndrome is the 6-bit XOR of the positions of all set bits
+among the 38, and ``q`` is the XOR of all 39 bits.
+
+========================== ========================================================
+Syndrome and parity        Outcome
+========================== ========================================================
+syndrome 0, q = 0          no error
+q = 1, syndrome 0          ``p`` is wrong, data good, counted as corrected
+q = 1, syndrome 1..38      flip that position, counted as corrected
+q = 1, syndrome 39..63     uncorrectable, counted
+syndrome not 0, q = 0      uncorrectable, counted
+========================== ========================================================
+
+An uncorrectable word's coefficient is replaced by the tone's initial
+coefficient (the one carried by the tone). The stored scale is used as read.
+The error-injection register (:doc:`interface`) flips chosen codeword bits
+(bit index 0..38 of the word above) of the next word written to each chosen
+bank, after encoding.
+
+Scale memory
+~~~~~~~~~~~~
+
+A new scale is written by a read-modify-write of its word: two back-to-back
+cycles (read, then write with the 16-bit field replaced) that nothing else can
+split. A scale read for a new tone that meets one waits up to two cycles.
+
+Initialization sweep
+~~~~~~~~~~~~~~~~~~~~
+
+After the core reset ends, a sweep writes every bank address with the active
+initial coefficient (SEC-DED encoded) and every scale word with eight copies
+of ``recip(16 * (a^2 + b^2))``, where ``a`` and ``b`` are the top 12 bits of
+the initial coefficient's I and Q. It takes 2,048 cycles plus a few, and
+in_ready is low meanwhile. A commit with the clear request runs the same sweep
+with the committed initial coefficient (see `Configuration`_).
+
+Pipeline and latency
+--------------------
+
+The block accepts one beat (four lines' samples) a cycle. LANES, the sizing
+parameter, is 2, 3 or 4 and gives the number of complex multiply lanes. In
+row ``j`` of a pass, lane ``i`` handles line ``j*LANES + i``, so a windowed
+tone needs ``R = ceil(16/LANES)`` rows for each of the combine and cancel
+passes. Passed tones leave through a samples-only read of four lines a cycle,
+so they take four cycles at every LANES.
+
+Cycle 0 is the first beat of a tone on the input port, with out_ready high
+and the pipeline free. At four lanes:
+
+======== ================================================================
+Cycle    Work
+======== ================================================================
+1        input port register (beat 0)
+2        window match, registered hit, window and address
+3        bank and scale address registers
+4, 5     SRAM read, raw read register
+6        SEC-DED correction
+7        renormalization test and halving, coefficients written to the slot
+8 to 11  combine operand registers, rows 0 to 3
+10 to 13 combine products, rows 0 to 3
+14 to 16 lane sums, transfer to the centre, cross-lane sum
+17 to 19 scale multiply, shift, round and saturate, r registered
+20       r in each lane, cancel operand registers for row 0
+21 to 23 cancel multiply, subtract, round and saturate
+24, 25   transfer to the east edge, output port register
+======== ================================================================
+
+The latency from the first beat in to the first cancelled beat out is 25
+cycles at four lanes, 28 at three and 30 at two, against the bound of 32
+(three lanes need two cancel rows for beat 0, two lanes three more combine
+rows and one more cancel row). Passed tones leave at the same latency.
+Output beats of a windowed tone may have gaps at three and two lanes.
+
+The update, bank write-back and new scale follow off the latency path, by
+about cycle 40. A windowed tone takes ``R`` cycles of the back and a passed
+tone four, so a symbol of 4,096 tones with 2,048 windowed takes
+``2048 * R + 2048 * 4`` cycles: 16,384 at four lanes, 20,480 at three and
+24,576 at two, against the 29,375-cycle symbol.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file holds a tone from its first sample write to its last cancel
+read: 8 slots, each 16 lines of a 24-bit sample and a 32-bit coefficient, in
+flip-flops. Slice ``i`` holds the lines that lane ``i`` handles, so the
+combine and cancel read ports are local to their lane. Each read is one cycle
+from the file's address register through the decoder and an AND-OR multiplexer
+to the lane's operand register. The passed-tone read takes four lines' samples
+a cycle.
+
+Slots and admission
+~~~~~~~~~~~~~~~~~~~
+
+The file slot splits the pipeline in two. The front (admission, window match,
+bank read, correction) fills a slot. The back (combine to output) starts on a
+slot once its samples and coefficients are all written, in admission order,
+and then runs the fixed schedule above.
+
+A tone's four beats must arrive on consecutive cycles, and in_ready falls only
+between tones (reset aside). A gap inside a tone delays that tone's back start
+and never corrupts data, but the latency bound assumes contiguous beats.
+
+The front admits a tone only when the back can start it on its scheduled
+cycle, that is eight cycles after its first beat. in_ready is therefore held
+low between tones until the back's backlog has drained. This keeps the
+latency of every admitted tone at the figure above once output stalls end,
+and at two and three lanes it paces windowed tones to the back's rate.
+
+Output backpressure is one registered hold, raised by the output skid buffer,
+that stops the back as a whole. Memory accesses in progress always complete
+into holding registers, because an SRAM's output is not kept once its chip
+enable falls.
+
+The latency bound of 32 cycles holds for tones that see out_ready high from
+their first beat to their first output beat, whose beats are contiguous, in
+symbols of at least 16 tones whose windows have disjoint address ranges.
+
+Hazards
+~~~~~~~
+
+A bank read has priority over a bank write, and each bank has a one-entry
+write buffer. A tone whose coefficient address equals that of an earlier tone
+still in flight waits at the front, before its bank read, until that tone's
+coefficients and scale are both written. Its back start slips accordingly, and
+results stay those of the sequential model.
+
+Clocks and resets
+-----------------
+
+===== ======== ======================== ============
+Clock Port     Functional               Scan shift
+===== ======== ======================== ============
+core  clk      0.709 ns (1.41 GHz)      10 ns
+AHB   hclk     2.5 ns (400 MHz)         10 ns
+===== ======== ======================== ============
+
+The clocks are asynchronous. Setup uncertainty is 21 ps and hold 8 ps on both.
+The timing corners are SS (0.63 V, 100 C) with OCV for setup, and FF for hold.
+
+``rst_n`` (core) is asynchronous to ``clk``. It passes through a three-stage
+synchronizer on both edges, so the internal core reset asserts and releases
+only on a ``clk`` edge. The synchronized reset clears ``in_ready`` and
+``out_valid`` on that same edge, so neither stream port completes a transfer
+while the core is in reset and neither handshake output changes between
+edges. Core flops use the synchronized reset synchronously or have no reset.
+
+``hresetn`` (AHB) is released in step with ``hclk``, as AHB requires, and is
+used directly as a synchronous reset by the fabric-domain flops. It is timed
+like the other AHB inputs. A transfer in the first cycle after its release is
+served.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles and at least 4 ``hclk``
+cycles. Three cycles fill the synchronizer, one clears the pipeline, and the
+AHB side must see the core in reset (two-stage synchronizer) to end a pending
+count read. ``hresetn`` must stay low for at least 2 ``hclk`` cycles.
+
+A core reset alone
+~~~~~~~~~~~~~~~~~~
+
+The core pipeline, slots, write buffers, counters and the active
+configuration return to their reset values, and the initialization sweep runs
+again with the reset value of the initial coefficient. Tones in flight are
+lost, and their coefficient updates may or may not have been written.
+in_ready stays low until the sweep ends. Then the input stage accepts and
+discards beats until one with in_sym set, so a source that was not reset and
+was in the middle of a tone is realigned at the next symbol. Commits and count
+reads on the AHB side see the core in reset as :doc:`interface` describes.
+
+An AHB reset alone
+~~~~~~~~~~~~~~~~~~
+
+The staged registers, the bus state and the fabric side of both handshakes
+return to their reset values. The held copy of the configuration has no reset
+and is not changed, so a commit that is in transfer is either taken whole by
+the core or not at all. The core keeps running with its active configuration.
+A new commit starts only once the core has dropped its acknowledge from the
+previous one.
+
+Configuration
+-------------
+
+Configuration is staged in the AHB domain. Writing COMMIT copies the staged
+registers into a held copy and starts a four-phase request and acknowledge to
+the core. The core takes the held copy into its active configuration:
+
+- at the admission of a tone whose first beat has in_sym set, so the new
+  configuration applies from that tone on;
+- or at once, if no beat has been accepted since the core reset ended;
+- never during a sweep.
+
+A commit request applies to an in_sym tone if it reaches the core (after its
+three synchronizer stages) no later than the cycle in which that tone's first
+beat is accepted. Every tone carries its own step and initial coefficient
+from admission to write-back, so tones of the previous symbol still in flight
+finish with the old values.
+
+A commit with the clear request runs the sweep with the newly committed
+initial coefficient before the symbol's first tone reads a bank. The sweep
+starts only after every tone admitted before it has finished its coefficient
+and scale writes, write buffers included, so no late update lands on a swept
+address. The in_sym tone itself is accepted, waits at the front through the
+sweep, and then proceeds; in_ready is low after it until the sweep ends.
+
+ECC counts
+~~~~~~~~~~
+
+The corrected and uncorrectable counts are 16-bit saturating counters in the
+core domain. Both may step by up to 16 in a cycle. An AHB read of a count
+takes a snapshot of both through a second four-phase handshake, with wait
+states until it returns.
+
+Crossings
+~~~~~~~~~
+
+Synchronizers are three stages into ``clk`` and two into ``hclk``. The data of
+both handshakes (held configuration and count snapshot) is stable whenever the
+other side samples it. Every crossing has a maximum delay of one core period
+(0.709 ns) and no hold check.
+
+Test
+----
+
+There are 16 scan chains, 15 on ``clk`` and one on ``hclk``, with
+``scan_in[15:0]`` and ``scan_out[15:0]`` on the west edge. ``scan_en``
+selects shift and ``test_mode`` holds the core reset inactive and enables every
+clock gate. The scan shift mode runs both clocks at 10 ns. All flops but the
+core reset synchronizer's are scan flops. Flops are swapped after the
+floorplan and stitched by location after global placement.
+
+Floorplan
+---------
+
+The outline is a rectangle of width twice its height, sized so that cells,
+taps and macros fill 62% of the core, and fixed at RTL freeze. The 17 macros
+are 55,600 um2 and the standard cells about 11,000 um2, so the first outline
+is about 464 x 232 um.
+
+.. code-block:: text
+
+    north   AHB pins           clk rst_n hclk hresetn
+    +-----+-------------+-------------+-----------+-------------+-------------+------+
+    | in  | lane 0      | lane 1      | reference | lane 2      | lane 3      | out  |
+    |stage| file slice 0| file slice 1| AHB regs  | file slice 2| file slice 3|stage |
+    |     | bank logic  | bank logic  |           | bank logic  | bank logic  |      |
+    +-----+-------------+-------------+-----+-----+-------------+-------------+------+
+    | 0 |:| 4 | 8 |:| 12 | 1 |:| 5 | 9 |:| 13 |:| S | 2 |:| 6 | 10 |:| 14 | 3 |:| 7 | 11 |:| 15 |
+    +--------------------------------------------------------------------------------+
+    south   banks 166.6 um tall, ':' a routing channel between facing pin edges
+
+The banks stand in one row flush with the south core edge, grouped by lane:
+the lines ``l`` with ``l mod LANES = i`` under lane ``i``, with region widths
+in proportion. Only samples, lane sums and the reference cross the die. Each
+pair of banks faces its pins (MY on the left, R0 on the right) across a
+channel of about 10 um that holds no cells, and pairs abut on their pinless
+sides. Macros are never rotated, because their M4 pins lie on one vertical
+edge. The scale memory sits at the centre under the reference unit. Lane,
+file slice and bank logic are kept above their banks by placement regions.
+
+Signals use M1 to M7. The supply has rails on M1 and M2, straps on M5 to M7
+and top straps on M8 and M9. The static IR drop is at most 3% on each rail,
+with 5 mW for each bank and 3 mW for the scale memory.
+
+The clock pin is at the north centre. Unit clock gates sit near the root and
+register groups have their own gates on valid, so an idle block stops almost
+the whole tree. Standard-cell idle power, clock tree included, must be at most
+15% of full load.
