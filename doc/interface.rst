@@ -161,8 +161,12 @@ Error injection
 When a commit is taken with INJECT_BANKS not zero, each chosen bank arms a
 one-shot injection. The next word written to that bank, by a sweep or an
 update, has the enabled bit positions (0 to 38, see :doc:`spec`) inverted
-after encoding, and the bank then disarms. A commit with INJECT_BANKS zero
-leaves armed banks armed. Positions above 38 are ignored.
+after encoding, and the bank then disarms. Two equal enabled positions flip
+that bit once. Every commit replaces the injection bits, and a commit with
+INJECT_BANKS zero leaves armed banks armed, so a bank still armed uses the
+bits of the latest commit. Positions above 38 are ignored. The sweep writes
+addresses in ascending order, so a bank armed before a sweep takes its error
+at address 0.
 
 Count reads
 ~~~~~~~~~~~

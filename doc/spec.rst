@@ -159,7 +159,9 @@ Because :math:`r` is the least-squares fit, each update is orthogonal to the
 coefficient vector, so the norm of a tone's coefficients only grows. When any
 I or Q component of the 16 coefficients read for a tone (after ECC) is 16384
 or more, or -16384 or less, all 32 components are halved as
-``C_h = (C + 1) >>> 1`` before use. The halved coefficients feed the combine,
+``C_h = (C + 1) >>> 1`` before use, computed at 17 bits so that 32767
+becomes 16384. The test is made after an uncorrectable word has been replaced
+by the initial coefficient. The halved coefficients feed the combine,
 cancel and update steps, the shift ``E' = E - 2`` compensates the stored
 scale, and the update writes back the halved coefficients' update. The new
 scale is computed from what is written, so a scale always belongs to the
@@ -249,7 +251,8 @@ Initialization sweep
 After the core reset ends, a sweep writes every bank address with the active
 initial coefficient (SEC-DED encoded) and every scale word with eight copies
 of ``recip(16 * (a^2 + b^2))``, where ``a`` and ``b`` are the top 12 bits of
-the initial coefficient's I and Q. It takes 2,048 cycles plus a few, and
+the initial coefficient's I and Q. It writes the addresses in
+ascending order, takes 2,048 cycles plus a few, counts no ECC events, and
 in_ready is low meanwhile. A commit with the clear request runs the same sweep
 with the committed initial coefficient (see `Configuration`_).
 

@@ -1,0 +1,77 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and later by a second reading of the plan. Each
+row gives a case that failed on the plan, its severity, the fix now in
+:doc:`spec` and :doc:`interface`, and the bench run (``+test=NAME``) or flow
+run that covers it. Bench runs are listed in ``tb/runs.txt``.
+
+First review
+------------
+
+===== ======== ============================================== ============================================ ==============================
+ID    Severity Failing case                                   Fix                                          Covered by
+===== ======== ============================================== ============================================ ==============================
+R1    high     Below four lanes, passed tones left through    Passed tones leave through a samples-only    ``workload`` at LANES 2, 3, 4
+               the one-line cancel port, 8 cycles each at two read of four lines a cycle, so they take     (``make bench-lanes``):
+               lanes, so the workload symbol took 32,768      four cycles at every LANES.                  symbol_cycles and a per-tone
+               cycles against 29,375.                                                                      cycle assertion
+R2    high     A commit taken at the in_sym tone changed the  Every tone carries its step and initial      ``commit``
+               step of the previous symbol's last tones,      coefficient from admission to write-back.
+               whose updates come about 25 cycles later. A    The core takes a commit only at an in_sym
+               commit pending over a mid-symbol pause applied tone, or before any beat since its reset.
+               mid-symbol.
+R3    high     The LMS update is orthogonal to the            Halve all 16 coefficients when a component   ``renorm``, and the model run
+               coefficients, so their norm only grows and     reaches one half, and lower the scale shift  ``make model``
+               saturates after 10^5 to 10^6 symbols.          by two. The model does the same.
+R4    high     hresetn during a commit reset the staged       COMMIT loads a held copy without reset.      ``fabric_reset``
+               registers while the core copied them.          hresetn clears only the staged registers,
+                                                              the handshake and the bus state.
+R5    high     Gray-coded ECC counts crossed with several     Counts stay in the core. A read takes a      ``ecc``, ``both_resets``
+               bits changing at once, so a read could return  snapshot through a handshake, with wait
+               a count that never existed.                    states, and ERROR while the core is in
+                                                              reset.
+R6    high     in_ready and out_valid stayed high one edge    The synchronized core reset clears both on   ``core_reset``,
+               after rst_n fell. An AHB write in the first    its edge. The fabric uses hresetn directly   ``fabric_reset``
+               cycle after hresetn rose was lost.             as a synchronous reset.
+R7    medium   The sweep after a core reset always wrote the  No commit is taken during a sweep. A commit  ``commit``
+               default value, and a commit taken mid-sweep    with clear runs the sweep with the new
+               left addresses on the old value.               initial value before the symbol's first tone.
+R8    medium   A pause inside a tone made the schedule read   Contiguous beats are an interface rule. The  ``backpressure``
+               rows not yet written.                          back starts on a slot only when it is
+                                                              complete.
+R9    medium   A scale read landed inside the unsplittable    A scale read waits up to two cycles behind   ``windows`` (every spacing)
+               read-modify-write at some tone spacings.       a read-modify-write.
+R10   high     Overlapping windows let a tone read the        Disjoint ranges are a software rule. A       ``overlap``
+               coefficients of a tone still in flight, or     matching tone waits at the front until both
+               the old scale.                                 coefficients and scale are written.
+R11   medium   The bank order fitted only four lanes.         The floorplan script derives bank order and  floorplan check in CI
+                                                              region widths from LANES.
+R12   low      At two lanes the latency was one cycle more    The latency is 25, 28 and 30 cycles at four, ``workload`` at LANES 2, 3, 4
+               than the plan said.                            three and two lanes.
+===== ======== ============================================== ============================================ ==============================
+
+Second review
+-------------
+
+===== ======== ============================================== ============================================ ==============================
+ID    Severity Failing case                                   Fix                                          Covered by
+===== ======== ============================================== ============================================ ==============================
+S1    high     A 12-bit reference saturates once coefficients The reference is 15 bits (Q4.11) through    ``renorm``, ``make model``
+               are halved: real ingress of 0.6 on all lines   the reference, cancel and update steps.
+               with coefficients of 0.25 needs r = 2.4, so
+               the residual never fell below 0.1.
+S2    high     A core reset inside a tone left the input      in_sym marks only a symbol's first beat.     ``core_reset``
+               stream misaligned for good, since nothing      After a core reset the block discards beats
+               marked a tone's first beat.                    until in_sym.
+S3    high     Short output stalls added latency that never   A tone is admitted only when the back can    ``stalls``, ``workload`` at
+               drained (28, then 34 cycles), and at two lanes start it on its scheduled cycle, so in_ready  LANES 2
+               the slots filled and latency reached about 64. stays low until a backlog drains.
+S4    medium   rst_n asserted asynchronously cleared          Both edges of rst_n are synchronized, so the ``core_reset``
+               in_ready and out_valid in mid-cycle, outside   handshake outputs change only on a clk edge.
+               the port budgets.
+S5    high     A clear sweep could be overwritten by updates  A requested sweep starts only after every     ``commit``
+               of the previous symbol's last tones, or leave  admitted tone has written its coefficients
+               an old scale beside new coefficients.          and scale, write buffers included.
+===== ======== ============================================== ============================================ ==============================
