@@ -173,7 +173,7 @@ Count reads
 
 A read of ECC_CORR or ECC_UNCORR takes a snapshot of both counts in the core,
 through a request and acknowledge, and holds ahb_hreadyout low until it
-returns (about 12 hclk cycles). Both counts are from the same core cycle. The
+returns (three to five hclk cycles). Both counts are from the same core cycle. The
 counts are cleared only by the core reset.
 
 Where requests meet
