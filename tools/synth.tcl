@@ -1,0 +1,58 @@
+# Synthesis of the block at the slow corner (SS, 0.63 V, 100 C)
+
+set platform $env(PLATFORM_DIR)
+set libs $platform/lib/NLDM
+set out $env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $env(THREADS)
+
+# Libraries: LVT first, so that times are in ps and capacitances in fF
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [glob $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+  }
+}
+foreach macro $env(MACROS) {
+  read_liberty $libs/$macro.lib
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro $env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# Cells kept out of the netlist
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan cells come in only at the swap after
+# the floorplan. FAx1 drives too weakly for a long wire: in the ECC count sum it took
+# 380 ps a stage at placement, which no resizing mends because it has no larger size.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* FAx1_*}
+
+# Registers keep their names and polarity for the checks against the RTL
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Units stay modules, so every cell name carries its unit for placement regions
+set_keep_hierarchy -all -min_size 0
+set_flatten_separator .
+
+set options {}
+foreach parameter $env(SYNTH_PARAMETERS) {
+  lappend options -parameter $parameter
+}
+read_rtl -top $env(SYNTH_TOP) {*}$options {*}$env(SYNTH_FILES)
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+synthesize -effort high
+
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_design_area > $out/area.txt
+report_checks -path_count 20 > $out/paths.txt
+report_wns > $out/wns.txt
+report_tns >> $out/wns.txt
+write_netlist -flat -paths $out/$env(SYNTH_TOP).v
+write_register_record -flat $out/registers.tsv
