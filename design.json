@@ -1,0 +1,96 @@
+{
+ "top": "rfi_canceller",
+ "files": [
+  "rtl/rfi_pkg.sv",
+  "rtl/rfi_sync.sv",
+  "rtl/rfi_reset_sync.sv",
+  "rtl/rfi_ahb_regs.sv",
+  "rtl/rfi_config_cdc.sv",
+  "rtl/rfi_clock_gate.sv",
+  "rtl/rfi_coef_sram_wrap.sv",
+  "rtl/rfi_scale_sram_wrap.sv",
+  "rtl/rfi_secded_enc.sv",
+  "rtl/rfi_secded_dec.sv",
+  "rtl/rfi_coef_bank.sv",
+  "rtl/rfi_scale_mem.sv",
+  "rtl/rfi_regfile.sv",
+  "rtl/rfi_booth_pp.sv",
+  "rtl/rfi_compress_3to2.sv",
+  "rtl/rfi_compress_4to2.sv",
+  "rtl/rfi_csa_tree.sv",
+  "rtl/rfi_mul.sv",
+  "rtl/rfi_cmul.sv",
+  "rtl/rfi_lane.sv",
+  "rtl/rfi_recip.sv",
+  "rtl/rfi_reference.sv",
+  "rtl/rfi_input.sv",
+  "rtl/rfi_control.sv",
+  "rtl/rfi_output.sv",
+  "rtl/rfi_canceller.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.709,
+   "target_ns": 0.709
+  },
+  {
+   "port": "hclk",
+   "period_ns": 2.5,
+   "target_ns": 2.5
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "hresetn",
+   "active": "low",
+   "sync": true
+  }
+ ],
+ "bench": {
+  "top": "rfi_canceller_tb",
+  "files": [
+   "model/rfi_model_pkg.sv",
+   "tb/rfi_tb_pkg.sv",
+   "tb/rfi_canceller_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/rfi_model_pkg.sv",
+ "macros": [
+  "fakeram7_2048x39",
+  "fakeram_256x128"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/config.mk",
+  "sdc": [
+   "constraints/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_symbol_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "A study of a single-chip high-speed multiplier for real-time digital signal processing (radix-4 Booth recoding)",
+   "A high-performance multiplier using m-GDI compressor circuits (4:2 compressors)",
+   "Design of a high-speed two's complement adder using redundant-binary arithmetic"
+  ]
+ }
+}
