@@ -1,0 +1,56 @@
+# Insertion delay and skew of each clock at register and SRAM clock pins, at one corner
+
+source [file join [file dirname [info script]] load_layout.tcl]
+
+# Tree delays alone, without the derates for on-chip variation
+unset_timing_derate
+
+set failed 0
+foreach clock {clk hclk} {
+  set latency(register) {}
+  set latency(sram) {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    set kind [expr {[string match fakeram* $master] ? "sram" : "register"}]
+    set arrival [report_text report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r \[0-9.-\]+:(\[0-9.-\]+)" $arrival -> late]} {
+      puts "$clock: no rising arrival at [get_full_name $pin]"
+      incr failed
+      continue
+    }
+    lappend latency($kind) $late
+  }
+
+  set all [concat $latency(register) $latency(sram)]
+  if {[llength $latency(register)] == 0} {
+    puts "$clock: no register clock pins"
+    incr failed
+    continue
+  }
+  foreach kind {register sram} {
+    set values $latency($kind)
+    if {[llength $values] == 0} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "%s %s: %d %s pins, latency %.1f to %.1f ps, mean %.1f ps" $clock $corner [llength $values] $kind $low $high $mean]
+    foreach {figure value} [list min $low max $high mean $mean] {
+      puts [format "FIGURE clock_%s_%s_%s_%s_ps %.1f" $clock [string tolower $corner] $kind $figure $value]
+    }
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+  puts [format "FIGURE clock_%s_%s_skew_ps %.1f" $clock [string tolower $corner] $skew]
+}
+
+# The specification sets no skew or insertion limit, so only a complete measurement passes
+if {$failed == 0} {
+  puts "PASS clock latency at $corner: every clock pin measured (no limit in the specification)"
+} else {
+  puts "FAIL clock latency at $corner: $failed clocks or pins not measured"
+  exit 1
+}
