@@ -1,0 +1,33 @@
+// Simulation model of the 2048 x 39 single-port SRAM: a write replaces the word, and the
+// read data is unknown after any edge with the chip enable low
+module fakeram7_2048x39 (
+  output logic [38:0] rd_out,
+  input  logic [10:0] addr_in,
+  input  logic        we_in,
+  input  logic [38:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [38:0] mem [2048];
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      if ($isunknown({we_in, addr_in})) begin
+        // An unknown address or write enable may have hit any word
+        for (int word = 0; word < 2048; word++) begin
+          mem[word] <= 'x;
+        end
+        rd_out <= 'x;
+      end else begin
+        if (we_in) begin
+          mem[addr_in] <= wd_in;
+        end
+        rd_out <= mem[addr_in];
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
