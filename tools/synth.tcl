@@ -46,7 +46,8 @@ foreach parameter $env(SYNTH_PARAMETERS) {
 read_rtl -top $env(SYNTH_TOP) {*}$options {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -effort high
+# Inner stages guide the equivalence proof of the routed netlist
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
