@@ -1,4 +1,4 @@
-# rfi_canceller: synthesis, floorplan, placement and their checks
+# rfi_canceller: synthesis, layout and their checks
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -6,7 +6,7 @@ SHELL := /bin/bash
 DESIGN = rfi_canceller
 BUILD ?= build/$(DESIGN)
 THREADS ?= 8
-LANES ?= 4
+LANES ?= 2
 FLOW_CONFIG = flow/config.mk
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -17,7 +17,7 @@ PLACED_ODB = $(ORFS_RESULTS)/3_place.odb
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 STAMPS = $(BUILD)/stamps
 
-.PHONY: synth floorplan place early floorplan-check check-cases regfile stamps
+.PHONY: synth floorplan place cts route final equiv early floorplan-check check-cases constraints regfile pictures ci-flow stamps
 
 synth: $(SYNTH_NETLIST)
 
@@ -28,9 +28,42 @@ place: stamps
 	$(ORFS) place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
 
+# Clock tree, then global route alone, so that changes are judged at global route
+cts: stamps
+	$(ORFS) cts
+
+route: stamps
+	$(ORFS) grt
+
+# Detailed route, fill, final report and GDS, with the files that sign-off reads
+FINAL = $(BUILD)/final
+
+final: stamps
+	$(ORFS) finish
+	if grep -q 'violation type' $(ORFS_REPORTS)/5_route_drc.rpt; then \
+	  grep -c 'violation type' $(ORFS_REPORTS)/5_route_drc.rpt; echo "router violations left"; exit 1; fi
+	mkdir -p $(FINAL)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
+
+# The routed netlist against the RTL
+equiv: $(ORFS_RESULTS)/6_final.v
+	$(call run-equivalence,$<)
+
 $(PLACED_DEF): $(PLACED_ODB) flow/write_def.tcl
 	mkdir -p $(@D)
 	$(call write-def,$(PLACED_ODB),$@)
+
+# Layout picture, drawn large and scaled down to keep the file small
+PICTURES = $(BUILD)/pictures
+
+pictures: $(PICTURES)/placed.png
+
+$(PICTURES)/placed.png: $(PLACED_DEF) flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$(@:.png=_full.png) PICTURE_RESOLUTION=0.15 \
+	  $(PICTURE_EXE) -no_init -exit -threads $(THREADS) flow/picture.tcl > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+	convert $(@:.png=_full.png) -resize 900x $@
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/early
@@ -42,6 +75,21 @@ floorplan-check: $(PLACED_ODB)
 	  $(call run-layout-check,flow/checks/floorplan.tcl) | tee $(BUILD)/checks/floorplan.txt
 	LAYOUT_DB=$(PLACED_ODB) $(call run-layout-check,flow/checks/slvt_share.tcl) | tee $(BUILD)/checks/slvt.txt
 	LAYOUT_DB=$(PLACED_ODB) $(call run-layout-check,flow/checks/utilization.tcl) | tee $(BUILD)/checks/utilization.txt
+
+# Sign-off modes on the placed design: no unconstrained endpoint, and no constraint, there or
+# in the flow's own reads of its SDC, that matches nothing
+SIGNOFF_SDCS = constraints/func.sdc constraints/scan_shift.sdc
+
+constraints: $(PLACED_ODB)
+	mkdir -p $(BUILD)/checks
+	for sdc in $(SIGNOFF_SDCS); do \
+	  report=$(BUILD)/checks/constraints_$$(basename $$sdc .sdc).txt; \
+	  LAYOUT_DB=$(PLACED_ODB) LAYOUT_SDC=$$sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call run-layout-check,flow/checks/constraints.tcl) > $$report 2>&1 || { tail -20 $$report; exit 1; }; \
+	  grep unconstrained_endpoints $$report; \
+	done
+	if grep -E 'not found|does nothing' $(BUILD)/checks/constraints_*.txt $(ORFS_LOGS)/*.log; then \
+	  echo "constraints that match nothing"; exit 1; fi
 
 # Register-file area and read slack at placement
 regfile: $(PLACED_ODB)
@@ -63,6 +111,14 @@ check-cases: $(PLACED_ODB)
 	  echo "floorplan passed an unreadable configuration"; exit 1; \
 	else echo "floorplan failed on an unreadable configuration, as expected"; fi
 
+# Continuous integration: the flow at full size through detailed routing, and its checks
+ci-flow:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory floorplan
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory early floorplan-check check-cases constraints
+	$(MAKE) --no-print-directory final
+
 # Content stamps
 # A stage is made again when the content of its inputs changes, whatever the files'
 # times: its database goes, and the flow rebuilds it and every stage after it.
@@ -75,6 +131,10 @@ endef
 common_settings = sed '/^\# Floorplan/q' $(FLOW_CONFIG)
 floorplan_settings = sed -n '/^\# Floorplan/,/^\# Placement/p' $(FLOW_CONFIG)
 placement_settings = sed -n '/^\# Placement/,/^\# Clock tree/p' $(FLOW_CONFIG)
+clock_tree_settings = sed -n '/^\# Clock tree/,/^\# Global route/p' $(FLOW_CONFIG)
+global_route_settings = sed -n '/^\# Global route/,/^\# Detailed route/p' $(FLOW_CONFIG)
+detailed_route_settings = sed -n '/^\# Detailed route/,/^\# Finish/p' $(FLOW_CONFIG)
+finish_settings = sed -n '/^\# Finish/,$$p' $(FLOW_CONFIG)
 
 stamps: $(SYNTH_NETLIST)
 	$(call stamp,netlist,cat $(SYNTH_NETLIST) constraints/rfi_canceller.sdc; $(common_settings),$(ORFS_RESULTS)/1_2_yosys.v)
@@ -88,3 +148,20 @@ stamps: $(SYNTH_NETLIST)
 	$(call stamp,taps,cat flow/taps.tcl,$(ORFS_RESULTS)/2_3_floorplan_tapcell.odb)
 	$(call stamp,pdn,cat flow/pdn.tcl,$(ORFS_RESULTS)/2_4_floorplan_pdn.odb)
 	$(call stamp,placement,$(placement_settings); cat flow/scan_stitch.tcl,$(ORFS_RESULTS)/3_1_place_gp_skip_io.odb)
+	$(call stamp,clock_tree,$(clock_tree_settings); cat flow/clock_tree.tcl flow/clock_tree_done.tcl,$(ORFS_RESULTS)/4_1_cts.odb)
+	$(call stamp,global_route,$(global_route_settings); cat flow/global_route.tcl,$(ORFS_RESULTS)/5_1_grt.odb)
+	$(call stamp,detailed_route,$(detailed_route_settings),$(ORFS_RESULTS)/5_2_route.odb)
+	$(call stamp,finish,$(finish_settings); cat flow/final_report.tcl,$(ORFS_LOGS)/6_report.log)
+
+# Own checks of the targets that sign-off does not measure
+include tools/checks.mk
+include checks/checks.mk
+
+# Sign-off of the sources: lock, design.json and the bench on the RTL
+SIGNOFF_OUT ?= $(BUILD)/signoff-bench
+.PHONY: bench-signoff ci
+bench-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(SIGNOFF_OUT)
+
+# The README's test command: what CI runs on every landing
+ci: bench-signoff ci-flow

@@ -50,3 +50,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 export SKIP_LAST_GASP = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
+export CLOCK_GATES_AT_ROOT = 0
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

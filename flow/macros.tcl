@@ -2,7 +2,7 @@
 #
 # The sixteen coefficient banks stand in lane order (line l under lane l mod LANES) and
 # pair up across routing channels, their pin edges facing: MY on the left, R0 on the
-# right. Pairs abut on their pinless sides. The scale memory (R0) sits at the centre of
+# right. Pairs stand back to back. The scale memory (R0) sits at the centre of
 # the row, its pins facing a channel of its own. No macro is rotated, because the pins
 # are on one vertical edge on M4.
 
@@ -57,12 +57,15 @@ set order [lmap pair [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] 
 set channel $::env(MACRO_CHANNEL)
 set bank_width [expr {double([[[dict get $banks 0] getMaster] getWidth]) / $micron}]
 set scale_width [expr {double([[$scale getMaster] getWidth]) / $micron}]
-set row_width [expr {8 * (2 * $bank_width + $channel) + $channel + $scale_width}]
+# Pairs and the scale memory stand a little apart on their pinless sides: the macros' wide M4
+# shapes reach their edges and need 72 nm between them, more than the site grid leaves.
+set apart 0.2
+set row_width [expr {8 * (2 * $bank_width + $channel + $apart) + $channel + $scale_width + $apart}]
 if {$row_width > $core_right - $core_left} {
   utl::error FLW 913 [format "The bank row (%.1f um) is wider than the core (%.1f um)." $row_width [expr {$core_right - $core_left}]]
 }
 
-# Positions snap up to the site grid, so neighbours abut within one site
+# Positions snap up to the site grid
 proc on_grid {x} {
   upvar 1 site_width site
   return [expr {ceil($x / $site - 1e-6) * $site}]
@@ -75,14 +78,14 @@ foreach line $order {
   if {$position == 8} {
     set x [on_grid [expr {$x + $channel}]]
     place_macro -macro_name [$scale getName] -location [list $x $core_bottom] -orientation R0
-    set x [on_grid [expr {$x + $scale_width}]]
+    set x [on_grid [expr {$x + $scale_width + $apart}]]
   }
   if {$position % 2 == 0} {
     place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MY
     set x [on_grid [expr {$x + $bank_width + $channel}]]
   } else {
     place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0
-    set x [on_grid [expr {$x + $bank_width}]]
+    set x [on_grid [expr {$x + $bank_width + $apart}]]
   }
   incr position
 }

@@ -60,3 +60,30 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Regions: $lane_count lanes, $members cells in lane regions"
+
+# Output stage beside the bank row
+# The output stage is kept in the strip east of the bank row, from the row's top to the north
+# core edge, next to its stream pins. Placed freely, its registers spread over the die and
+# out_data lost up to 480 um of wire out of its 389 ps. The input stage stays free: kept in
+# the west strip, its window match missed the far banks by 300 ps.
+set row_right [$core xMin]
+set row_top [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set row_right [expr {max($row_right, [$box xMax])}]
+    set row_top [expr {max($row_top, [$box yMax])}]
+  }
+}
+set region [odb::dbRegion_create $block u_output]
+odb::dbBox_create $region $row_right $row_top [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region u_output]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_output.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::report [format "Regions: output stage, %d cells in %.1f x %.1f um" $members \
+  [expr {double([$core xMax] - $row_right) / $micron}] [expr {double([$core yMax] - $row_top) / $micron}]]

@@ -1,0 +1,67 @@
+# Clock tree preparation: wire values, unit gates at the root, SRAM clock pins set aside
+
+# Clock wires are estimated as M5, where the trunks run
+set_wire_rc -clock -layer M5
+
+# Unit clock gates at the root
+# The clock comes in at the north centre and its root buffer is drawn to the die centre,
+# over the scale memory, outside both lane regions. Every integrated clock gate fed straight
+# from clk is moved there, so that the gated branches split off at the top of the tree.
+# They are held FIRM, because the tree builder otherwise moves each gate out to its loads.
+# CLOCK_GATES_AT_ROOT = 0 leaves them where the tree builder puts them, next to their loads.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+if {$::env(CLOCK_GATES_AT_ROOT)} {
+  set die [$block getDieArea]
+  set root_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set root_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set clock_net [[$block findBTerm clk] getNet]
+
+  set gates {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+
+  # A square of gates, 2 um apart, centred on the root
+  set columns [expr {int(ceil(sqrt([llength $gates])))}]
+  set pitch [expr {2 * $micron}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set index 0
+  foreach entry [lsort -index 0 [lmap gate $gates { list [$gate getName] $gate }]] {
+    set gate [lindex $entry 1]
+    set column [expr {$index % $columns - $columns / 2}]
+    set row [expr {$index / $columns - $columns / 2}]
+    $gate setLocation [expr {$root_x + $column * $pitch}] [expr {$root_y + $row * $row_height}]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  utl::report "Clock tree: [llength $gates] unit clock gates moved to the root at [format {%.1f %.1f} [expr {double($root_x) / $micron}] [expr {double($root_y) / $micron}]] um"
+  detailed_placement
+  foreach gate $gates {
+    $gate setPlacementStatus FIRM
+  }
+}
+
+# SRAM clock pins
+# The tree builder puts macros on a tree of their own, which clocks them well before the
+# flops around them. They leave their nets here and are hung on the register tree after it
+# is built (clock_tree_done.tcl).
+set ::memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  lappend ::memory_clocks [list [$inst getName] [[$pin getNet] getName]]
+  $pin disconnect
+}
+utl::report "Clock tree: [llength $::memory_clocks] SRAM clock pins set aside"

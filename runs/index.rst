@@ -1,0 +1,20 @@
+Runs
+====
+
+One row a run that decided something. Slack is setup at SS with 5% OCV,
+hold at FF. Area is the standard-cell area without macros.
+
+============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
+Run            LANES Stage      WNS (ps)  TNS (ns)   Hold     Overflow  DRC        Cell area um2  Record
+============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
+lanes4-place   4     placement  -475      -400       not run  not run   not run    16,164         first_synthesis.rst
+lanes2-r1      2     global rt  -139      -70.5      +6.5     none      not run    16,156         lanes2_route.rst
+lanes2-r2      2     global rt  -311      -108.8     +5.8     none      not run    16,506         lanes2_route.rst
+lanes2-r3      2     global rt  -63       -4.3       +7.9     none      40         16,388         lanes2_route.rst
+lanes2-r4      2     placement  -398      -138.9     not run  not run   not run    15,162         lanes2_route.rst
+lanes2-r4      2     global rt  -26       -1.9       +5.0     none      not run    16,233         lanes2_route.rst
+lanes2-r4      2     final      -13       -0.3       -4.1     none      0          16,233         lanes2_route.rst
+lanes2-r5      2     placement  -307      -313.7     not run  not run   not run    15,930         lanes2_route.rst
+lanes2-r5      2     global rt  -68       -18.6      +2.3     none      not run    17,258         lanes2_route.rst
+lanes2-r5      2     final      -62       -6.1       +5.0     none      0          17,258         lanes2_route.rst
+============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
