@@ -52,42 +52,69 @@ module rfi_coef_bank (
     end
   end
 
-  // Write buffer
-  logic        buffer_valid;
-  logic [10:0] buffer_address;
-  logic [38:0] buffer_code;
-  logic [31:0] write_data;
-  logic [38:0] write_code;
+  // Write stage
+  // A written coefficient is registered at the bank before it is encoded, so that the wires
+  // from the lane or the sweep and the encoder fall in different cycles. The stage takes
+  // whatever comes while writes may arrive, and stage_valid tells a real write.
+  logic        stage_valid;
+  logic [10:0] stage_address;
+  logic [31:0] stage_data;
+  logic [38:0] stage_flip;
   logic        armed;
 
-  assign write_data = write_sweep ? sweep_coef : update_coef;
+  always_ff @(posedge clk) begin
+    if (write_open) begin
+      stage_address <= write_address;
+      stage_data <= write_sweep ? sweep_coef : update_coef;
+      stage_flip <= inject_mask & {39{armed || inject_arm}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      stage_valid <= write_valid;
+      if (write_valid) begin
+        armed <= 1'b0;
+      end else if (inject_arm) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  // Write buffer
+  logic        buffer_valid;
+  logic        buffer_valid_next;
+  logic        buffer_load;
+  logic [10:0] buffer_address;
+  logic [38:0] buffer_code;
+  logic [38:0] write_code;
 
   rfi_secded_enc u_encode (
-    .data (write_data),
+    .data (stage_data),
     .code (write_code)
   );
 
-  // The buffer takes whatever comes while writes may arrive, unless it holds a word behind a
-  // read, so that its load enable does not wait for the late write strobe; buffer_valid
-  // tells a real write.
+  // The buffer takes the stage unless it holds a word behind a read. The load enable is
+  // registered a cycle ahead, so that the read request does not reach the buffer's 50 flops.
+  assign buffer_valid_next = stage_valid || (buffer_valid && read_request_q);
+
   always_ff @(posedge clk) begin
-    if (write_open && !(buffer_valid && read_request_q)) begin
-      buffer_address <= write_address;
-      buffer_code <= write_code ^ (inject_mask & {39{armed || inject_arm}});
+    if (buffer_load) begin
+      buffer_address <= stage_address;
+      buffer_code <= write_code ^ stage_flip;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= 1'b0;
-      armed <= 1'b0;
+      buffer_load <= 1'b0;
     end else begin
-      buffer_valid <= write_valid || (buffer_valid && read_request_q);
-      if (write_valid) begin
-        armed <= 1'b0;
-      end else if (inject_arm) begin
-        armed <= 1'b1;
-      end
+      buffer_valid <= buffer_valid_next;
+      buffer_load <= write_open && !(buffer_valid_next && read_request);
     end
   end
 
@@ -194,11 +221,11 @@ module rfi_coef_bank (
 
   assign read_large = large_q;
 
-  assign busy = read_request_q || read_issued || raw_valid || read_valid || buffer_valid;
+  assign busy = read_request_q || read_issued || raw_valid || read_valid || stage_valid || buffer_valid;
 
   // The buffer never holds a write that a new one would overwrite
   always_ff @(posedge clk) begin
-    if (rst_n && write_valid && buffer_valid && read_request_q) begin
+    if (rst_n && stage_valid && buffer_valid && read_request_q) begin
       assert (1'b0) else $error("rfi_coef_bank: write buffer overrun");
     end
   end

@@ -40,6 +40,7 @@ module rfi_control #(
   input  logic [3:0]        match_step,
   output logic              proceed,
   output logic              bank_read,
+  input  logic              front_next,
   input  logic              front_complete,
   input  logic              front_windowed,
   input  logic [2:0]        front_slot,
@@ -144,7 +145,9 @@ module rfi_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (start && (order_count != 4'd1)) begin
+    if (!rst_n) begin
+      order_head <= '0;
+    end else if (start && (order_count != 4'd1)) begin
       order_head <= order[order_read + 3'd1];
     end else if (beat_first && ((order_count == 4'd0) || (start && (order_count == 4'd1)))) begin
       order_head <= beat_slot;
@@ -184,6 +187,7 @@ module rfi_control #(
   logic [15:0]      info_scale [SLOTS];
   logic             info_halved [SLOTS];
   logic             attach_arm;
+  logic [SLOTS-1:0] front_finishing;
 
   always_comb begin
     slot_free = 1'b0;
@@ -202,12 +206,14 @@ module rfi_control #(
         slot_busy[slot] <= 1'b0;
         samples_done[slot] <= 1'b0;
         front_done[slot] <= 1'b0;
+        front_finishing[slot] <= 1'b0;
         pending[slot] <= 1'b0;
         scale_ready[slot] <= 1'b0;
       end else if (release_slots[slot]) begin
         slot_busy[slot] <= 1'b0;
         samples_done[slot] <= 1'b0;
         front_done[slot] <= 1'b0;
+        front_finishing[slot] <= 1'b0;
         scale_ready[slot] <= 1'b0;
       end else begin
         if (beat_first && (beat_slot == 3'(slot))) begin
@@ -219,6 +225,7 @@ module rfi_control #(
         if (front_complete && (front_slot == 3'(slot))) begin
           front_done[slot] <= 1'b1;
         end
+        front_finishing[slot] <= front_next && (front_slot == 3'(slot));
         if (proceed && (match_slot == 3'(slot))) begin
           pending[slot] <= match_hit;
         end else if (start && (order_head == 3'(slot))) begin
@@ -339,7 +346,7 @@ module rfi_control #(
 
   assign head_windowed = info_windowed[order_head];
   assign head_ready = (order_count != 4'd0)
-                   && (front_done[order_head] || (front_complete && (front_slot == order_head)))
+                   && (front_done[order_head] || front_finishing[order_head])
                    && (samples_done[order_head]
                        || (beat_valid && (beat_index == 2'd3) && (beat_slot == order_head)));
   assign start = head_ready && (remaining == 5'd0) && !hold;
@@ -387,14 +394,21 @@ module rfi_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      line_windowed[0] <= head_windowed;
-      line_slot[0] <= order_head;
-    end
-    for (int stage = 1; stage < TIMELINE; stage++) begin
-      if (!hold && line_valid[stage - 1]) begin
-        line_windowed[stage] <= line_windowed[stage - 1];
-        line_slot[stage] <= line_slot[stage - 1];
+    if (!rst_n) begin
+      for (int stage = 0; stage < TIMELINE; stage++) begin
+        line_windowed[stage] <= 1'b0;
+        line_slot[stage] <= '0;
+      end
+    end else begin
+      if (start) begin
+        line_windowed[0] <= head_windowed;
+        line_slot[0] <= order_head;
+      end
+      for (int stage = 1; stage < TIMELINE; stage++) begin
+        if (!hold && line_valid[stage - 1]) begin
+          line_windowed[stage] <= line_windowed[stage - 1];
+          line_slot[stage] <= line_slot[stage - 1];
+        end
       end
     end
   end
@@ -411,7 +425,10 @@ module rfi_control #(
   assign comb_row = (start && head_windowed) ? 3'd0 : comb_row_q + 3'd1;
 
   always_ff @(posedge clk) begin
-    if (comb_load) begin
+    if (!rst_n) begin
+      comb_slot_q <= '0;
+      comb_row_q <= '0;
+    end else if (comb_load) begin
       comb_slot_q <= comb_slot;
       comb_row_q <= comb_row;
     end
@@ -455,12 +472,23 @@ module rfi_control #(
   assign canc_row = canc_begin ? 3'd0 : canc_row_q + 3'd1;
 
   always_ff @(posedge clk) begin
-    if (canc_load) begin
-      canc_slot_q <= canc_slot;
-      canc_row_q <= canc_row;
+    if (!rst_n) begin
+      canc_slot_q <= '0;
+      canc_row_q <= '0;
+      canc_windowed <= 1'b0;
+    end else begin
+      if (canc_load) begin
+        canc_slot_q <= canc_slot;
+        canc_row_q <= canc_row;
+      end
+      if (canc_begin) begin
+        canc_windowed <= line_windowed[CANC_TAP];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (canc_begin) begin
-      canc_windowed <= line_windowed[CANC_TAP];
       canc_step <= info_step[line_slot[CANC_TAP]];
     end
   end
@@ -504,7 +532,10 @@ module rfi_control #(
     assign pass_beat = pass_begin ? 2'd0 : pass_beat_q + 2'd1;
 
     always_ff @(posedge clk) begin
-      if (pass_load) begin
+      if (!rst_n) begin
+        pass_slot_q <= '0;
+        pass_beat_q <= '0;
+      end else if (pass_load) begin
         pass_slot_q <= pass_slot;
         pass_beat_q <= pass_beat;
       end
@@ -720,7 +751,7 @@ module rfi_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (sweep_start) begin
+    if (!rst_n || sweep_start) begin
       bank_counter <= '0;
     end else if (bank_sweeping) begin
       bank_counter <= bank_counter + 11'd1;
@@ -729,13 +760,21 @@ module rfi_control #(
 
   // Power of the initial coefficient, 16 (a^2 + b^2), by shift and add over 24 cycles
   always_ff @(posedge clk) begin
-    if (sweep_start) begin
+    if (!rst_n) begin
       square_count <= '0;
+    end else if (sweep_start) begin
+      square_count <= '0;
+    end else if (squaring) begin
+      square_count <= square_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_start) begin
       square_sum <= '0;
       multiplicand <= 24'(init_i_magnitude);
       multiplier <= init_i_magnitude;
     end else if (squaring) begin
-      square_count <= square_count + 5'd1;
       if (multiplier[0]) begin
         square_sum <= square_sum + multiplicand;
       end
@@ -762,6 +801,11 @@ module rfi_control #(
   always_ff @(posedge clk) begin
     if (recip_valid && recip_waiting) begin
       sweep_scale <= recip_scale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (recip_valid && recip_waiting)) begin
       scale_counter <= '0;
     end else if (scale_sweeping) begin
       scale_counter <= scale_counter + 8'd1;
@@ -786,16 +830,34 @@ module rfi_control #(
 
   // ---------------------------------------------------------------------------------------
   // ECC counts, saturating
-  logic [4:0] corr_step;
-  logic [4:0] uncorr_step;
+  // The banks' flags are registered here as they arrive and summed by groups of four in the
+  // next cycle, so that no cycle holds both the wires from every bank and the whole sum. A
+  // count follows its read by four cycles.
+  logic [15:0]     corr_flags;
+  logic [15:0]     uncorr_flags;
+  logic [3:0][2:0] corr_groups;
+  logic [3:0][2:0] uncorr_groups;
+  logic [4:0]      corr_step;
+  logic [4:0]      uncorr_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      corr_flags <= '0;
+      uncorr_flags <= '0;
+      corr_groups <= '0;
+      uncorr_groups <= '0;
       corr_step <= '0;
       uncorr_step <= '0;
     end else begin
-      corr_step <= 5'($countones(read_corrected));
-      uncorr_step <= 5'($countones(read_uncorrectable));
+      corr_flags <= read_corrected;
+      uncorr_flags <= read_uncorrectable;
+      for (int group = 0; group < 4; group++) begin
+        corr_groups[group] <= 3'($countones(corr_flags[4 * group +: 4]));
+        uncorr_groups[group] <= 3'($countones(uncorr_flags[4 * group +: 4]));
+      end
+      corr_step <= 5'(corr_groups[0]) + 5'(corr_groups[1]) + 5'(corr_groups[2]) + 5'(corr_groups[3]);
+      uncorr_step <= 5'(uncorr_groups[0]) + 5'(uncorr_groups[1]) + 5'(uncorr_groups[2])
+                   + 5'(uncorr_groups[3]);
     end
   end
 
@@ -832,6 +894,7 @@ module rfi_control #(
                   || tone_push;
   assign datapath_busy = windowed_in_line || comb_valid || canc_valid || (wb_count != '0);
   assign busy = (slot_busy != '0) || back_busy || (wb_count != '0) || sweep_busy || take
+             || (corr_flags != '0) || (uncorr_flags != '0) || (corr_groups != '0) || (uncorr_groups != '0)
              || (corr_step != 5'd0) || (uncorr_step != 5'd0);
 
   // ---------------------------------------------------------------------------------------

@@ -181,7 +181,10 @@ module rfi_input #(
   end
 
   // Window match: the lowest enabled window that holds the tone. Every window's address
-  // is summed in parallel with the compares, and the first hit selects one.
+  // is summed in parallel with the compares, and the first hit selects one. Each window
+  // compares its own copy of the tone, so that port_tone does not fan out to every window.
+  // The copies are stored XORed with the window number, which keeps any two from being
+  // equal and so from being joined by synthesis; the XOR folds into the compares.
   logic [7:0]       in_window;
   logic [7:0]       selected;
   logic [7:0][10:0] candidate;
@@ -189,17 +192,25 @@ module rfi_input #(
   logic [10:0]      address;
 
   for (genvar window = 0; window < 8; window++) begin : g_window
-    logic        enable;
-    logic [10:0] offset;
-    logic [11:0] last;
-    logic [11:0] first;
+    logic [11:0] tone;
 
-    assign enable = window_enable[window];
-    assign offset = window_offset[window];
-    assign last = window_last[window];
-    assign first = window_first[window];
-    assign in_window[window] = enable && (port_tone >= first) && (port_tone <= last);
-    assign candidate[window] = port_tone[10:0] + offset;
+    if (window == 0) begin : g_port
+      assign tone = port_tone;
+    end else begin : g_copy
+      logic [11:0] tone_copy;
+
+      always_ff @(posedge clk) begin
+        if (admit) begin
+          tone_copy <= in_tone ^ 12'(window);
+        end
+      end
+
+      assign tone = tone_copy ^ 12'(window);
+    end
+
+    assign in_window[window] = window_enable[window] && (tone >= window_first[window])
+                            && (tone <= window_last[window]);
+    assign candidate[window] = tone[10:0] + window_offset[window];
 
     if (window == 0) begin : g_first
       assign selected[window] = in_window[window];

@@ -188,8 +188,10 @@ module rfi_output #(
   assign port_valid_next = port_take ? (skid_valid || push) : 1'b1;
   assign skid_valid_next = port_take ? (skid_valid && push) : (skid_valid || push);
 
+  // The port register reloads whenever it may, beat or not, so that out_ready reaches its
+  // load enable through one gate; out_valid tells a beat.
   always_ff @(posedge clk) begin
-    if (port_take && (skid_valid || push)) begin
+    if (port_take) begin
       out_data <= skid_valid ? skid_data : assembly_data;
       out_tone <= skid_valid ? skid_tone : assembly_tone;
       out_sym <= skid_valid ? skid_sym : assembly_sym;

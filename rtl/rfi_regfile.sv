@@ -19,8 +19,8 @@ module rfi_regfile #(
   input  logic [1:0]       beat_index,
   input  logic [95:0]      beat_data,
 
-  // Coefficient write, every line of a slot
-  input  logic             coef_write,
+  // Coefficient write of every line of a slot, announced a cycle ahead
+  input  logic             coef_next,
   input  logic [2:0]       coef_slot,
   input  logic             halve,
   input  logic [15:0][31:0] coef_in,
@@ -71,6 +71,20 @@ module rfi_regfile #(
     assign incoming[row] = halve ? {halved_q, halved_i} : coef_in[LINE];
   end
 
+  // Each slice decodes its own copy of the coefficient write slot a cycle ahead, so that the
+  // slot register and one decoder do not drive every slice's coefficient flops.
+  logic [SLOTS-1:0] coef_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_write <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        coef_write[slot] <= coef_next && (coef_slot == 3'(slot));
+      end
+    end
+  end
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar row = 0; row < ROWS; row++) begin : g_row
       localparam int LINE = row * LANES + LANE;
@@ -82,7 +96,7 @@ module rfi_regfile #(
       end
 
       always_ff @(posedge clk) begin
-        if (coef_write && (coef_slot == 3'(slot))) begin
+        if (coef_write[slot]) begin
           coef[slot][row] <= incoming[row];
         end
       end
