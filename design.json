@@ -10,6 +10,7 @@
   "rtl/rfi_coef_sram_wrap.sv",
   "rtl/rfi_scale_sram_wrap.sv",
   "rtl/rfi_secded_enc.sv",
+  "rtl/rfi_secded_syndrome.sv",
   "rtl/rfi_secded_dec.sv",
   "rtl/rfi_coef_bank.sv",
   "rtl/rfi_scale_mem.sv",
@@ -65,7 +66,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=windows",
+   "+test=backpressure",
+   "+test=overlap",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=both_resets",
+   "+test=commit",
+   "+test=registers",
+   "+test=ecc",
+   "+test=renorm",
+   "+test=stalls"
   ]
  },
  "spec": "doc/spec.rst",

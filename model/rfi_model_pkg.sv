@@ -28,7 +28,7 @@ package rfi_model_pkg;
   logic [14:0] inject_bits_armed;
 
   // Integer helpers
-  function automatic longint saturate(input longint value, input int bits);
+  function automatic longint saturate(input longint value, input int bits); /*verilator no_inline_task*/
     longint high;
     high = (longint'(1) <<< (bits - 1)) - 1;
     if (value > high) return high;
@@ -36,23 +36,23 @@ package rfi_model_pkg;
     return value;
   endfunction
 
-  function automatic longint round_shift(input longint value, input int shift);
+  function automatic longint round_shift(input longint value, input int shift); /*verilator no_inline_task*/
     if (shift == 0) return value;
     return (value + (longint'(1) <<< (shift - 1))) >>> shift;
   endfunction
 
-  function automatic longint top12(input logic signed [15:0] component);
+  function automatic longint top12(input logic signed [15:0] component); /*verilator no_inline_task*/
     return longint'(component) >>> 4;
   endfunction
 
   // Reciprocal
-  function automatic logic [11:0] seed(input logic [7:0] index);
+  function automatic logic [11:0] seed(input logic [7:0] index); /*verilator no_inline_task*/
     longint denominator;
     denominator = 513 + 2 * longint'(index);
     return 12'((2 * 2097152 + denominator) / (2 * denominator));
   endfunction
 
-  function automatic logic [15:0] recip(input logic [27:0] power);
+  function automatic logic [15:0] recip(input logic [27:0] power); /*verilator no_inline_task*/
     longint value;
     longint norm;
     longint y0;
@@ -79,7 +79,7 @@ package rfi_model_pkg;
   endfunction
 
   // SEC-DED code
-  function automatic logic [38:0] secded_encode(input logic [31:0] data);
+  function automatic logic [38:0] secded_encode(input logic [31:0] data); /*verilator no_inline_task*/
     logic [5:0] check;
     int index;
 
@@ -95,7 +95,7 @@ package rfi_model_pkg;
   endfunction
 
   function automatic void secded_decode(input logic [38:0] word, output logic [31:0] data,
-                                        output bit corrected, output bit uncorrectable);
+                                        output bit corrected, output bit uncorrectable); /*verilator no_inline_task*/
     logic [5:0] syndrome;
     int index;
 
@@ -130,7 +130,7 @@ package rfi_model_pkg;
     end
   endfunction
 
-  function automatic logic [38:0] injection_mask(input logic [14:0] bits);
+  function automatic logic [38:0] injection_mask(input logic [14:0] bits); /*verilator no_inline_task*/
     logic [38:0] mask;
     mask = '0;
     if (bits[6] && bits[5:0] <= 38) mask[bits[5:0]] = 1'b1;
@@ -140,7 +140,7 @@ package rfi_model_pkg;
 
   // Windows
   function automatic bit window_lookup(input window_t [7:0] windows, input logic [11:0] tone,
-                                       output logic [2:0] window, output logic [10:0] addr);
+                                       output logic [2:0] window, output logic [10:0] addr); /*verilator no_inline_task*/
     window = '0;
     addr = '0;
     for (int w = 0; w < 8; w++) begin
@@ -154,7 +154,7 @@ package rfi_model_pkg;
   endfunction
 
   // Renormalization
-  function automatic bit needs_halving(input coef_t c [16]);
+  function automatic bit needs_halving(input coef_t c [16]); /*verilator no_inline_task*/
     for (int l = 0; l < LINES; l++) begin
       if (int'(c[l].i) >= HALF || int'(c[l].i) <= -HALF) return 1'b1;
       if (int'(c[l].q) >= HALF || int'(c[l].q) <= -HALF) return 1'b1;
@@ -163,7 +163,7 @@ package rfi_model_pkg;
   endfunction
 
   // The sum is formed at full width, so 32767 halves to 16384 rather than wrapping.
-  function automatic coef_t halve(input coef_t c);
+  function automatic coef_t halve(input coef_t c); /*verilator no_inline_task*/
     coef_t h;
     h.i = 16'((int'(c.i) + 1) >>> 1);
     h.q = 16'((int'(c.q) + 1) >>> 1);
@@ -172,7 +172,7 @@ package rfi_model_pkg;
 
   // Combine and scale multiply
   function automatic ref_t reference(input sample_t x [16], input coef_t c [16], input logic [15:0] scale,
-                                     input bit halved);
+                                     input bit halved); /*verilator no_inline_task*/
     longint sum_i;
     longint sum_q;
     longint a;
@@ -198,7 +198,7 @@ package rfi_model_pkg;
     return r;
   endfunction
 
-  function automatic sample_t cancel(input sample_t x, input coef_t c, input ref_t r);
+  function automatic sample_t cancel(input sample_t x, input coef_t c, input ref_t r); /*verilator no_inline_task*/
     longint a;
     longint b;
     longint y_i;
@@ -214,7 +214,7 @@ package rfi_model_pkg;
     return e;
   endfunction
 
-  function automatic coef_t update(input coef_t c, input sample_t e, input ref_t r, input logic [3:0] step);
+  function automatic coef_t update(input coef_t c, input sample_t e, input ref_t r, input logic [3:0] step); /*verilator no_inline_task*/
     longint z_i;
     longint z_q;
     int shift;
@@ -228,7 +228,7 @@ package rfi_model_pkg;
     return n;
   endfunction
 
-  function automatic logic [27:0] power(input coef_t c [16]);
+  function automatic logic [27:0] power(input coef_t c [16]); /*verilator no_inline_task*/
     longint sum;
     sum = 0;
     for (int l = 0; l < LINES; l++) begin
@@ -248,7 +248,7 @@ package rfi_model_pkg;
     bank_word[bank][addr] = word;
   endfunction
 
-  function automatic int unsigned count_add(input int unsigned count, input int unsigned words);
+  function automatic int unsigned count_add(input int unsigned count, input int unsigned words); /*verilator no_inline_task*/
     return count + words > COUNT_MAX ? COUNT_MAX : count + words;
   endfunction
 

@@ -1,0 +1,2285 @@
+`timescale 1ns/1ps
+
+// Runs: workload R1 R12 S3, windows R9, backpressure R8, overlap R10, core_reset R5 R6 S2 S4, fabric_reset R4 R6,
+// both_resets R5 R6 (random start), commit R2 R7 S5, registers, ecc R5, renorm R3 S1, stalls S3
+module rfi_canceller_tb;
+
+  import rfi_model_pkg::*;
+  import rfi_tb_pkg::*;
+
+  // Ports
+  logic        clk;
+  logic        rst_n;
+  logic        hclk;
+  logic        hresetn;
+  logic        in_valid;
+  logic [95:0] in_data;
+  logic [11:0] in_tone;
+  logic        in_sym;
+  wire         in_ready;
+  wire         out_valid;
+  wire  [95:0] out_data;
+  wire  [11:0] out_tone;
+  wire         out_sym;
+  logic        out_ready;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire         ahb_hready;
+  wire  [31:0] ahb_hrdata;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  logic        scan_en;
+  logic        test_mode;
+  logic [15:0] scan_in;
+  wire  [15:0] scan_out;
+
+  // Another slave on the bus can hold hready low
+  logic        other_slave_ready;
+
+  assign ahb_hready = ahb_hreadyout & other_slave_ready;
+
+  rfi_canceller dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .in_valid      (in_valid),
+    .in_data       (in_data),
+    .in_tone       (in_tone),
+    .in_sym        (in_sym),
+    .in_ready      (in_ready),
+    .out_valid     (out_valid),
+    .out_data      (out_data),
+    .out_tone      (out_tone),
+    .out_sym       (out_sym),
+    .out_ready     (out_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Inputs change shortly after the clock edge, so the design and the
+  // checks both see the values from before the edge.
+  localparam realtime DRIVE_SKEW = 0.05;
+
+
+  // Tone waiting for the source, which makes its samples
+  typedef struct packed {
+    int tone;
+    bit sym;
+    int kind;
+    int idle_before;
+    int inner_gap;
+  } tone_request_t;
+
+  // Tone record, from admission to the last output beat
+  typedef struct packed {
+    logic [11:0]  tone;
+    logic         sym;
+    logic         windowed;
+    logic [383:0] x;
+    logic [383:0] y;
+    longint       accept_cycle;
+    logic         contiguous;
+    logic         no_claim;
+    logic         claim;
+    logic         offered;
+    longint       offer_cycle;
+    int           index;
+  } tone_record_t;
+
+  // Run control
+  string           test_name;
+  int unsigned     seed;
+  int              errors;
+  int              error_prints;
+  longint          cycle;
+  realtime         last_clk_edge;
+  bit              judge_core;
+  bit              judge_fabric;
+  bit              clocks_set;
+  realtime         clk_period;
+  realtime         hclk_period;
+  realtime         clk_high;
+  realtime         clk_low;
+  realtime         hclk_phase;
+  realtime         hclk_edge;
+  realtime         core_reset_length;
+  realtime         watchdog_ns;
+  longint unsigned main_rng;
+  longint unsigned ready_rng;
+  int              lanes;
+  int              rows;
+  int              tone_cycles;
+  int              nominal_latency;
+
+  // Configuration as the bench expects it
+  registers_t      staged;
+  config_t         active_cfg;
+  bit              pend_valid;
+  config_t         pend_cfg;
+  bit              pend_clear;
+  realtime         pend_arrival;
+  realtime         commit_margin;
+
+  // Source
+  beat_t           drive_q [$];
+  tone_request_t   tone_q [$];
+  longint unsigned source_rng;
+  bit              driver_busy;
+  bit              presenting_sym;
+  bit              hold_sym;
+  realtime         sym_release;
+  bit              contiguous_rule;
+
+  // Sink
+  int              ready_mode;
+  int              ready_percent;
+  int              stall_length;
+  int              stall_every;
+
+  // Input monitor
+  int              in_beat;
+  tone_record_t    in_rec;
+  longint          last_beat_cycle;
+  bit              discarding;
+  int              beats_since_reset;
+  int              tone_count;
+  int              edges_in_reset;
+  bit              latency_claim;
+
+  // Output monitor and scoreboard
+  tone_record_t    expect_q [$];
+  int              out_beat;
+  longint          last_out_transfer;
+  longint          last_ready_low;
+  int              ready_run;
+  int              worst_latency;
+  int              latency_tones;
+  int              tones_checked;
+
+  // Sweep length after a core reset
+  bit              sweep_watch;
+  longint          release_cycle;
+  int              sweep_limit;
+
+  // Accept log for the workload figures
+  bit              log_accepts;
+  longint          accept_log [$];
+  realtime         accept_time_log [$];
+  bit              windowed_log [$];
+
+  // Tones whose outcome is decided after the fact
+  bit              probe_mode;
+  tone_record_t    probe_in [$];
+  logic [108:0]    probe_out [$];
+
+  // Bus monitor
+  bit              bus_data_phase;
+  bit              bus_error_first;
+  logic            hresetn_sampled;
+
+  // Saved model state
+  logic [38:0]     saved_bank [16][2048];
+  logic [15:0]     saved_scale [2048];
+  int unsigned     saved_corrected;
+  int unsigned     saved_uncorrectable;
+  logic [15:0]     saved_armed;
+  logic [14:0]     saved_bits;
+  config_t         saved_active;
+
+  // ------------------------------------------------------------------
+  // Reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (error_prints < 40) begin
+      $display("ERROR test=%s seed=%0d time=%0.3f ns cycle=%0d: %s", test_name, seed, $realtime, cycle, message);
+      error_prints++;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic int unsigned rand32();
+    return next_random(main_rng);
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin : core_clock
+    clk = 1'b0;
+    wait (clocks_set);
+    #0.1;
+    forever begin
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+      #(clk_low);
+    end
+  end
+
+  initial begin : fabric_clock
+    hclk = 1'b0;
+    wait (clocks_set);
+    #(hclk_phase);
+    forever begin
+      hclk = 1'b1;
+      hclk_edge = $realtime;
+      #(hclk_period / 2.0);
+      hclk = 1'b0;
+      #(hclk_period / 2.0);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Configuration helpers
+
+  function automatic config_t to_config(registers_t r);
+    config_t c;
+    c.step = r.step[3:0];
+    c.init = coef_t'(r.init);
+    c.inject_banks = r.inject_banks[15:0];
+    c.inject_bits = r.inject_bits[14:0];
+    for (int w = 0; w < 8; w++) begin
+      c.windows[w].first = r.range[w][11:0];
+      c.windows[w].last = r.range[w][27:16];
+      c.windows[w].base = r.base[w][10:0];
+      c.windows[w].enable = r.base[w][31];
+    end
+    return c;
+  endfunction
+
+  function automatic void apply_commit(config_t c, bit clear);
+    active_cfg = c;
+    arm_injection(c.inject_banks, c.inject_bits);
+    if (clear) sweep(c.init);
+  endfunction
+
+  function automatic void model_tone(config_t c, inout tone_record_t r);
+    sample_t x [16];
+    sample_t y [16];
+    bit windowed;
+    for (int l = 0; l < 16; l++) x[l] = r.x[24*l +: 24];
+    process_tone(c, r.tone, x, y, windowed);
+    for (int l = 0; l < 16; l++) r.y[24*l +: 24] = y[l];
+    r.windowed = windowed;
+  endfunction
+
+  function automatic void save_model();
+    saved_bank = rfi_model_pkg::bank_word;
+    saved_scale = rfi_model_pkg::scale_word;
+    saved_corrected = rfi_model_pkg::ecc_corrected;
+    saved_uncorrectable = rfi_model_pkg::ecc_uncorrectable;
+    saved_armed = rfi_model_pkg::armed_inject;
+    saved_bits = rfi_model_pkg::inject_bits_armed;
+    saved_active = active_cfg;
+  endfunction
+
+  function automatic void restore_model();
+    rfi_model_pkg::bank_word = saved_bank;
+    rfi_model_pkg::scale_word = saved_scale;
+    rfi_model_pkg::ecc_corrected = saved_corrected;
+    rfi_model_pkg::ecc_uncorrectable = saved_uncorrectable;
+    rfi_model_pkg::armed_inject = saved_armed;
+    rfi_model_pkg::inject_bits_armed = saved_bits;
+    active_cfg = saved_active;
+  endfunction
+
+  // Core reset as the model sees it, at the release of rst_n
+  function automatic void model_core_reset();
+    expect_q.delete();
+    in_beat = 0;
+    out_beat = 0;
+    discarding = 1;
+    beats_since_reset = 0;
+    model_reset();
+    active_cfg = to_config(reset_registers());
+    sweep(active_cfg.init);
+    release_cycle = cycle;
+    sweep_watch = 1;
+    sweep_limit = 2200;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Source
+
+  initial begin : source
+    beat_t beat;
+    bit have;
+    bit presenting;
+    int idle;
+    in_valid = 1'b0;
+    in_data = '0;
+    in_tone = '0;
+    in_sym = 1'b0;
+    have = 0;
+    presenting = 0;
+    idle = 0;
+    wait (clocks_set);
+    forever begin
+      if (!have && drive_q.size() == 0 && tone_q.size() > 0) expand_tone(tone_q.pop_front());
+      if (!have && drive_q.size() > 0) begin
+        beat = drive_q.pop_front();
+        have = 1;
+        idle = beat.idle_before;
+      end
+      driver_busy = have;
+      if (have && !presenting && idle == 0 && !(beat.sym && (hold_sym || $realtime < sym_release))) begin
+        presenting = 1;
+        presenting_sym = beat.sym;
+      end
+      if (presenting) begin
+        in_valid <= #(DRIVE_SKEW) 1'b1;
+        in_data <= #(DRIVE_SKEW) beat.data;
+        in_tone <= #(DRIVE_SKEW) beat.tone;
+        in_sym <= #(DRIVE_SKEW) beat.sym;
+      end else begin
+        in_valid <= #(DRIVE_SKEW) 1'b0;
+        in_sym <= #(DRIVE_SKEW) 1'b0;
+        if (have && idle > 0) idle--;
+      end
+      @(posedge clk);
+      if (presenting && in_ready === 1'b1) begin
+        presenting = 0;
+        presenting_sym = 0;
+        have = 0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Sink
+
+  initial begin : sink
+    int stall_left;
+    int beats_seen;
+    out_ready = 1'b1;
+    stall_left = 0;
+    beats_seen = 0;
+    wait (clocks_set);
+    forever begin
+      @(posedge clk);
+      if (out_valid === 1'b1 && out_ready === 1'b1) beats_seen++;
+      case (ready_mode)
+        1: begin
+          if (stall_left > 0) stall_left--;
+          else if (int'(next_random(ready_rng) % 100) >= ready_percent) stall_left = 1 + int'(next_random(ready_rng) % 6);
+        end
+        2: begin
+          if (stall_left > 0) stall_left--;
+          else if (out_valid === 1'b1 && out_ready === 1'b1 && beats_seen % 4 == 1 && (beats_seen / 4) % stall_every == 0)
+            stall_left = stall_length;
+        end
+        3: begin
+          if (stall_left > 0) stall_left--;
+          else if (out_valid === 1'b1 && out_ready === 1'b1 && beats_seen % 4 == 1 && int'(next_random(ready_rng) % 100) < 20)
+            stall_left = 1 + int'(next_random(ready_rng) % 8);
+        end
+        default: stall_left = 0;
+      endcase
+      out_ready <= #(DRIVE_SKEW) (stall_left == 0);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Stream monitors
+
+  // The handshake outputs change only on a clk edge, also when rst_n moves
+  always @(in_ready or out_valid) begin
+    if (judge_core && $realtime != last_clk_edge)
+      fail($sformatf("in_ready or out_valid changed between clk edges (in_ready %b out_valid %b)", in_ready, out_valid));
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    last_clk_edge = $realtime;
+    if (rst_n === 1'b0) edges_in_reset++;
+    else edges_in_reset = 0;
+    if (judge_core) begin
+      if ($isunknown({in_ready, out_valid}))
+        fail($sformatf("handshake output unknown after reset (in_ready %b out_valid %b)", in_ready, out_valid));
+      if (out_valid === 1'b1 && $isunknown({out_data, out_tone, out_sym}))
+        fail("out_valid high with unknown data, tone or symbol flag");
+      if (edges_in_reset >= 4 && (in_ready !== 1'b0 || out_valid !== 1'b0))
+        fail($sformatf("handshake output high %0d edges into the core reset", edges_in_reset));
+      if (sweep_watch && in_ready === 1'b1) begin
+        sweep_watch = 0;
+        if (cycle - release_cycle < 2048 || cycle - release_cycle > sweep_limit)
+          fail($sformatf("sweep after the core reset took %0d cycles", cycle - release_cycle));
+      end
+      monitor_input();
+      monitor_output();
+    end
+    if (out_ready !== 1'b1) begin
+      last_ready_low = cycle;
+      ready_run = 0;
+    end else begin
+      ready_run++;
+    end
+  end
+
+  function automatic void monitor_input();
+    bit accepted;
+    accepted = (in_valid === 1'b1 && in_ready === 1'b1);
+
+    // Tone-level handshake rules
+    if (in_beat > 0 && !discarding && edges_in_reset == 0) begin
+      if (in_ready !== 1'b1) fail($sformatf("in_ready low inside tone %0d after beat %0d", in_rec.tone, in_beat - 1));
+      if (contiguous_rule && in_valid !== 1'b1) fail($sformatf("source left a gap inside tone %0d", in_rec.tone));
+    end
+    if (!accepted) return;
+
+    beats_since_reset++;
+    if (discarding) begin
+      if (in_sym !== 1'b1) return;
+      discarding = 0;
+    end
+
+    if (in_beat == 0) begin
+      in_rec = '0;
+      in_rec.tone = in_tone;
+      in_rec.sym = in_sym;
+      in_rec.accept_cycle = cycle;
+      in_rec.contiguous = 1;
+      if (in_sym === 1'b1 && pend_valid && !probe_mode && $realtime >= pend_arrival) begin
+        apply_commit(pend_cfg, pend_clear);
+        in_rec.no_claim = pend_clear;
+        pend_valid = 0;
+      end
+    end else begin
+      if (cycle != last_beat_cycle + 1) in_rec.contiguous = 0;
+      if (in_tone !== in_rec.tone) fail($sformatf("source changed the tone index inside tone %0d", in_rec.tone));
+    end
+    last_beat_cycle = cycle;
+    in_rec.x[96*in_beat +: 96] = in_data;
+    in_beat++;
+    if (in_beat == 4) begin
+      in_beat = 0;
+      finish_tone();
+    end
+  endfunction
+
+  function automatic void finish_tone();
+    tone_record_t r;
+    r = in_rec;
+    r.index = tone_count;
+    tone_count++;
+    if (probe_mode) begin
+      probe_in.push_back(r);
+      return;
+    end
+    model_tone(active_cfg, r);
+    r.claim = latency_claim && r.contiguous && !r.no_claim;
+    expect_q.push_back(r);
+    if (log_accepts) begin
+      accept_log.push_back(r.accept_cycle);
+      accept_time_log.push_back($realtime);
+      windowed_log.push_back(r.windowed);
+    end
+  endfunction
+
+  function automatic void monitor_output();
+    tone_record_t r;
+    int latency;
+    logic [95:0] expected;
+    bit expected_sym;
+
+    // At four lanes a tone's beats leave back to back while out_ready is high
+    if (lanes == 4 && out_beat > 0 && last_out_transfer == cycle - 1 && ready_run >= 4 && out_valid !== 1'b1)
+      fail($sformatf("gap inside output tone %0d at four lanes", expect_q.size() > 0 ? expect_q[0].tone : 0));
+
+    if (out_valid !== 1'b1) return;
+
+    if (probe_mode) begin
+      if (out_ready === 1'b1) probe_out.push_back({out_sym, out_tone, out_data});
+      return;
+    end
+
+    if (expect_q.size() == 0) begin
+      if (out_ready === 1'b1) fail($sformatf("output beat of tone %0d with no tone outstanding", out_tone));
+      return;
+    end
+
+    // Latency of the first beat offered
+    if (out_beat == 0 && !expect_q[0].offered) begin
+      expect_q[0].offered = 1;
+      expect_q[0].offer_cycle = cycle;
+      latency = int'(cycle - expect_q[0].accept_cycle);
+      if (expect_q[0].claim && last_ready_low < expect_q[0].accept_cycle) begin
+        latency_tones++;
+        if (latency > worst_latency) worst_latency = latency;
+        if (latency != nominal_latency)
+          fail($sformatf("tone %0d (admission %0d, %s) latency %0d cycles, expected %0d; out_ready last low %0d cycles before its first beat",
+                         expect_q[0].tone, expect_q[0].index, expect_q[0].windowed ? "windowed" : "passed",
+                         latency, nominal_latency, expect_q[0].accept_cycle - last_ready_low));
+      end
+    end
+
+    if (out_ready !== 1'b1) return;
+
+    // Beat against the model
+    r = expect_q[0];
+    expected = r.y[96*out_beat +: 96];
+    expected_sym = r.sym && out_beat == 0;
+    if (out_tone !== r.tone || out_sym !== expected_sym) begin
+      fail($sformatf("admission %0d beat %0d: tone %0d sym %b expected, tone %0d sym %b seen",
+                     r.index, out_beat, r.tone, expected_sym, out_tone, out_sym));
+    end else if (out_data !== expected) begin
+      for (int k = 0; k < 4; k++) begin
+        sample_t e;
+        sample_t g;
+        e = expected[24*k +: 24];
+        g = out_data[24*k +: 24];
+        if (e !== g) begin
+          fail($sformatf("tone %0d (admission %0d, %s) line %0d: expected I %0d Q %0d, got I %0d Q %0d",
+                         r.tone, r.index, r.windowed ? "windowed" : "passed", 4*out_beat + k,
+                         e.i, e.q, g.i, g.q));
+          break;
+        end
+      end
+    end
+    last_out_transfer = cycle;
+    out_beat++;
+    if (out_beat == 4) begin
+      out_beat = 0;
+      void'(expect_q.pop_front());
+      tones_checked++;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bus monitor
+
+  always @(posedge hclk) begin
+    if (judge_fabric) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        fail($sformatf("hreadyout or hresp unknown (%b %b)", ahb_hreadyout, ahb_hresp));
+      if (hresetn_sampled === 1'b0) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("bus outputs not at their reset values during hresetn");
+        bus_error_first = 0;
+      end else begin
+        if (bus_error_first && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1))
+          fail("ERROR response without its second cycle");
+        if (!bus_error_first && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+          fail("ERROR second cycle without the first");
+        if (!bus_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+          fail("wait state or ERROR with no transfer in its data phase");
+        bus_error_first = (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0);
+      end
+    end
+    if (bus_data_phase && ahb_hreadyout === 1'b1) bus_data_phase = 0;
+    if (ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1) bus_data_phase = 1;
+    if (hresetn !== 1'b1) bus_data_phase = 0;
+    hresetn_sampled = hresetn;
+  end
+
+  // ------------------------------------------------------------------
+  // Bus master
+
+  // Pipelined transfers, the next address phase overlapping the current data phase.
+  // A transfer that meets hresetn is abandoned, as the master would be reset too.
+  task automatic bus_execute(inout transfer_t t [$]);
+    int issue;
+    int data;
+    int waits;
+    bit first_error;
+    // Drive at once unless the next hclk edge is too close for the skewed drive to land before it
+    if ($realtime - hclk_edge > hclk_period - 0.2) @(posedge hclk);
+    issue = 0;
+    data = -1;
+    waits = 0;
+    first_error = 0;
+    forever begin
+      if (issue < t.size()) begin
+        ahb_hsel <= #(DRIVE_SKEW) 1'b1;
+        ahb_haddr <= #(DRIVE_SKEW) t[issue].addr;
+        ahb_htrans <= #(DRIVE_SKEW) t[issue].trans;
+        ahb_hwrite <= #(DRIVE_SKEW) t[issue].write;
+        ahb_hsize <= #(DRIVE_SKEW) t[issue].size;
+      end else begin
+        ahb_hsel <= #(DRIVE_SKEW) 1'b0;
+        ahb_htrans <= #(DRIVE_SKEW) HTRANS_IDLE;
+        ahb_hwrite <= #(DRIVE_SKEW) 1'b0;
+      end
+      if (data < 0 && issue >= t.size()) break;
+      @(posedge hclk);
+      if (hresetn !== 1'b1) begin
+        if (data >= 0) t[data].error = 1;
+        data = -1;
+        issue = t.size();
+        continue;
+      end
+      if (data >= 0) begin
+        if (ahb_hreadyout !== 1'b1) begin
+          // The first cycle of an ERROR response is not a wait state
+          if (ahb_hresp === 1'b1) first_error = 1;
+          else t[data].waits++;
+          if (t[data].waits > 200) begin
+            fail($sformatf("transfer at 0x%03h held for 200 cycles", t[data].addr));
+            data = -1;
+            issue = t.size();
+          end
+          continue;
+        end
+        t[data].error = (ahb_hresp === 1'b1);
+        t[data].rdata = ahb_hrdata;
+        if (first_error && ahb_hresp !== 1'b1) fail("ERROR response without its second cycle");
+        first_error = 0;
+        data = -1;
+      end
+      if (ahb_hready === 1'b1 && issue < t.size()) begin
+        if (t[issue].trans[1]) begin
+          data = issue;
+          ahb_hwdata <= #(DRIVE_SKEW) t[issue].write ? t[issue].wdata : 32'hDEAD_BEEF;
+        end
+        issue++;
+      end
+    end
+  endtask
+
+  // One process drives the bus, so the long transfer loop is built once;
+  // callers hand it a batch and wait for it to finish.
+  transfer_t bus_batch [$];
+  int bus_requested = 0;
+  int bus_finished = 0;
+
+  initial begin : bus_driver
+    forever begin
+      wait (bus_requested != bus_finished);
+      bus_execute(bus_batch);
+      bus_finished = bus_requested;
+    end
+  end
+
+  task automatic bus_run(inout transfer_t t [$]);
+    bus_batch = t;
+    bus_requested++;
+    wait (bus_finished == bus_requested);
+    t = bus_batch;
+  endtask
+
+  // One process serves single transfers and register accesses, so the
+  // transfer loop and the response checks are built once.
+  bit access_write;
+  logic [11:0] access_addr;
+  logic [31:0] access_wdata;
+  logic [2:0] access_size;
+  bit access_check;
+  bit access_expect_error;
+  logic [31:0] access_rdata;
+  bit access_error;
+  int access_waits;
+  int access_requested = 0;
+  int access_finished = 0;
+
+  initial begin : register_access
+    transfer_t t [$];
+    forever begin
+      wait (access_requested != access_finished);
+      t.delete();
+      t.push_back(make_transfer(access_write, access_addr, access_wdata, access_size));
+      bus_execute(t);
+      access_rdata = t[0].rdata;
+      access_error = t[0].error;
+      access_waits = t[0].waits;
+      if (access_check) check_access();
+      access_finished = access_requested;
+    end
+  end
+
+  task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                        input logic [2:0] size, input bit check, input bit expect_error);
+    wait (access_requested == access_finished);
+    access_write = write;
+    access_addr = addr;
+    access_wdata = wdata;
+    access_size = size;
+    access_check = check;
+    access_expect_error = expect_error;
+    access_requested++;
+    wait (access_finished == access_requested);
+  endtask
+
+  task automatic bus_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int waits,
+                              input logic [2:0] size = 3'd2);
+    access(write, addr, wdata, size, 0, 0);
+    rdata = access_rdata;
+    error = access_error;
+    waits = access_waits;
+  endtask
+
+  function automatic bit is_staged(logic [11:0] addr);
+    return addr == REG_STEP || addr == REG_INIT_COEF || addr == REG_INJECT_BANKS || addr == REG_INJECT_BITS ||
+           (addr >= REG_WIN_RANGE && addr < 12'h080 && addr[1:0] == 0);
+  endfunction
+
+  function automatic void update_staged(logic [11:0] addr, logic [31:0] data);
+    case (addr)
+      REG_STEP:         staged.step = data & STEP_MASK;
+      REG_INIT_COEF:    staged.init = data & INIT_MASK;
+      REG_INJECT_BANKS: staged.inject_banks = data & BANKS_MASK;
+      REG_INJECT_BITS:  staged.inject_bits = data & BITS_MASK;
+      default: begin
+        if (addr >= REG_WIN_RANGE && addr < 12'h080) begin
+          if (addr[2]) staged.base[(addr - 12'h040) >> 3] = data & BASE_MASK;
+          else staged.range[(addr - 12'h040) >> 3] = data & RANGE_MASK;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic logic [31:0] staged_value(logic [11:0] addr);
+    case (addr)
+      REG_STEP:         return staged.step;
+      REG_INIT_COEF:    return staged.init;
+      REG_INJECT_BANKS: return staged.inject_banks;
+      REG_INJECT_BITS:  return staged.inject_bits;
+      REG_COMMIT:       return 0;
+      default: begin
+        if (addr[2]) return staged.base[(addr - 12'h040) >> 3];
+        return staged.range[(addr - 12'h040) >> 3];
+      end
+    endcase
+  endfunction
+
+  function automatic void check_access();
+    if (access_write) begin
+      if (access_error != access_expect_error)
+        fail($sformatf("write 0x%08h to 0x%03h: %s response, expected %s", access_wdata, access_addr,
+                       access_error ? "ERROR" : "OKAY", access_expect_error ? "ERROR" : "OKAY"));
+      if (access_waits != 0) fail($sformatf("write to 0x%03h took %0d wait states", access_addr, access_waits));
+      if (!access_error && is_staged(access_addr)) update_staged(access_addr, access_wdata);
+    end else begin
+      if (access_error != access_expect_error)
+        fail($sformatf("read of 0x%03h: %s response, expected %s", access_addr,
+                       access_error ? "ERROR" : "OKAY", access_expect_error ? "ERROR" : "OKAY"));
+      if (access_waits != 0 && access_addr != REG_ECC_CORR && access_addr != REG_ECC_UNCORR)
+        fail($sformatf("read of 0x%03h took %0d wait states", access_addr, access_waits));
+    end
+  endfunction
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 0);
+    access(1, addr, data, 3'd2, 1, expect_error);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    access(0, addr, 0, 3'd2, 1, expect_error);
+    data = access_rdata;
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", addr, data, expected));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+    if (status[31:3] !== 0) fail($sformatf("STATUS unused bits set: 0x%08h", status));
+  endtask
+
+  // Counts as the model has them, once the pipeline is empty
+  task automatic check_counts();
+    logic [31:0] data;
+    reg_read(REG_ECC_CORR, data);
+    if (data !== 32'(rfi_model_pkg::ecc_corrected))
+      fail($sformatf("ECC_CORR reads %0d, expected %0d", data, rfi_model_pkg::ecc_corrected));
+    reg_read(REG_ECC_UNCORR, data);
+    if (data !== 32'(rfi_model_pkg::ecc_uncorrectable))
+      fail($sformatf("ECC_UNCORR reads %0d, expected %0d", data, rfi_model_pkg::ecc_uncorrectable));
+  endtask
+
+  task automatic wait_no_pending();
+    logic [31:0] status;
+    for (int i = 0; i < 400; i++) begin
+      read_status(status);
+      if (!status[0]) return;
+    end
+    fail("commit still pending after 400 STATUS reads");
+  endtask
+
+  // Core idle: no commit pending, no sweep, and in_ready high
+  task automatic wait_core_idle();
+    logic [31:0] status;
+    int i;
+    for (i = 0; i < 2000; i++) begin
+      read_status(status);
+      if (status[2:0] == 0) break;
+    end
+    if (i == 2000) fail($sformatf("STATUS stayed at 0x%0h", status));
+    for (i = 0; i < 10000; i++) begin
+      @(posedge clk);
+      if (in_ready === 1'b1) break;
+    end
+    if (i == 10000) fail("in_ready stayed low with the core idle");
+    @(posedge hclk);
+  endtask
+
+  task automatic write_config(input registers_t r);
+    reg_write(REG_STEP, r.step);
+    reg_write(REG_INIT_COEF, r.init);
+    reg_write(REG_INJECT_BANKS, r.inject_banks);
+    reg_write(REG_INJECT_BITS, r.inject_bits);
+    for (int w = 0; w < 8; w++) begin
+      reg_write(REG_WIN_RANGE + 12'(8*w), r.range[w]);
+      reg_write(REG_WIN_BASE + 12'(8*w), r.base[w]);
+    end
+  endtask
+
+  // COMMIT, kept clear of an in_sym beat so that the symbol it applies to is known
+  task automatic commit(input bit clear);
+    hold_sym = 1;
+    while (presenting_sym) @(posedge clk);
+    @(posedge hclk);
+    reg_write(REG_COMMIT, {30'd0, clear, 1'b1});
+    pend_valid = 1;
+    pend_cfg = to_config(staged);
+    pend_clear = clear;
+    pend_arrival = $realtime + commit_margin;
+    sym_release = pend_arrival;
+    hold_sym = 0;
+    if (clear && sweep_watch) sweep_limit = 4400;
+  endtask
+
+  task automatic configure(input registers_t r, input bit clear);
+    wait_no_pending();
+    write_config(r);
+    commit(clear);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  function automatic realtime fraction_of(realtime period);
+    return period * (0.08 + 0.84 * real'(rand32() % 1000) / 1000.0);
+  endfunction
+
+  // rst_n falls at a random point of a clk cycle and stays low for the minimum length
+  task automatic core_reset_pulse(input realtime extra = 0);
+    @(posedge clk);
+    #(fraction_of(clk_period));
+    rst_n = 1'b0;
+    #(core_reset_length + extra);
+    rst_n = 1'b1;
+    model_core_reset();
+  endtask
+
+  task automatic fabric_reset_pulse();
+    @(posedge hclk);
+    hresetn <= #(DRIVE_SKEW) 1'b0;
+    @(posedge hclk);
+    @(posedge hclk);
+    hresetn <= #(DRIVE_SKEW) 1'b1;
+    staged = reset_registers();
+  endtask
+
+  // After a core reset, STATUS tells whether a commit is still waiting for the core
+  task automatic settle_core_reset(input bit expect_no_pending = 0);
+    logic [31:0] status;
+    int i;
+    for (i = 0; i < 50; i++) begin
+      read_status(status);
+      if (!status[1]) break;
+    end
+    if (i == 50) fail("STATUS shows the core in reset long after rst_n rose");
+    // The two bits cross separately, so the sweep bit may follow a read later
+    for (i = 0; i < 4 && !status[2]; i++) read_status(status);
+    if (!status[2]) fail($sformatf("STATUS 0x%0h shows no sweep right after the core reset", status));
+    if (status[0]) begin
+      if (!pend_valid || expect_no_pending) fail("STATUS shows a commit pending that the bench does not expect");
+      pend_arrival = $realtime;
+      sym_release = $realtime;
+      if (pend_clear) sweep_limit = 4400;
+    end else begin
+      pend_valid = 0;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stimulus
+
+  // Line samples of one tone
+  //   0: uniform over the full range
+  //   1: ingress through per-tone couplings, plus noise
+  //   2: real ingress of 0.6 full scale on every line
+  //   3: strong ingress through per-tone couplings
+  function automatic int source_range(int low, int high);
+    return low + int'(next_random(source_rng) % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic [383:0] tone_samples(int kind, int tone);
+    logic [383:0] x;
+    int si;
+    int sq;
+    int amplitude;
+    amplitude = (kind == 3) ? 2000 : 1400;
+    si = source_range(-amplitude, amplitude);
+    sq = source_range(-amplitude, amplitude);
+    for (int l = 0; l < 16; l++) begin
+      int unsigned h;
+      int hi;
+      int hq;
+      int xi;
+      int xq;
+      h = mix(seed ^ 32'h5A5A_0000, 32'(tone * 16 + l));
+      hi = int'(signed'(h[11:0])) / 2;
+      hq = int'(signed'(h[27:16])) / 2;
+      case (kind)
+        0: begin
+          xi = source_range(-2048, 2047);
+          xq = source_range(-2048, 2047);
+        end
+        2: begin
+          xi = 1229;
+          xq = 0;
+        end
+        default: begin
+          xi = saturate12(((longint'(hi) * si - longint'(hq) * sq) >>> 10) + source_range(-24, 24));
+          xq = saturate12(((longint'(hi) * sq + longint'(hq) * si) >>> 10) + source_range(-24, 24));
+        end
+      endcase
+      x[24*l +: 24] = {12'(xq), 12'(xi)};
+    end
+    return x;
+  endfunction
+
+  // Samples are made by the source process, so that their generation is built once
+  function automatic void expand_tone(tone_request_t request);
+    logic [383:0] x;
+    beat_t beat;
+    x = tone_samples(request.kind, request.tone);
+    for (int j = 0; j < 4; j++) begin
+      beat.data = x[96*j +: 96];
+      beat.tone = 12'(request.tone);
+      beat.sym = request.sym && j == 0;
+      beat.idle_before = (j == 0) ? request.idle_before : (request.inner_gap > 0 ? source_range(0, request.inner_gap) : 0);
+      drive_q.push_back(beat);
+    end
+  endfunction
+
+  task automatic send_tone(input int tone, input bit sym, input int kind, input int idle_before = 0, input int inner_gap = 0);
+    tone_request_t request;
+    request.tone = tone;
+    request.sym = sym;
+    request.kind = kind;
+    request.idle_before = idle_before;
+    request.inner_gap = inner_gap;
+    tone_q.push_back(request);
+  endtask
+
+  // A symbol over tones first..last; idle cycles between tones up to max_idle
+  task automatic send_symbol(input int first, input int last, input int kind,
+                             input int max_idle = 0, input int inner_gap = 0, input int lead_idle = 0);
+    for (int t = first; t <= last; t++) begin
+      int idle;
+      idle = (t == first) ? lead_idle : (max_idle > 0 ? rand_range(0, max_idle) : 0);
+      send_tone(t, t == first, kind, idle, inner_gap);
+    end
+  endtask
+
+  task automatic send_tone_list(input int tones [$], input int kind, input int max_idle = 0, input int lead_idle = 0);
+    for (int i = 0; i < tones.size(); i++)
+      send_tone(tones[i], i == 0, kind, i == 0 ? lead_idle : (max_idle > 0 ? rand_range(0, max_idle) : 0));
+  endtask
+
+  // Every queued beat sent and every expected tone seen
+  task automatic wait_drained(input int limit = 60000);
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      if (drive_q.size() == 0 && tone_q.size() == 0 && !driver_busy && in_beat == 0 &&
+          (probe_mode ? probe_out.size() >= 4 * probe_in.size() : expect_q.size() == 0)) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("stream did not drain in %0d cycles: %0d beats queued, %0d tones outstanding, next tone %0d",
+                       limit, drive_q.size() + 4 * tone_q.size(), expect_q.size(), expect_q.size() > 0 ? expect_q[0].tone : -1));
+        drive_q.delete();
+        tone_q.delete();
+        expect_q.delete();
+        break;
+      end
+    end
+    repeat (64) @(posedge clk);
+    @(posedge hclk);
+  endtask
+
+  task automatic wait_queue_below(input int beats);
+    while (drive_q.size() + 4 * tone_q.size() > beats) @(posedge clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Probe: outputs compared with two candidate outcomes of a commit
+
+  task automatic probe_start();
+    probe_in.delete();
+    probe_out.delete();
+    probe_mode = 1;
+  endtask
+
+  function automatic string probe_compare(bit take, config_t c, bit clear);
+    bit taken;
+    taken = 0;
+    if (probe_out.size() != 4 * probe_in.size())
+      return $sformatf("%0d output beats for %0d tones", probe_out.size(), probe_in.size());
+    for (int i = 0; i < probe_in.size(); i++) begin
+      tone_record_t r;
+      r = probe_in[i];
+      if (take && !taken && r.sym) begin
+        apply_commit(c, clear);
+        taken = 1;
+      end
+      model_tone(active_cfg, r);
+      for (int j = 0; j < 4; j++) begin
+        logic [108:0] seen;
+        seen = probe_out[4*i + j];
+        if (seen !== {r.sym && j == 0, r.tone, r.y[96*j +: 96]})
+          return $sformatf("tone %0d beat %0d differs", r.tone, j);
+      end
+    end
+    return "";
+  endfunction
+
+  // Decide whether the commit c was taken at the probe's first in_sym tone
+  task automatic probe_resolve(input config_t c, input bit clear, output bit taken);
+    string not_taken_result;
+    string taken_result;
+    probe_mode = 0;
+    save_model();
+    not_taken_result = probe_compare(0, c, clear);
+    restore_model();
+    taken_result = probe_compare(1, c, clear);
+    taken = 1;
+    if (taken_result != "") begin
+      restore_model();
+      not_taken_result = probe_compare(0, c, clear);
+      taken = 0;
+      if (not_taken_result != "")
+        fail($sformatf("outputs fit neither outcome of the commit: taken (%s), not taken (%s)", taken_result, not_taken_result));
+    end
+    probe_in.delete();
+    probe_out.delete();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reset agent
+
+  // One process asserts the resets, so that the main sequence can run a bus
+  // transfer or a commit against a reset without forking.
+  bit      reset_core;
+  bit      reset_fabric;
+  int      reset_delay;
+  realtime reset_extra;
+  int      reset_requested = 0;
+  int      reset_finished = 0;
+
+  initial begin : reset_agent
+    realtime fall;
+    forever begin
+      wait (reset_requested != reset_finished);
+      repeat (reset_delay) @(posedge hclk);
+      if (reset_core) begin
+        #(fraction_of(hclk_period));
+        fall = $realtime;
+        rst_n = 1'b0;
+      end
+      if (reset_fabric) begin
+        if (reset_core) @(posedge hclk);
+        hresetn <= #(DRIVE_SKEW) 1'b0;
+        repeat (2) @(posedge hclk);
+        hresetn <= #(DRIVE_SKEW) 1'b1;
+        staged = reset_registers();
+      end
+      if (reset_core) begin
+        #(fall + core_reset_length + reset_extra - $realtime);
+        rst_n = 1'b1;
+        model_core_reset();
+      end
+      reset_finished = reset_requested;
+    end
+  end
+
+  // Start a reset delay hclk edges from now; the caller goes on at once
+  task automatic reset_start(input bit core, input bit fabric, input int delay, input realtime extra = 0);
+    wait (reset_requested == reset_finished);
+    reset_core = core;
+    reset_fabric = fabric;
+    reset_delay = delay;
+    reset_extra = extra;
+    reset_requested++;
+  endtask
+
+  task automatic reset_wait();
+    wait (reset_requested == reset_finished);
+  endtask
+
+  initial begin : watchdog
+    wait (clocks_set);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    finish();
+  end
+
+  // Release of the resets applied from time zero
+  initial begin : first_core_release
+    rst_n = 1'b0;
+    wait (clocks_set);
+    #(0.1 + core_reset_length);
+    rst_n = 1'b1;
+    model_core_reset();
+    judge_core = 1;
+  end
+
+  // Residual of windowed tones, for the strong-ingress case
+  bit residual_check = 0;
+  int residual_worst = 0;
+  int residual_beats = 0;
+
+  always @(posedge clk) begin
+    if (residual_check && out_valid === 1'b1 && out_ready === 1'b1) begin
+      residual_beats++;
+      if (out_tone < 24 || (out_tone >= 32 && out_tone < 48)) begin
+        for (int k = 0; k < 4; k++) begin
+          sample_t e;
+          e = out_data[24*k +: 24];
+          if (e.i > residual_worst) residual_worst = e.i;
+          if (-e.i > residual_worst) residual_worst = -e.i;
+          if (e.q > residual_worst) residual_worst = e.q;
+          if (-e.q > residual_worst) residual_worst = -e.q;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Start-up
+
+  // Both resets from time zero, at their minimum lengths
+  task automatic start_up();
+    logic [31:0] id;
+    repeat (2) @(posedge hclk);
+    hresetn <= #(DRIVE_SKEW) 1'b1;
+    judge_fabric = 1;
+    // First bus transfer in the first cycle after hresetn rises
+    reg_read(REG_ID, id);
+    wait (judge_core);
+    lanes = int'(id[3:0]);
+    if (id[31:4] !== 28'h5246491 || lanes < 2 || lanes > 4) begin
+      fail($sformatf("ID reads 0x%08h", id));
+      lanes = 4;
+    end
+    rows = (16 + lanes - 1) / lanes;
+    tone_cycles = rows > 4 ? rows : 4;
+    nominal_latency = (lanes == 4) ? 25 : (lanes == 3) ? 28 : 30;
+    $display("LANES %0d, %0d rows a pass, nominal latency %0d cycles", lanes, rows, nominal_latency);
+    settle_core_reset(1);
+    wait_core_idle();
+  endtask
+
+  task automatic finish();
+    if (latency_tones > 0) $display("FIGURE latency_cycles %0d", worst_latency);
+    $display("%0d tones checked, %0d with a latency claim", tones_checked, latency_tones);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Window sets
+
+  // Eight windows of 256 tones, one in each 512-tone stretch, covering addresses 0..2047
+  function automatic registers_t workload_windows();
+    registers_t r;
+    r = reset_registers();
+    for (int w = 0; w < 8; w++) begin
+      int first;
+      first = 512 * w + 64 + 16 * w;
+      r.range[w] = range_word(first, first + 255);
+      r.base[w] = base_word(256 * ((w + 3) % 8), 1);
+    end
+    r.step = 3;
+    return r;
+  endfunction
+
+  // Random disjoint windows inside tones 0..span-1
+  function automatic registers_t random_windows(int span, int max_width);
+    registers_t r;
+    int next_tone;
+    int next_base;
+    r = reset_registers();
+    next_tone = rand_range(0, 6);
+    next_base = rand_range(0, 2047);
+    for (int w = 0; w < 8; w++) begin
+      int width;
+      width = rand_range(1, max_width);
+      if (next_tone + width > span) break;
+      r.range[w] = range_word(next_tone, next_tone + width - 1);
+      r.base[w] = base_word(next_base, 1);
+      next_tone += width + rand_range(0, 6);
+      next_base = (next_base + width + rand_range(0, 40)) % 2048;
+    end
+    r.step = rand_range(0, 8);
+    return r;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // workload
+
+  task automatic run_workload();
+    registers_t r;
+    longint first_symbol;
+    longint second_symbol;
+    realtime idle_start;
+    int expected_symbol;
+    int bad;
+
+    r = workload_windows();
+    configure(r, 0);
+    wait_core_idle();
+
+    latency_claim = 1;
+    contiguous_rule = 1;
+    log_accepts = 1;
+    send_symbol(0, 4095, 1);
+    send_symbol(0, 4095, 1);
+    send_symbol(0, 15, 1);
+    wait_drained(200000);
+    log_accepts = 0;
+
+    // Per-tone cycles and symbol cycles
+    expected_symbol = 2048 * rows + 2048 * 4;
+    if (accept_log.size() != 2 * 4096 + 16) begin
+      fail($sformatf("%0d tones admitted, expected %0d", accept_log.size(), 2 * 4096 + 16));
+    end else begin
+      bad = 0;
+      for (int i = 0; i < 2 * 4096; i++) begin
+        int spacing;
+        int expected;
+        spacing = int'(accept_log[i + 1] - accept_log[i]);
+        expected = windowed_log[i] ? tone_cycles : 4;
+        if (spacing != expected) begin
+          bad++;
+          if (bad <= 5)
+            fail($sformatf("tone %0d of symbol %0d (%s) took %0d cycles, expected %0d", i % 4096, i / 4096,
+                           windowed_log[i] ? "windowed" : "passed", spacing, expected));
+        end
+      end
+      if (bad > 0) fail($sformatf("%0d tones off their cycle count", bad));
+      first_symbol = accept_log[4096] - accept_log[0];
+      second_symbol = accept_log[8192] - accept_log[4096];
+      $display("FIGURE symbol_cycles %0d", second_symbol);
+      $display("FIGURE load_start_ns %0.3f", accept_time_log[4096]);
+      $display("FIGURE load_end_ns %0.3f", accept_time_log[8192]);
+      if (first_symbol != expected_symbol || second_symbol != expected_symbol)
+        fail($sformatf("symbols took %0d and %0d cycles, expected %0d", first_symbol, second_symbol, expected_symbol));
+    end
+
+    // Idle stretch with no input
+    @(posedge clk);
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    repeat (29375 + 25) @(posedge clk);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    if (out_valid !== 1'b0) fail("out_valid high in the idle stretch");
+  endtask
+
+  // ------------------------------------------------------------------
+  // windows
+
+  task automatic run_windows();
+    registers_t r;
+    int tones [$];
+
+    // Fixed set: widths 1 to 32, a window wrapping past address 2047, priority by window number,
+    // an empty range, a window ending at tone 4095, and one disabled
+    r = reset_registers();
+    r.range[0] = range_word(10, 10);       r.base[0] = base_word(4, 1);
+    r.range[1] = range_word(12, 13);       r.base[1] = base_word(8, 1);
+    r.range[2] = range_word(17, 19);       r.base[2] = base_word(16, 1);
+    r.range[3] = range_word(24, 28);       r.base[3] = base_word(24, 1);
+    r.range[4] = range_word(30, 37);       r.base[4] = base_word(2044, 1);
+    r.range[5] = range_word(14, 61);       r.base[5] = base_word(100, 1);
+    r.range[6] = range_word(4064, 4095);   r.base[6] = base_word(1000, 1);
+    r.range[7] = range_word(300, 200);     r.base[7] = base_word(1500, 1);
+    r.step = 2;
+    configure(r, 0);
+    wait_core_idle();
+
+    latency_claim = 1;
+    contiguous_rule = 1;
+    for (int t = 0; t < 64; t++) tones.push_back(t);
+    tones.push_back(200);
+    tones.push_back(250);
+    tones.push_back(300);
+    for (int t = 4060; t < 4096; t++) tones.push_back(t);
+    for (int s = 0; s < 4; s++) send_tone_list(tones, 1, 40);
+    wait_drained();
+
+    // Spacing sweep: windowed pairs separated by every idle count from 0 to 47
+    for (int gap = 0; gap < 48; gap++) begin
+      send_tone(10, gap == 0, 1, 0);
+      send_tone(12, 0, 1, gap);
+      send_tone(13, 0, 1, 0);
+      send_tone(40, 0, 1, gap % 7);
+      for (int t = 41; t < 56; t++) send_tone(t, 0, 1, gap % 3);
+    end
+    wait_drained();
+
+    // Random disjoint sets, some windows then disabled without a clear
+    for (int set = 0; set < 3; set++) begin
+      r = random_windows(400, 40);
+      if (set == 2) begin
+        r.base[1][31] = 1'b0;
+        r.base[4][31] = 1'b0;
+      end
+      configure(r, set == 1);
+      for (int s = 0; s < 2; s++) send_symbol(0, 399, 1, 30);
+      wait_drained();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // backpressure
+
+  task automatic run_backpressure();
+    registers_t r;
+    contiguous_rule = 0;
+    latency_claim = 0;
+    ready_mode = 1;
+    ready_percent = 70;
+    for (int round = 0; round < 6; round++) begin
+      r = random_windows(256, 48);
+      if (round == 0) configure(r, 1);
+      else begin
+        // Commit while the previous symbol is still in flight
+        wait_queue_below(rand_range(0, 40));
+        configure(r, round % 3 == 0);
+      end
+      for (int s = 0; s < 3; s++) send_symbol(0, rand_range(16, 255), 1, 6, (round % 2) ? 3 : 0);
+    end
+    wait_drained();
+    ready_mode = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // overlap
+
+  task automatic run_overlap();
+    registers_t r;
+    int tones [$];
+    r = reset_registers();
+    r.range[0] = range_word(100, 103);  r.base[0] = base_word(0, 1);
+    r.range[1] = range_word(104, 107);  r.base[1] = base_word(0, 1);
+    r.range[2] = range_word(108, 115);  r.base[2] = base_word(2, 1);
+    r.range[3] = range_word(116, 119);  r.base[3] = base_word(2047, 1);
+    r.step = 1;
+    configure(r, 0);
+    wait_core_idle();
+    contiguous_rule = 1;
+    latency_claim = 0;
+
+    // One-tone symbols on one address, back to back
+    for (int i = 0; i < 12; i++) begin
+      tones = {100 + (i % 2) * 4};
+      send_tone_list(tones, 1);
+    end
+    wait_drained();
+
+    // Short symbols over overlapping ranges, with and without stalls
+    for (int i = 0; i < 60; i++) begin
+      int length;
+      if (i == 30) ready_mode = 1;
+      ready_percent = 80;
+      length = rand_range(1, 15);
+      tones.delete();
+      for (int k = 0; k < length; k++) tones.push_back(rand_range(98, 121));
+      send_tone_list(tones, 3, 2);
+    end
+    wait_drained();
+    ready_mode = 0;
+
+    // The same tone twice in one symbol
+    tones = {100, 104, 100, 104, 101, 105, 116, 108, 117, 109};
+    for (int i = 0; i < 4; i++) send_tone_list(tones, 1);
+    wait_drained();
+  endtask
+
+  // ------------------------------------------------------------------
+  // stalls
+
+  task automatic run_stalls();
+    registers_t r;
+    r = reset_registers();
+    for (int w = 0; w < 4; w++) begin
+      r.range[w] = range_word(128 * w + 32, 128 * w + 95);
+      r.base[w] = base_word(64 * w, 1);
+    end
+    configure(r, 0);
+    wait_core_idle();
+    latency_claim = 1;
+    contiguous_rule = 1;
+
+    // Continuous input, no stalls
+    send_symbol(0, 511, 1);
+    send_symbol(0, 511, 1);
+    wait_drained();
+
+    // Three cycles low just after the first beat of every eighth tone, then of every third tone
+    ready_mode = 2;
+    stall_length = 3;
+    stall_every = 8;
+    send_symbol(0, 511, 1);
+    send_symbol(0, 511, 1);
+    wait_drained();
+    stall_every = 3;
+    send_symbol(0, 511, 1);
+    wait_drained();
+
+    // Stalls of one to eight cycles at random tones
+    ready_mode = 3;
+    send_symbol(0, 511, 1);
+    send_symbol(0, 511, 1);
+    wait_drained();
+
+    // Stalls again with gaps between tones
+    send_symbol(0, 511, 1, 12);
+    wait_drained();
+    ready_mode = 0;
+    send_symbol(0, 511, 1);
+    wait_drained();
+  endtask
+
+  // ------------------------------------------------------------------
+  // commit
+
+  task automatic run_commit();
+    registers_t a;
+    registers_t b;
+    logic [31:0] status;
+    logic [31:0] data;
+
+    a = reset_registers();
+    a.range[0] = range_word(8, 39);    a.base[0] = base_word(300, 1);
+    a.range[1] = range_word(64, 95);   a.base[1] = base_word(400, 1);
+    a.range[2] = range_word(100, 127); a.base[2] = base_word(500, 1);
+    a.step = 2;
+    configure(a, 0);
+    wait_core_idle();
+    latency_claim = 1;
+    contiguous_rule = 1;
+
+    // Step change committed in the last cycles of a symbol
+    send_symbol(0, 127, 1);
+    send_symbol(0, 127, 1);
+    b = a;
+    b.step = 7;
+    b.init = {16'hF000, 16'h1800};
+    wait_no_pending();
+    write_config(b);
+    wait_queue_below(4 * 4);
+    commit(0);
+    send_symbol(0, 127, 1);
+    send_symbol(0, 127, 1);
+    wait_drained();
+
+    // Commit during a pause inside a symbol: it waits for the next in_sym tone
+    send_symbol(0, 63, 1);
+    wait_drained();
+    b.step = 1;
+    b.range[2] = range_word(100, 110);
+    configure(b, 0);
+    repeat (100) @(posedge clk);
+    read_status(status);
+    if (!status[0]) fail("commit not pending during a pause inside a symbol");
+    for (int t = 64; t < 128; t++) send_tone(t, 0, 1);
+    send_symbol(0, 127, 1);
+    send_symbol(0, 127, 1);
+    wait_drained();
+
+    // Commit with clear and a new initial value during the sweep of a core reset
+    core_reset_pulse();
+    repeat (50) @(posedge hclk);
+    read_status(status);
+    if (!status[2]) fail("no sweep running after the core reset");
+    b = reset_registers();
+    b.range[0] = range_word(0, 2047);
+    b.base[0] = base_word(0, 1);
+    b.init = {16'h0C00, 16'hE800};
+    b.step = 5;
+    write_config(b);
+    commit(1);
+    read_status(status);
+    if (!status[2]) fail("sweep ended before the commit was written");
+    wait_core_idle();
+    send_symbol(0, 2047, 1);
+    wait_drained(40000);
+
+    // Commit with clear during the sweep of another commit with clear
+    b.init = {16'h0400, 16'h2400};
+    configure(b, 1);
+    send_symbol(0, 47, 1);
+    repeat (400) @(posedge clk);
+    read_status(status);
+    if (!status[2]) fail("no sweep running after a commit with clear");
+    b.init = {16'hFC00, 16'h1000};
+    b.range[0] = range_word(0, 40);
+    configure(b, 1);
+    send_symbol(0, 47, 1);
+    send_symbol(0, 47, 1);
+    wait_drained();
+
+    // Clear sweep against the previous symbol's last tones, on addresses 0 and 28
+    for (int variant = 0; variant < 2; variant++) begin
+      b = reset_registers();
+      b.range[0] = range_word(48, 63);
+      b.base[0] = base_word(variant == 0 ? 2033 : 13, 1);
+      b.range[1] = range_word(16, 31);
+      b.base[1] = base_word(variant == 0 ? 100 : 1900, 1);
+      b.step = 3;
+      configure(b, 0);
+      send_symbol(0, 63, 1);
+      send_symbol(0, 63, 1);
+      b.init = (variant == 0) ? {16'h1400, 16'h0800} : {16'hEC00, 16'hF400};
+      wait_queue_below(63 * 4);
+      wait_no_pending();
+      write_config(b);
+      wait_queue_below(40 * 4);
+      commit(1);
+      send_symbol(0, 63, 1);
+      send_symbol(0, 63, 1);
+      wait_drained();
+    end
+
+    // Reads while a commit is pending return the staged values
+    send_symbol(0, 31, 1);
+    wait_drained();
+    b.step = 9;
+    configure(b, 0);
+    reg_read(REG_STEP, data);
+    if (data !== 32'd9) fail($sformatf("STEP reads %0d while its commit is pending", data));
+    send_symbol(0, 31, 1);
+    wait_drained();
+  endtask
+
+  // ------------------------------------------------------------------
+  // registers
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    registers_t r;
+    transfer_t t [$];
+    logic [11:0] unmapped [$];
+
+    // Reset values
+    reg_expect(REG_ID, {28'h5246491, 4'(lanes)});
+    reg_expect(REG_STATUS, 0);
+    reg_expect(REG_COMMIT, 0);
+    reg_expect(REG_STEP, STEP_RESET);
+    reg_expect(REG_INIT_COEF, INIT_RESET);
+    reg_expect(REG_INJECT_BANKS, 0);
+    reg_expect(REG_INJECT_BITS, 0);
+    reg_expect(REG_ECC_CORR, 0);
+    reg_expect(REG_ECC_UNCORR, 0);
+    for (int w = 0; w < 8; w++) begin
+      reg_expect(REG_WIN_RANGE + 12'(8*w), 0);
+      reg_expect(REG_WIN_BASE + 12'(8*w), 0);
+    end
+
+    // Every staged register, unused bits ignored
+    for (int pass = 0; pass < 3; pass++) begin
+      logic [11:0] addresses [$];
+      addresses = {REG_STEP, REG_INIT_COEF, REG_INJECT_BANKS, REG_INJECT_BITS};
+      for (int w = 0; w < 16; w++) addresses.push_back(REG_WIN_RANGE + 12'(4*w));
+      foreach (addresses[i]) reg_write(addresses[i], pass == 0 ? 32'hFFFF_FFFF : rand32());
+      foreach (addresses[i]) reg_expect(addresses[i], staged_value(addresses[i]));
+    end
+
+    // Read-only registers
+    reg_write(REG_ID, 32'h0, 1);
+    reg_write(REG_STATUS, 32'h7, 1);
+    reg_write(REG_ECC_CORR, 32'h55, 1);
+    reg_write(REG_ECC_UNCORR, 32'h55, 1);
+    reg_expect(REG_ID, {28'h5246491, 4'(lanes)});
+    reg_expect(REG_ECC_CORR, 0);
+
+    // Addresses outside the map
+    unmapped = {12'h01C, 12'h028, 12'h02C, 12'h030, 12'h038, 12'h03C, 12'h080, 12'h084, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, 1);
+      reg_write(unmapped[i], 32'hFFFF_FFFF, 1);
+    end
+
+    // Sizes other than a word, and unaligned addresses
+    for (int size = 0; size < 8; size++) begin
+      bit error;
+      int waits;
+      if (size == 2) continue;
+      bus_transfer(1, REG_STEP, 32'hA, data, error, waits, 3'(size));
+      if (!error) fail($sformatf("write with hsize %0d not answered with ERROR", size));
+      bus_transfer(0, REG_INIT_COEF, 0, data, error, waits, 3'(size));
+      if (!error) fail($sformatf("read with hsize %0d not answered with ERROR", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      reg_write(REG_STEP + 12'(offset), 32'hB, 1);
+      reg_read(REG_INIT_COEF + 12'(offset), data, 1);
+    end
+    reg_expect(REG_STEP, staged.step);
+
+    // IDLE and BUSY transfers, and a transfer without hsel, change nothing
+    t.delete();
+    t.push_back(make_transfer(1, REG_STEP, 32'h1, 3'd2, HTRANS_IDLE));
+    t.push_back(make_transfer(1, REG_STEP, 32'h2, 3'd2, HTRANS_BUSY));
+    bus_run(t);
+    @(posedge hclk);
+    ahb_hsel <= #(DRIVE_SKEW) 1'b0;
+    ahb_haddr <= #(DRIVE_SKEW) REG_STEP;
+    ahb_htrans <= #(DRIVE_SKEW) HTRANS_NONSEQ;
+    ahb_hwrite <= #(DRIVE_SKEW) 1'b1;
+    ahb_hsize <= #(DRIVE_SKEW) 3'd2;
+    @(posedge hclk);
+    ahb_htrans <= #(DRIVE_SKEW) HTRANS_IDLE;
+    ahb_hwrite <= #(DRIVE_SKEW) 1'b0;
+    ahb_hwdata <= #(DRIVE_SKEW) 32'h3;
+    @(posedge hclk);
+    reg_expect(REG_STEP, staged.step);
+
+    // An address phase held by another slave's wait state is taken only when hready rises
+    @(posedge hclk);
+    other_slave_ready <= #(DRIVE_SKEW) 1'b0;
+    ahb_hsel <= #(DRIVE_SKEW) 1'b1;
+    ahb_haddr <= #(DRIVE_SKEW) REG_STEP;
+    ahb_htrans <= #(DRIVE_SKEW) HTRANS_NONSEQ;
+    ahb_hwrite <= #(DRIVE_SKEW) 1'b1;
+    ahb_hsize <= #(DRIVE_SKEW) 3'd2;
+    ahb_hwdata <= #(DRIVE_SKEW) 32'h7;
+    repeat (3) @(posedge hclk);
+    other_slave_ready <= #(DRIVE_SKEW) 1'b1;
+    @(posedge hclk);
+    ahb_hsel <= #(DRIVE_SKEW) 1'b0;
+    ahb_htrans <= #(DRIVE_SKEW) HTRANS_IDLE;
+    ahb_hwrite <= #(DRIVE_SKEW) 1'b0;
+    ahb_hwdata <= #(DRIVE_SKEW) 32'h6;
+    @(posedge hclk);
+    staged.step = 6;
+    reg_expect(REG_STEP, 6);
+
+    // Back-to-back transfers, an ERROR among them
+    t.delete();
+    t.push_back(make_transfer(1, REG_STEP, 32'h5));
+    t.push_back(make_transfer(0, REG_STEP));
+    t.push_back(make_transfer(1, REG_INIT_COEF, 32'h1234_5678));
+    t.push_back(make_transfer(0, REG_INIT_COEF));
+    t.push_back(make_transfer(1, 12'h030, 32'h1));
+    t.push_back(make_transfer(1, REG_WIN_BASE + 12'd8, 32'h8000_0123));
+    t.push_back(make_transfer(0, REG_WIN_BASE + 12'd8));
+    t.push_back(make_transfer(0, REG_ID));
+    bus_run(t);
+    if (t[0].error || t[1].error || t[2].error || t[3].error || !t[4].error || t[5].error || t[6].error || t[7].error)
+      fail("responses of back-to-back transfers");
+    if (t[1].rdata !== 32'h5 || t[3].rdata !== 32'h1234_5678 || t[6].rdata !== 32'h8000_0123 || t[7].rdata !== {28'h5246491, 4'(lanes)})
+      fail($sformatf("back-to-back reads returned 0x%0h 0x%0h 0x%0h 0x%0h", t[1].rdata, t[3].rdata, t[6].rdata, t[7].rdata));
+    update_staged(REG_STEP, 32'h5);
+    update_staged(REG_INIT_COEF, 32'h1234_5678);
+    update_staged(REG_WIN_BASE + 12'd8, 32'h8000_0123);
+
+    // COMMIT with bit 0 clear does nothing
+    reg_write(REG_COMMIT, 32'h2);
+    read_status(status);
+    if (status[0]) fail("COMMIT with bit 0 clear started a commit");
+
+    // A pending commit refuses staged writes and COMMIT
+    r = reset_registers();
+    r.range[0] = range_word(4, 11);
+    r.base[0] = base_word(0, 1);
+    configure(r, 0);
+    wait_core_idle();
+    contiguous_rule = 1;
+    latency_claim = 1;
+    send_symbol(0, 31, 1);
+    wait_drained();
+    r.step = 8;
+    r.range[0] = range_word(4, 20);
+    configure(r, 0);
+    read_status(status);
+    if (!status[0]) fail("STATUS shows no commit pending");
+    reg_write(REG_STEP, 32'h1, 1);
+    reg_write(REG_INIT_COEF, 32'h1, 1);
+    reg_write(REG_INJECT_BANKS, 32'h1, 1);
+    reg_write(REG_INJECT_BITS, 32'h1, 1);
+    reg_write(REG_WIN_RANGE + 12'd16, 32'h1, 1);
+    reg_write(REG_WIN_BASE + 12'd56, 32'h1, 1);
+    reg_write(REG_COMMIT, 32'h1, 1);
+    reg_write(REG_COMMIT, 32'h0, 1);
+    reg_expect(REG_STEP, 8);
+    reg_expect(REG_WIN_RANGE, range_word(4, 20));
+    reg_expect(REG_WIN_RANGE + 12'd16, staged.range[2]);
+    reg_expect(REG_ECC_CORR, 0);
+    send_symbol(0, 31, 1);
+    wait_drained();
+    wait_no_pending();
+    reg_write(REG_STEP, 32'h2);
+    reg_expect(REG_STEP, 2);
+
+    // A staged change without a commit does not reach the core
+    reg_write(REG_WIN_BASE, base_word(0, 0));
+    send_symbol(0, 31, 1);
+    wait_drained();
+
+    // STATUS and count reads during a long core reset and during the sweep
+    reset_start(1, 0, 0, 40.0 * hclk_period);
+    repeat (10) @(posedge hclk);
+    read_status(status);
+    if (status !== 32'h2) fail($sformatf("STATUS reads 0x%0h during a core reset", status));
+    reg_read(REG_ECC_CORR, data, 1);
+    reg_read(REG_ECC_UNCORR, data, 1);
+    reg_expect(REG_STEP, 2);
+    reset_wait();
+    settle_core_reset(1);
+    reg_expect(REG_ECC_CORR, 0);
+    wait_core_idle();
+    reg_expect(REG_STATUS, 0);
+
+    // Count reads hold the bus for a bounded number of wait states
+    begin
+      bit error;
+      int waits;
+      bus_transfer(0, REG_ECC_UNCORR, 0, data, error, waits);
+      if (error || waits < 1 || waits > 40) fail($sformatf("count read: error %b after %0d wait states", error, waits));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // ecc
+
+  task automatic ecc_symbol();
+    send_symbol(0, 63, 1, 0, 0, 96);
+  endtask
+
+  task automatic ecc_step(input logic [15:0] banks, input logic [14:0] bits, input string label);
+    registers_t r;
+    r = staged;
+    r.inject_banks = {16'd0, banks};
+    r.inject_bits = {17'd0, bits};
+    configure(r, 0);
+    ecc_symbol();
+    ecc_symbol();
+    wait_drained();
+    check_counts();
+    $display("%s: corrected %0d, uncorrectable %0d", label, rfi_model_pkg::ecc_corrected, rfi_model_pkg::ecc_uncorrectable);
+  endtask
+
+  task automatic run_ecc();
+    registers_t r;
+    r = reset_registers();
+    r.range[0] = range_word(0, 31);
+    r.base[0] = base_word(0, 1);
+    r.range[1] = range_word(40, 47);
+    r.base[1] = base_word(1000, 1);
+    r.step = 4;
+    configure(r, 0);
+    wait_core_idle();
+    contiguous_rule = 1;
+    latency_claim = 1;
+    ecc_symbol();
+    wait_drained();
+    check_counts();
+
+    // Injections arm at a commit; symbols start after an idle stretch so that no earlier
+    // write-back is still in flight when the commit is taken
+    ecc_step(16'h0208, {1'b0, 6'd0, 1'b0, 1'b1, 6'd5}, "two banks, one bit");
+    ecc_step(16'hFFFF, {1'b1, 6'd17, 1'b0, 1'b1, 6'd5}, "all banks, two bits");
+    ecc_step(16'h0003, {1'b0, 6'd0, 1'b0, 1'b1, 6'd38}, "parity bit");
+    ecc_step(16'h0030, {1'b0, 6'd0, 1'b0, 1'b1, 6'd33}, "check bit");
+    ecc_step(16'h0400, {1'b0, 6'd0, 1'b0, 1'b1, 6'd45}, "bit above 38");
+    ecc_step(16'h8000, {1'b1, 6'd63, 1'b0, 1'b1, 6'd2}, "bit 2 and bit 63");
+    ecc_step(16'h1001, {1'b1, 6'd31, 1'b0, 1'b1, 6'd32}, "data and check bit");
+    ecc_step(16'h0000, {1'b1, 6'd1, 1'b0, 1'b1, 6'd2}, "no bank chosen");
+
+    // Uncorrectable words take the tone's own initial value
+    r = staged;
+    r.init = {16'hF400, 16'h1C00};
+    r.inject_banks = 32'h0000_00F0;
+    r.inject_bits = {17'd0, 1'b1, 6'd0, 1'b0, 1'b1, 6'd12};
+    configure(r, 0);
+    ecc_symbol();
+    ecc_symbol();
+    wait_drained();
+    check_counts();
+
+    // Injection by a sweep: the first word that each armed bank writes, read back by a full pass
+    r = staged;
+    r.range[0] = range_word(0, 2047);
+    r.base[0] = base_word(0, 1);
+    r.range[1] = 0;
+    r.base[1] = 0;
+    r.inject_banks = 32'h0000_FFFF;
+    r.inject_bits = {17'd0, 1'b0, 6'd0, 1'b0, 1'b1, 6'd20};
+    configure(r, 1);
+    send_symbol(0, 2047, 1, 0, 0, 96);
+    wait_drained(40000);
+    check_counts();
+  endtask
+
+  // ------------------------------------------------------------------
+  // renorm
+
+  task automatic run_renorm();
+    registers_t r;
+    logic [31:0] inits [$];
+    r = reset_registers();
+    r.range[0] = range_word(0, 23);
+    r.base[0] = base_word(0, 1);
+    r.range[1] = range_word(32, 47);
+    r.base[1] = base_word(64, 1);
+    contiguous_rule = 1;
+    latency_claim = 1;
+
+    // Initial values at, below and above one half, in I and in Q
+    inits = {{16'h0000, 16'h4000}, {16'h0000, 16'h3FFF}, {16'h0000, 16'h7FFF}, {16'h0000, 16'hC000},
+             {16'h0000, 16'hC001}, {16'h4000, 16'h0000}, {16'hBFFF, 16'h0100}, {16'h0000, 16'h8000},
+             {16'h7FFF, 16'h7FFF}};
+    foreach (inits[i]) begin
+      r.init = inits[i];
+      r.step = (i % 2) ? 0 : 3;
+      configure(r, 1);
+      for (int s = 0; s < 3; s++) send_symbol(0, 63, i % 3 == 0 ? 3 : 1);
+      wait_drained();
+    end
+
+    // Coefficients that grow through one half while the tone adapts
+    r.init = {16'h0000, 16'h3E00};
+    r.step = 0;
+    configure(r, 1);
+    for (int s = 0; s < 6; s++) send_symbol(0, 47, 3);
+    wait_drained();
+
+    // Real ingress of 0.6 full scale on all lines, coefficients halved to 0.25
+    r.init = {16'h0000, 16'h4000};
+    r.step = 15;
+    configure(r, 1);
+    residual_worst = 0;
+    residual_beats = 0;
+    residual_check = 1;
+    send_symbol(0, 63, 2);
+    send_symbol(0, 63, 2);
+    wait_drained();
+    residual_check = 0;
+    $display("strong ingress residual: %0d LSB at most over %0d beats", residual_worst, residual_beats);
+    if (residual_beats != 2 * 64 * 4) fail($sformatf("%0d beats seen in the strong-ingress symbols", residual_beats));
+    if (residual_worst > 4) fail($sformatf("strong ingress left a residual of %0d LSB", residual_worst));
+  endtask
+
+  // ------------------------------------------------------------------
+  // core_reset
+
+  // Traffic that a core reset interrupts, the source holding whatever beat it has
+  task automatic core_reset_mid_traffic(input int tones_before, input realtime extra);
+    registers_t r;
+    r = reset_registers();
+    r.range[0] = range_word(4, 60);
+    r.base[0] = base_word(rand_range(0, 1900), 1);
+    r.step = 3;
+    configure(r, 0);
+    send_symbol(0, 63, 1);
+    send_symbol(0, 63, 1);
+    send_symbol(0, 63, 1);
+    while (tone_count < tones_before) @(posedge clk);
+    // Line the fall up with a chosen beat on the input
+    repeat (rand_range(0, 3)) @(posedge clk);
+    core_reset_pulse(extra);
+    settle_core_reset();
+    // The source resumes mid-tone; the block discards up to the next in_sym beat
+    configure(r, 1);
+    send_symbol(0, 63, 1);
+    send_symbol(0, 63, 1);
+    wait_drained();
+  endtask
+
+  // Commit between the clocks, rst_n falling in cycle k of it; the in_sym tone that takes it follows at once
+  task automatic core_reset_in_commit(input int k, input bit both);
+    registers_t r;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    r = reset_registers();
+    r.range[0] = range_word(2, 13);
+    r.base[0] = base_word(100 + 16 * k, 1);
+    r.init = {16'(k * 256), 16'h1C00};
+    r.step = 4'(k % 8);
+    send_symbol(0, 15, 1);
+    wait_drained();
+    write_config(r);
+    hold_sym = 1;
+    @(posedge hclk);
+    reset_start(1, both, k);
+    bus_transfer(1, REG_COMMIT, {30'd0, k[0], 1'b1}, data, error, waits);
+    if (!both && error) fail("COMMIT answered with ERROR");
+    pend_valid = 1;
+    pend_cfg = to_config(staged);
+    pend_clear = k[0];
+    pend_arrival = $realtime + commit_margin;
+    sym_release = pend_arrival;
+    hold_sym = 0;
+    send_symbol(0, 15, 1);
+    reset_wait();
+    if (both) pend_valid = 0;
+    // The rest of the symbol is discarded or kept, depending on where the reset caught it
+    settle_core_reset(both);
+    wait_drained();
+    wait_core_idle();
+  endtask
+
+  // Count read, rst_n falling in cycle k of its snapshot
+  task automatic core_reset_in_count_read(input int k, input bit both);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int unsigned count_before;
+    count_before = rfi_model_pkg::ecc_corrected;
+    @(posedge hclk);
+    reset_start(1, both, k);
+    bus_transfer(0, REG_ECC_CORR, 0, data, error, waits);
+    if (!both && !error && data !== 32'(count_before) && data !== 0)
+      fail($sformatf("count read across a core reset returned %0d, expected %0d or 0", data, count_before));
+    reset_wait();
+    if (both) pend_valid = 0;
+    // Count read in the first cycle after rst_n rises
+    bus_transfer(0, REG_ECC_UNCORR, 0, data, error, waits);
+    if (!error && data !== 0) fail($sformatf("count read just after the core reset returned %0d", data));
+    settle_core_reset(1);
+    reg_expect(REG_ECC_CORR, 0);
+    wait_core_idle();
+  endtask
+
+  // Corrected errors on record before a reset, so that a count read has something to lose
+  task automatic load_counts();
+    registers_t r;
+    r = reset_registers();
+    r.range[0] = range_word(0, 7);
+    r.base[0] = base_word(0, 1);
+    r.inject_banks = 32'h0000_0011;
+    r.inject_bits = {17'd0, 1'b0, 6'd0, 1'b0, 1'b1, 6'd9};
+    configure(r, 0);
+    send_symbol(0, 15, 1);
+    send_symbol(0, 15, 1, 0, 0, 96);
+    wait_drained();
+    check_counts();
+  endtask
+
+  task automatic run_core_reset();
+    contiguous_rule = 1;
+    latency_claim = 1;
+
+    // Mid-traffic, with a beat on each stream
+    note("core reset mid-traffic");
+    for (int i = 0; i < 5; i++) core_reset_mid_traffic(tone_count + rand_range(20, 120), i == 4 ? 3.0 * hclk_period : 0);
+
+    // In each cycle of a commit transfer
+    for (int k = 0; k < 13; k++) begin
+      note($sformatf("core reset %0d cycles into a commit", k));
+      core_reset_in_commit(k, 0);
+    end
+
+    // In each cycle of a count snapshot
+    for (int k = 0; k < 16; k++) begin
+      load_counts();
+      note($sformatf("core reset %0d cycles into a count read", k));
+      core_reset_in_count_read(k, 0);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // fabric_reset
+
+  task automatic run_fabric_reset();
+    registers_t a;
+    registers_t b;
+    logic [31:0] data;
+    bit taken;
+    bit error;
+    int waits;
+    transfer_t t [$];
+
+    a = reset_registers();
+    a.range[0] = range_word(0, 31);
+    a.base[0] = base_word(0, 1);
+    a.step = 2;
+    configure(a, 0);
+    wait_core_idle();
+    contiguous_rule = 1;
+    latency_claim = 1;
+
+    // Mid-traffic: the core keeps its configuration, and the first transfer after each reset is served
+    for (int i = 0; i < 4; i++) begin
+      send_symbol(0, 63, 1);
+      send_symbol(0, 63, 1);
+      repeat (rand_range(20, 200)) @(posedge clk);
+      fabric_reset_pulse();
+      reg_write(REG_STEP, 32'(i + 9));
+      reg_expect(REG_STEP, 32'(i + 9));
+      reg_expect(REG_WIN_BASE, 0);
+      reg_expect(REG_STATUS, 0);
+      wait_drained();
+    end
+
+    // In each cycle of a commit transfer, then the active configuration checked
+    for (int k = 0; k < 14; k++) begin
+      b = reset_registers();
+      b.range[0] = range_word(16 + k, 40);
+      b.base[0] = base_word(200 + 40 * k, 1);
+      b.range[1] = range_word(0, 7);
+      b.base[1] = base_word(100 + 40 * k, k % 3 != 0);
+      b.init = {16'(k * 512 - 3000), 16'h1400 + 16'(k * 64)};
+      b.step = 4'(15 - k);
+      wait_no_pending();
+      write_config(b);
+      hold_sym = 1;
+      while (presenting_sym) @(posedge clk);
+      probe_start();
+      @(posedge hclk);
+      reset_start(0, 1, k);
+      t.delete();
+      t.push_back(make_transfer(1, REG_COMMIT, 32'h3));
+      bus_run(t);
+      sym_release = $realtime + commit_margin;
+      hold_sym = 0;
+      send_symbol(0, 47, 1);
+      send_symbol(0, 47, 1);
+      reset_wait();
+      staged = reset_registers();
+      hold_sym = 0;
+      reg_read(REG_STATUS, data);
+      if (data[0]) fail("STATUS shows a commit pending after hresetn");
+      wait_drained();
+      probe_resolve(to_config(b), 1, taken);
+      $display("hresetn %0d cycles into a commit: %s", k, taken ? "taken" : "not taken");
+      if (k == 0 && taken) fail("commit taken although hresetn was low in its address phase");
+      if (k >= 10 && !taken) fail($sformatf("commit lost to an hresetn %0d cycles after it", k));
+      // The next commit must be accepted and taken
+      a.base[0] = base_word(1500 + k, 1);
+      configure(a, 0);
+      send_symbol(0, 31, 1);
+      wait_drained();
+    end
+
+    // During a count read, then a count read that must work
+    load_counts();
+    for (int k = 0; k < 14; k++) begin
+      @(posedge hclk);
+      reset_start(0, 1, k);
+      bus_transfer(0, REG_ECC_CORR, 0, data, error, waits);
+      reset_wait();
+      staged = reset_registers();
+      check_counts();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // both_resets
+
+  // Both resets together; the first bus transfer follows hresetn at once
+  task automatic both_reset_pulse();
+    @(posedge hclk);
+    reset_start(1, 1, 0);
+    @(negedge hresetn);
+    @(posedge hresetn);
+    reg_expect(REG_STEP, STEP_RESET);
+    reset_wait();
+    staged = reset_registers();
+    pend_valid = 0;
+  endtask
+
+  task automatic run_both_resets();
+    registers_t r;
+    logic [31:0] data;
+    contiguous_rule = 1;
+    latency_claim = 1;
+
+    // Mid-traffic, then the first transfer and beat after the release
+    for (int i = 0; i < 3; i++) begin
+      r = random_windows(64, 20);
+      configure(r, i == 1);
+      send_symbol(0, 63, 1);
+      send_symbol(0, 63, 1);
+      repeat (rand_range(50, 250)) @(posedge clk);
+      both_reset_pulse();
+      settle_core_reset(1);
+      reg_expect(REG_WIN_BASE, 0);
+      // Tones pass untouched with the reset configuration
+      send_symbol(0, 63, 1);
+      wait_drained();
+    end
+
+    // In each cycle of a commit transfer and of a count snapshot
+    for (int k = 0; k < 11; k++) begin
+      note($sformatf("both resets %0d cycles into a commit", k));
+      core_reset_in_commit(k, 1);
+    end
+    for (int k = 0; k < 15; k++) begin
+      load_counts();
+      note($sformatf("both resets %0d cycles into a count read", k));
+      core_reset_in_count_read(k, 1);
+    end
+
+    // One reset starting inside the other
+    r = random_windows(64, 20);
+    configure(r, 0);
+    send_symbol(0, 63, 1);
+    repeat (100) @(posedge clk);
+    @(posedge clk);
+    #(fraction_of(clk_period));
+    rst_n = 1'b0;
+    repeat (3) @(posedge hclk);
+    hresetn <= #(DRIVE_SKEW) 1'b0;
+    #(core_reset_length);
+    rst_n = 1'b1;
+    model_core_reset();
+    repeat (2) @(posedge hclk);
+    hresetn <= #(DRIVE_SKEW) 1'b1;
+    staged = reset_registers();
+    pend_valid = 0;
+    reg_read(REG_STATUS, data);
+    settle_core_reset(1);
+    wait_core_idle();
+    send_symbol(0, 63, 1);
+    wait_drained();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin : main
+    errors = 0;
+    error_prints = 0;
+    cycle = 0;
+    last_clk_edge = 0;
+    judge_core = 0;
+    judge_fabric = 0;
+    clocks_set = 0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    other_slave_ready = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    staged = reset_registers();
+    active_cfg = to_config(staged);
+    pend_valid = 0;
+    pend_clear = 0;
+    pend_arrival = 0;
+    driver_busy = 0;
+    presenting_sym = 0;
+    hold_sym = 0;
+    sym_release = 0;
+    contiguous_rule = 1;
+    ready_mode = 0;
+    ready_percent = 100;
+    stall_length = 3;
+    stall_every = 8;
+    in_beat = 0;
+    in_rec = '0;
+    last_beat_cycle = 0;
+    discarding = 1;
+    beats_since_reset = 0;
+    tone_count = 0;
+    edges_in_reset = 0;
+    latency_claim = 0;
+    out_beat = 0;
+    last_out_transfer = 0;
+    last_ready_low = 0;
+    ready_run = 0;
+    worst_latency = 0;
+    latency_tones = 0;
+    tones_checked = 0;
+    sweep_watch = 0;
+    release_cycle = 0;
+    sweep_limit = 2200;
+    log_accepts = 0;
+    probe_mode = 0;
+    bus_data_phase = 0;
+    bus_error_first = 0;
+    hresetn_sampled = 1'b0;
+    lanes = 4;
+    rows = 4;
+    tone_cycles = 4;
+    nominal_latency = 25;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.709;
+    main_rng = random_seed(seed, 1);
+    ready_rng = random_seed(seed, 2);
+    source_rng = random_seed(seed, 3);
+    hclk_period = 2.5;
+    begin
+      int period_ps;
+      period_ps = int'(clk_period * 1000.0 + 0.5);
+      clk_high = real'(period_ps / 2) / 1000.0;
+      clk_low = real'(period_ps - period_ps / 2) / 1000.0;
+    end
+    hclk_phase = real'(rand32() % 2500) / 1000.0 + 0.001;
+    core_reset_length = ((16.0 * clk_period > 4.0 * hclk_period) ? 16.0 * clk_period : 4.0 * hclk_period) + 0.002;
+    commit_margin = 4.0 * hclk_period + 8.0 * clk_period;
+    model_reset();
+    $display("test %s seed %0d clk %0.3f ns hclk %0.3f ns phase %0.3f ns", test_name, seed, clk_period, hclk_period, hclk_phase);
+    watchdog_ns = 400000.0;
+    clocks_set = 1;
+    start_up();
+    case (test_name)
+      "workload":     run_workload();
+      "windows":      run_windows();
+      "backpressure": run_backpressure();
+      "overlap":      run_overlap();
+      "stalls":       run_stalls();
+      "commit":       run_commit();
+      "registers":    run_registers();
+      "ecc":          run_ecc();
+      "renorm":       run_renorm();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "both_resets":  run_both_resets();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained();
+    finish();
+  end
+
+endmodule
