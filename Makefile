@@ -165,3 +165,10 @@ bench-signoff:
 
 # The README's test command: what CI runs on every landing
 ci: bench-signoff ci-flow
+
+# Full sign-off from a clean checkout: the layout to GDS, the command, and the own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff
+	$(MAKE) --no-print-directory check-own
