@@ -13,8 +13,8 @@ First review
 ===== ======== ============================================== ============================================ ==============================
 ID    Severity Failing case                                   Fix                                          Covered by
 ===== ======== ============================================== ============================================ ==============================
-R1    high     Below four lanes, passed tones left through    Passed tones leave through a samples-only    ``workload`` at LANES 2, 3, 4
-               the one-line cancel port, 8 cycles each at two read of four lines a cycle, so they take     (``make bench-lanes``):
+R1    high     Below four lanes, passed tones left through    Passed tones leave through a samples-only    ``workload`` at LANES 2; the
+               the one-line cancel port, 8 cycles each at two read of four lines a cycle, so they take     smoke bench at 3 and 4:
                lanes, so the workload symbol took 32,768      four cycles at every LANES.                  symbol_cycles and a per-tone
                cycles against 29,375.                                                                      cycle assertion
 R2    high     A commit taken at the in_sym tone changed the  Every tone carries its step and initial      ``commit``
@@ -22,8 +22,8 @@ R2    high     A commit taken at the in_sym tone changed the  Every tone carries
                whose updates come about 25 cycles later. A    The core takes a commit only at an in_sym
                commit pending over a mid-symbol pause applied tone, or before any beat since its reset.
                mid-symbol.
-R3    high     The LMS update is orthogonal to the            Halve all 16 coefficients when a component   ``renorm``, and the model run
-               coefficients, so their norm only grows and     reaches one half, and lower the scale shift  ``make model``
+R3    high     The LMS update is orthogonal to the            Halve all 16 coefficients when a component   ``renorm``, and the model's
+               coefficients, so their norm only grows and     reaches one half, and lower the scale shift  ``rfi_model_norm_tb``
                saturates after 10^5 to 10^6 symbols.          by two. The model does the same.
 R4    high     hresetn during a commit reset the staged       COMMIT loads a held copy without reset.      ``fabric_reset``
                registers while the core copied them.          hresetn clears only the staged registers,
@@ -37,7 +37,8 @@ R6    high     in_ready and out_valid stayed high one edge    The synchronized c
                cycle after hresetn rose was lost.             as a synchronous reset.
 R7    medium   The sweep after a core reset always wrote the  No commit is taken during a sweep. A commit  ``commit``
                default value, and a commit taken mid-sweep    with clear runs the sweep with the new
-               left addresses on the old value.               initial value before the symbol's first tone.
+               left addresses on the old value.               initial value before the symbol's first
+                                                              tone.
 R8    medium   A pause inside a tone made the schedule read   Contiguous beats are an interface rule. The  ``backpressure``
                rows not yet written.                          back starts on a slot only when it is
                                                               complete.
@@ -48,7 +49,7 @@ R10   high     Overlapping windows let a tone read the        Disjoint ranges ar
                the old scale.                                 coefficients and scale are written.
 R11   medium   The bank order fitted only four lanes.         The floorplan script derives bank order and  floorplan check in CI
                                                               region widths from LANES.
-R12   low      At two lanes the latency was one cycle more    The latency is 25, 28 and 30 cycles at four, ``workload`` at LANES 2, 3, 4
+R12   low      At two lanes the latency was one cycle more    The latency is 25, 28 and 30 cycles at four, ``workload`` at LANES 2; smoke
                than the plan said.                            three and two lanes.
 ===== ======== ============================================== ============================================ ==============================
 
@@ -58,10 +59,10 @@ Second review
 ===== ======== ============================================== ============================================ ==============================
 ID    Severity Failing case                                   Fix                                          Covered by
 ===== ======== ============================================== ============================================ ==============================
-S1    high     A 12-bit reference saturates once coefficients The reference is 15 bits (Q4.11) through    ``renorm``, ``make model``
-               are halved: real ingress of 0.6 on all lines   the reference, cancel and update steps.
-               with coefficients of 0.25 needs r = 2.4, so
-               the residual never fell below 0.1.
+S1    high     A 12-bit reference saturates once the          The reference is 15 bits (Q4.11) through     ``renorm``, ``rfi_model_norm_tb``
+               coefficients are halved: real ingress of 0.6   the reference, cancel and update steps.
+               on all lines with coefficients of 0.25 needs
+               r = 2.4, so the residual never fell below 0.1.
 S2    high     A core reset inside a tone left the input      in_sym marks only a symbol's first beat.     ``core_reset``
                stream misaligned for good, since nothing      After a core reset the block discards beats
                marked a tone's first beat.                    until in_sym.
