@@ -22,8 +22,9 @@ The design is not signed off. It has been taken at full size (LANES = 2)
 through placement, clock tree, routing and GDS with no router violation, but
 the full sign-off run has not been made on the routed layout, and timing
 misses by 62 ps after extraction. Figures below come from run ``lanes2-r5``
-(runs/index.rst, runs/lanes2_route.rst) and from the sign-off bench run on
-the RTL, both on the commit that added this table. Every miss is listed in
+(runs/index.rst, runs/lanes2_route.rst), made on the RTL of commit 80e4b1a,
+and from the sign-off bench run on the RTL and bench of commit 11ed8af. Closed
+targets are marked met; everything else is open. Every miss is listed in
 `signoff/pending`.
 
 | Target | Specification | Measured | Source | State |
