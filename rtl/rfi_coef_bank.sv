@@ -195,8 +195,9 @@ module rfi_coef_bank (
 
   // A component of magnitude one half or more has its top two bits different. Both
   // candidates are tested before the choice, which keeps the test off the late select.
-  assign decoded_large = (decoded[15] ^ decoded[14]) || (decoded[31] ^ decoded[30]);
-  assign init_large = (init_coef[15] ^ init_coef[14]) || (init_coef[31] ^ init_coef[30]);
+  // A magnitude of one half or more: at or above 16384, or at or below -16384
+  assign decoded_large = (decoded[15] ^ decoded[14]) || (decoded[15:0] == 16'hC000) || (decoded[31] ^ decoded[30]) || (decoded[31:16] == 16'hC000);
+  assign init_large = (init_coef[15] ^ init_coef[14]) || (init_coef[15:0] == 16'hC000) || (init_coef[31] ^ init_coef[30]) || (init_coef[31:16] == 16'hC000);
 
   always_ff @(posedge clk) begin
     if (raw_valid) begin
