@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // Runs: workload R1 R12 S3, windows R9, backpressure R8, overlap R10, core_reset R5 R6 S2 S4, fabric_reset R4 R6,
-// both_resets R5 R6 (random start), commit R2 R7 S5, registers, ecc R5, renorm R3 S1, stalls S3
+// both_resets R5 R6 (also from a random start), commit R2 R7 S5, registers (map and bus rules), ecc R5, renorm R3 S1, stalls S3
 module rfi_canceller_tb;
 
   import rfi_model_pkg::*;
@@ -106,13 +106,13 @@ module rfi_canceller_tb;
   // Run control
   string           test_name;
   int unsigned     seed;
-  int              errors;
-  int              error_prints;
-  longint          cycle;
+  int              errors = 0;
+  int              error_prints = 0;
+  longint          cycle = 0;
   realtime         last_clk_edge;
-  bit              judge_core;
-  bit              judge_fabric;
-  bit              clocks_set;
+  bit              judge_core = 0;
+  bit              judge_fabric = 0;
+  bit              clocks_set = 0;
   realtime         clk_period;
   realtime         hclk_period;
   realtime         clk_high;
@@ -132,6 +132,8 @@ module rfi_canceller_tb;
   registers_t      staged;
   config_t         active_cfg;
   bit              pend_valid;
+  config_t         held_cfg;
+  bit              held_clear;
   config_t         pend_cfg;
   bit              pend_clear;
   realtime         pend_arrival;
@@ -512,7 +514,8 @@ module rfi_canceller_tb;
     bit expected_sym;
 
     // At four lanes a tone's beats leave back to back while out_ready is high
-    if (lanes == 4 && out_beat > 0 && last_out_transfer == cycle - 1 && ready_run >= 4 && out_valid !== 1'b1)
+    if (lanes == 4 && out_beat > 0 && last_out_transfer == cycle - 1 && ready_run >= 4 && edges_in_reset == 0 &&
+        out_valid !== 1'b1)
       fail($sformatf("gap inside output tone %0d at four lanes", expect_q.size() > 0 ? expect_q[0].tone : 0));
 
     if (out_valid !== 1'b1) return;
@@ -863,6 +866,8 @@ module rfi_canceller_tb;
     pend_valid = 1;
     pend_cfg = to_config(staged);
     pend_clear = clear;
+    held_cfg = pend_cfg;
+    held_clear = clear;
     pend_arrival = $realtime + commit_margin;
     sym_release = pend_arrival;
     hold_sym = 0;
@@ -913,8 +918,12 @@ module rfi_canceller_tb;
     // The two bits cross separately, so the sweep bit may follow a read later
     for (i = 0; i < 4 && !status[2]; i++) read_status(status);
     if (!status[2]) fail($sformatf("STATUS 0x%0h shows no sweep right after the core reset", status));
+    // A commit whose handshake the reset cut short is taken again after the sweep
     if (status[0]) begin
-      if (!pend_valid || expect_no_pending) fail("STATUS shows a commit pending that the bench does not expect");
+      if (expect_no_pending) fail("STATUS shows a commit pending that the bench does not expect");
+      pend_valid = 1;
+      pend_cfg = held_cfg;
+      pend_clear = held_clear;
       pend_arrival = $realtime;
       sym_release = $realtime;
       if (pend_clear) sweep_limit = 4400;
@@ -1867,10 +1876,10 @@ module rfi_canceller_tb;
     latency_claim = 1;
 
     // Initial values at, below and above one half, in I and in Q
-    inits = {{16'h0000, 16'h4000}, {16'h0000, 16'h3FFF}, {16'h0000, 16'h7FFF}, {16'h0000, 16'hC000},
-             {16'h0000, 16'hC001}, {16'h4000, 16'h0000}, {16'hBFFF, 16'h0100}, {16'h0000, 16'h8000},
-             {16'h7FFF, 16'h7FFF}};
+    inits = {32'h0000_4000, 32'h0000_3FFF, 32'h0000_7FFF, 32'h0000_C000, 32'h0000_C001, 32'h4000_0000,
+             32'hC000_0000, 32'hBFFF_0100, 32'h0000_8000, 32'h7FFF_7FFF, 32'h0000_0000};
     foreach (inits[i]) begin
+      note($sformatf("initial value 0x%08h, %0d errors before it", inits[i], errors));
       r.init = inits[i];
       r.step = (i % 2) ? 0 : 3;
       configure(r, 1);
@@ -1878,6 +1887,7 @@ module rfi_canceller_tb;
       wait_drained();
     end
 
+    note($sformatf("adaptation through one half, %0d errors before it", errors));
     // Coefficients that grow through one half while the tone adapts
     r.init = {16'h0000, 16'h3E00};
     r.step = 0;
@@ -1885,6 +1895,7 @@ module rfi_canceller_tb;
     for (int s = 0; s < 6; s++) send_symbol(0, 47, 3);
     wait_drained();
 
+    note($sformatf("strong ingress, %0d errors before it", errors));
     // Real ingress of 0.6 full scale on all lines, coefficients halved to 0.25
     r.init = {16'h0000, 16'h4000};
     r.step = 15;
@@ -1949,6 +1960,8 @@ module rfi_canceller_tb;
     pend_valid = 1;
     pend_cfg = to_config(staged);
     pend_clear = k[0];
+    held_cfg = pend_cfg;
+    held_clear = pend_clear;
     pend_arrival = $realtime + commit_margin;
     sym_release = pend_arrival;
     hold_sym = 0;
@@ -2205,6 +2218,8 @@ module rfi_canceller_tb;
     pend_valid = 0;
     pend_clear = 0;
     pend_arrival = 0;
+    held_cfg = active_cfg;
+    held_clear = 0;
     driver_busy = 0;
     presenting_sym = 0;
     hold_sym = 0;
