@@ -23,7 +23,7 @@ through placement, clock tree, routing and GDS with no router violation, but
 the full sign-off run has not been made on the routed layout, and timing
 misses by 62 ps after extraction. Figures below come from run ``lanes2-r5``
 (runs/index.rst, runs/lanes2_route.rst), made on the RTL of commit 80e4b1a,
-and from the sign-off bench run on the RTL and bench of commit 11ed8af. Closed
+and from the sign-off bench run on the RTL and bench of the commit that changed this line. Closed
 targets are marked met; everything else is open. Every miss is listed in
 `signoff/pending`.
 
@@ -33,7 +33,7 @@ targets are marked met; everything else is open. Every miss is listed in
 | Hold, FF | >= 0 | +5.0 ps (flow report) | lanes2-r5 | flow figure only; sign-off not run |
 | Latency | <= 32 cycles | 30 cycles | bench, workload | met; the stalls run misses its 30-cycle check |
 | Symbol, 4,096 tones, 2,048 windowed | <= 29,375 cycles | 24,576 cycles | bench, workload | met |
-| Bench runs | 12 pass | 9 of 12 pass | sign-off bench | open (signoff/pending) |
+| Bench runs | 12 pass | 11 of 12 pass (stalls fails) | sign-off bench | open (signoff/pending) |
 | Outline | 2:1 at 62% | 476.0 x 237.9 um, 62.5% placed, 63.7% final | lanes2-r5 | not frozen |
 | Placed cells | about 85,000 | 116,941 final | lanes2-r5 | over plan (runs/first_synthesis.rst) |
 | SLVT share | <= 25% of cells | 14.4% | lanes2-r5 | met (own script) |
