@@ -29,7 +29,7 @@ targets are marked met; everything else is open. Every miss is listed in
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS with OCV | 709 ps, setup slack >= 0 | -62 ps WNS, -6.1 ns TNS after extraction (flow report) | lanes2-r5 | open |
+| Core clock, SS with OCV | 709 ps, setup slack >= 0 | -62 ps WNS, -6.1 ns TNS after extraction (flow report); -114 ps, -13.4 ns in the CI run on the latest RTL | lanes2-r5, CI | open |
 | Hold, FF | >= 0 | +5.0 ps (flow report) | lanes2-r5 | flow figure only; sign-off not run |
 | Latency | <= 32 cycles | 30 cycles | bench, workload | met; the stalls run misses its 30-cycle check |
 | Symbol, 4,096 tones, 2,048 windowed | <= 29,375 cycles | 24,576 cycles | bench, workload | met |
