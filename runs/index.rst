@@ -17,4 +17,10 @@ lanes2-r4      2     final      -13       -0.3       -4.1     none      0       
 lanes2-r5      2     placement  -307      -313.7     not run  not run   not run    15,930         lanes2_route.rst
 lanes2-r5      2     global rt  -68       -18.6      +2.3     none      not run    17,258         lanes2_route.rst
 lanes2-r5      2     final      -62       -6.1       +5.0     none      0          17,258         lanes2_route.rst
+ci-c46f6b6     2     final      -114      -13.4      not read not read  0          not read       this table; README
 ============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
+
+Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
+last RTL timing changes and the halving fix. Its setup figure is worse than
+lanes2-r5's, and the cause has not been looked into yet. Its hold, overflow
+and area were not read.

@@ -23,7 +23,7 @@ through placement, clock tree, routing and GDS with no router violation, but
 the full sign-off run has not been made on the routed layout, and timing
 misses by 62 ps after extraction. Figures below come from run ``lanes2-r5``
 (runs/index.rst, runs/lanes2_route.rst), made on the RTL of commit 80e4b1a,
-and from the sign-off bench run on the RTL and bench of the commit that changed this line. Closed
+and from the sign-off bench run on the RTL and bench of commit c46f6b6 (the CI run on that commit gave the -114 ps figure). Closed
 targets are marked met; everything else is open. Every miss is listed in
 `signoff/pending`.
 
