@@ -68,7 +68,9 @@ S2    high     A core reset inside a tone left the input      in_sym marks only 
                marked a tone's first beat.                    until in_sym.
 S3    high     Short output stalls added latency that never   A tone is admitted only when the back can    ``stalls``, ``workload`` at
                drained (28, then 34 cycles), and at two lanes start it on its scheduled cycle, so in_ready  LANES 2
-               the slots filled and latency reached about 64. stays low until a backlog drains.
+               the slots filled and latency reached about 64. stays low until a backlog drains. A tone
+                                                              accepted right after out_ready was low may
+                                                              leave one cycle late (31 at LANES 2).
 S4    medium   rst_n asserted asynchronously cleared          Both edges of rst_n are synchronized, so the ``core_reset``
                in_ready and out_valid in mid-cycle, outside   handshake outputs change only on a clk edge.
                the port budgets.

@@ -94,7 +94,8 @@ Output rules:
 Latency is counted from the cycle in which a tone's first beat is accepted to
 the cycle in which its first output beat is offered: 25 cycles at four lanes,
 28 at three and 30 at two, and at most 32, for tones covered by the bound in
-:doc:`spec`. Throughput is one beat a cycle for passed tones and
+:doc:`spec`. A tone accepted in the cycle after out_ready was low can take
+one cycle more. Throughput is one beat a cycle for passed tones and
 ``ceil(16/LANES)`` cycles a windowed tone.
 
 AHB-Lite

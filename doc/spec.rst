@@ -327,6 +327,12 @@ cycle, that is eight cycles after its first beat. in_ready is therefore held
 low between tones until the back's backlog has drained. This keeps the
 latency of every admitted tone at the figure above once output stalls end,
 and at two and three lanes it paces windowed tones to the back's rate.
+The admission decision is registered, so it counts the hold of its own cycle
+but cannot see a hold that out_ready low in that same cycle raises one cycle
+later. A tone whose first beat is accepted in the cycle after out_ready was
+low can therefore leave one cycle late (26, 29 or 31 cycles), still within
+the bound. Seeing that stall in time would need a path from out_ready on the
+east edge to in_ready on the west edge inside one cycle.
 
 Output backpressure is one registered hold, raised by the output skid buffer,
 that stops the back as a whole. Memory accesses in progress always complete

@@ -288,15 +288,19 @@ module rfi_input #(
     end
   end
 
-  // Ready for the next beat: in_window a tone always, between tones when a tone admitted in
-  // the next cycle can start on time
+  // Ready for the next beat: inside a tone always, between tones when a tone admitted in
+  // the next cycle can start on time. The backlog left after this cycle decides, so a hold
+  // now counts. A hold raised by out_ready low in this cycle is not yet known and may still
+  // delay that tone by one cycle.
   logic admission_ok;
+  logic backlog_ok;
 
+  assign backlog_ok = hold ? (backlog <= 5'(BACKLOG_LIMIT - 1)) : (backlog <= 5'(BACKLOG_LIMIT));
   assign admission_ok = !sweep_busy
                      && !take_q
                      && !match_valid
                      && slot_free
-                     && (backlog <= 5'(BACKLOG_LIMIT));
+                     && backlog_ok;
 
   // Written as a choice on in_valid, the last input to arrive
   logic ready_if_accepted;

@@ -536,9 +536,12 @@ module rfi_canceller_tb;
       expect_q[0].offer_cycle = cycle;
       latency = int'(cycle - expect_q[0].accept_cycle);
       if (expect_q[0].claim && last_ready_low < expect_q[0].accept_cycle) begin
+        // The hold raised by out_ready low in the cycle before the first beat is not yet
+        // known to the admission decision, so such a tone may leave one cycle later
         latency_tones++;
         if (latency > worst_latency) worst_latency = latency;
-        if (latency != nominal_latency)
+        if (!(latency == nominal_latency ||
+              (latency == nominal_latency + 1 && last_ready_low + 1 == expect_q[0].accept_cycle)) || latency > 32)
           fail($sformatf("tone %0d (admission %0d, %s) latency %0d cycles, expected %0d; out_ready last low %0d cycles before its first beat",
                          expect_q[0].tone, expect_q[0].index, expect_q[0].windowed ? "windowed" : "passed",
                          latency, nominal_latency, expect_q[0].accept_cycle - last_ready_low));
