@@ -86,7 +86,11 @@ module rfi_scale_mem (
     write_word = {8{sweep_scale}};
     if (modify_write) begin
       write_word = read_word;
-      write_word[16 * modify_address[2:0] +: 16] = modify_scale;
+      for (int slot = 0; slot < 8; slot++) begin
+        if (modify_address[2:0] == 3'(slot)) begin
+          write_word[16 * slot +: 16] = modify_scale;
+        end
+      end
     end
   end
 
