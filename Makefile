@@ -157,11 +157,11 @@ stamps: $(SYNTH_NETLIST)
 include tools/checks.mk
 include checks/checks.mk
 
-# Sign-off of the sources: lock, design.json and the bench on the RTL
+# Sign-off of the sources: lock, design.json, the bench on the RTL, coverage and mutants
 SIGNOFF_OUT ?= $(BUILD)/signoff-bench
 .PHONY: bench-signoff ci
 bench-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)
 
 # The README's test command: what CI runs on every landing
 ci: bench-signoff ci-flow

@@ -37,3 +37,32 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_stage1"]
+reason = "the core reset is asserted and released through the three-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.commit_request", "u_config.commit_ack", "u_config.count_request", "u_config.count_ack", "u_control.sweep_running", "u_core_reset.sync_stage3"]
+reason = "four-phase commit and count handshakes, and the status bits read over AHB, each through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.held_windows", "u_config.held_step", "u_config.held_init", "u_config.held_clear", "u_config.held_inject_bits", "u_config.held_inject_banks"]
+reason = "the held copy is loaded with the commit request and stays still until the acknowledge returns; the core takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.snapshot"]
+to = ["u_ahb.hrdata"]
+reason = "the count snapshot is loaded before the count acknowledge rises and stays still while it is high; the bus reads it only after the synchronized acknowledge"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers every transfer alike and has no burst logic, so SEQ and NONSEQ, and IDLE and BUSY, need not be told apart"
