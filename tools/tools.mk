@@ -29,9 +29,13 @@ ORFS_RESULTS = $(ORFS_HOME)/results/asap7/$(DESIGN)/base
 ORFS_REPORTS = $(ORFS_HOME)/reports/asap7/$(DESIGN)/base
 ORFS_LOGS = $(ORFS_HOME)/logs/asap7/$(DESIGN)/base
 
+# laypnr's own repair settings: go on past ends that cannot meet, take the high effort,
+# and aim every step at the sign-off's timing
+PNR_SETTINGS ?= PNR_CLOSE_REACHABLE=1 PNR_EFFORT=high PNR_AIM=1
+
 # The netlist and SDC are copied in by content, and make is told to take them as given,
 # so that the flow never runs its own synthesis.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+ORFS = env $(PNR_SETTINGS) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_HOME) \
 	SYNTH_DIR=$(abspath $(SYNTH_DIR)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* FAx1_*" \
