@@ -49,7 +49,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
-export SKIP_LAST_GASP = 1
+export SKIP_LAST_GASP = 0
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
