@@ -143,6 +143,7 @@ module rfi_canceller_tb;
   beat_t           drive_q [$];
   tone_request_t   tone_q [$];
   longint unsigned source_rng;
+  longint unsigned idle_rng;
   bit              driver_busy;
   bit              presenting_sym;
   bit              hold_sym;
@@ -332,6 +333,10 @@ module rfi_canceller_tb;
   // ------------------------------------------------------------------
   // Source
 
+  function automatic logic [95:0] idle_data();
+    return {next_random(idle_rng), next_random(idle_rng), next_random(idle_rng)};
+  endfunction
+
   initial begin : source
     beat_t beat;
     bit have;
@@ -363,8 +368,11 @@ module rfi_canceller_tb;
         in_tone <= #(DRIVE_SKEW) beat.tone;
         in_sym <= #(DRIVE_SKEW) beat.sym;
       end else begin
+        // A source may leave anything on in_sym and the payload while in_valid is low
         in_valid <= #(DRIVE_SKEW) 1'b0;
-        in_sym <= #(DRIVE_SKEW) 1'b0;
+        in_data <= #(DRIVE_SKEW) idle_data();
+        in_tone <= #(DRIVE_SKEW) 12'(next_random(idle_rng));
+        in_sym <= #(DRIVE_SKEW) next_random(idle_rng) % 2 == 0;
         if (have && idle > 0) idle--;
       end
       @(posedge clk);
@@ -1534,7 +1542,8 @@ module rfi_canceller_tb;
     repeat (100) @(posedge clk);
     read_status(status);
     if (!status[0]) fail("commit not pending during a pause inside a symbol");
-    for (int t = 64; t < 128; t++) send_tone(t, 0, 1);
+    // Idle cycles between these tones, while earlier ones are still in flight
+    for (int t = 64; t < 128; t++) send_tone(t, 0, 1, rand_range(0, 5));
     send_symbol(0, 127, 1);
     send_symbol(0, 127, 1);
     wait_drained();
@@ -1668,6 +1677,19 @@ module rfi_canceller_tb;
       reg_read(REG_INIT_COEF + 12'(offset), data, 1);
     end
     reg_expect(REG_STEP, staged.step);
+
+    // Count reads in a bad format
+    for (int size = 0; size < 8; size++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        for (int count = 0; count < 2; count++) begin
+          bit error;
+          int waits;
+          if (size == 2 && offset == 0) continue;
+          bus_transfer(0, (count == 0 ? REG_ECC_CORR : REG_ECC_UNCORR) + 12'(offset), 0, data, error, waits, 3'(size));
+          if (!error) fail($sformatf("count read with hsize %0d at offset %0d not answered with ERROR", size, offset));
+        end
+      end
+    end
 
     // IDLE and BUSY transfers, and a transfer without hsel, change nothing
     t.delete();
@@ -2266,6 +2288,7 @@ module rfi_canceller_tb;
     main_rng = random_seed(seed, 1);
     ready_rng = random_seed(seed, 2);
     source_rng = random_seed(seed, 3);
+    idle_rng = random_seed(seed, 4);
     hclk_period = 2.5;
     begin
       int period_ps;
