@@ -18,6 +18,12 @@ lanes2-r5      2     placement  -307      -313.7     not run  not run   not run 
 lanes2-r5      2     global rt  -68       -18.6      +2.3     none      not run    17,258         lanes2_route.rst
 lanes2-r5      2     final      -62       -6.1       +5.0     none      0          17,258         lanes2_route.rst
 ci-c46f6b6     2     final      -114      -13.4      not read not read  0          not read       this table; README
+signoff-c46f6b6 2    sign-off   -119.6    -11.2      -5.6     n/a       0 (DRC)    17,004         first_signoff.rst
+fx1            2     placement  -327      -387.0     not run  not run   not run    not read       repair_settings.rst
+fx1            2     final      -21.9     -0.08      +6.0     6         0          17,105         repair_settings.rst
+fx1 sign-off   2     sign-off   -24.5     -0.05      met      n/a       not run    17,105         repair_settings.rst
+fx2            2     placement  -81       -5.1       not run  not run   not run    not read       repair_settings.rst
+fx2            2     final      -39.7     -1.98      not read not read  0          16,611         repair_settings.rst
 ============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
