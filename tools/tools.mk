@@ -58,6 +58,11 @@ run-layout-check = $(PNR_EXE) -no_init -exit -threads $(THREADS) $(1)
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# A passing run takes under a minute. A real difference has ended as INCONCLUSIVE (exit 2)
+# only when the budget ran out, so the budget is kept near ten times the passing run.
+EQUIV_BUDGET = 600
+
 comma = ,
 empty =
 space = $(empty) $(empty)
@@ -87,7 +92,7 @@ define run-equivalence
 	  echo "reset_cycles: 4"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "report_json: report.json"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
 	tail -5 $$(realpath $(EQUIV_DIR))/eqcheck.log
