@@ -118,6 +118,7 @@ ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory early floorplan-check check-cases constraints
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory equiv
 
 # Content stamps
 # A stage is made again when the content of its inputs changes, whatever the files'
