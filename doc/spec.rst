@@ -493,5 +493,9 @@ with 5 mW for each bank and 3 mW for the scale memory.
 
 The clock pin is at the north centre. Unit clock gates sit near the root and
 register groups have their own gates on valid, so an idle block stops almost
-the whole tree. Standard-cell idle power, clock tree included, must be at most
+the whole tree. The input stage (642 flops) has no unit gate and runs on
+``clk``. Its gate would need in_valid at its enable in the cycle a beat
+arrives, and the 280 ps input budget counts from the mean register clock,
+which lies about 130 ps after the clock at a gate near the root, so the path
+missed by 25 ps in run fx1. Standard-cell idle power, clock tree included, must be at most
 15% of full load.

@@ -258,30 +258,23 @@ module rfi_canceller #(
 
   // ---------------------------------------------------------------------------------------
   // Unit clock gates, open while a unit has work and throughout the core reset
-  logic clk_input;
+  // The input stage has none and runs on clk. in_valid would have to reach its gate's enable
+  // in the cycle a beat arrives, and the port budget, counted from the mean register clock,
+  // leaves no room for that at a gate near the clock root.
   logic clk_control;
   logic clk_reference;
   logic clk_scale;
   logic clk_output;
-  logic enable_input;
   logic enable_control;
   logic enable_datapath;
   logic enable_scale;
   logic enable_output;
 
-  assign enable_input = !core_rst_n || in_valid || input_busy || control_busy;
   assign enable_control = !core_rst_n || input_busy || control_busy;
   assign enable_datapath = !core_rst_n || datapath_busy;
   assign enable_scale = !core_rst_n || scale_busy || bank_read || sweep_scale_write
                      || (scale_valid && !hold);
   assign enable_output = !core_rst_n || output_busy || back_busy || datapath_busy || tone_push;
-
-  rfi_clock_gate u_gate_input (
-    .clk         (clk),
-    .enable      (enable_input),
-    .test_enable (test_mode),
-    .gated_clock (clk_input)
-  );
 
   rfi_clock_gate u_gate_control (
     .clk         (clk),
@@ -316,7 +309,7 @@ module rfi_canceller #(
   rfi_input #(
     .LANES (LANES)
   ) u_input (
-    .clk            (clk_input),
+    .clk            (clk),
     .rst_n          (core_rst_n),
     .in_valid       (in_valid),
     .in_data        (in_data),
