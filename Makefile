@@ -57,13 +57,20 @@ $(PLACED_DEF): $(PLACED_ODB) flow/write_def.tcl
 # Layout picture, drawn large and scaled down to keep the file small
 PICTURES = $(BUILD)/pictures
 
-pictures: $(PICTURES)/placed.png
+pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png
 
-$(PICTURES)/placed.png: $(PLACED_DEF) flow/picture.tcl
+define draw-picture
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$(@:.png=_full.png) PICTURE_RESOLUTION=0.15 \
 	  $(PICTURE_EXE) -no_init -exit -threads $(THREADS) flow/picture.tcl > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
 	convert $(@:.png=_full.png) -resize 900x $@
+endef
+
+$(PICTURES)/placed.png: $(PLACED_DEF) flow/picture.tcl
+	$(draw-picture)
+
+$(PICTURES)/routed.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	$(draw-picture)
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/early
