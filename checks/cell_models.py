@@ -55,7 +55,7 @@ def main():
     parser.add_argument("kit", help="the kit's Verilog folder of standard cells")
     parser.add_argument("output")
     parser.add_argument("--two-state", action="store_true",
-                        help="sequential cells as plain always blocks, for Verilator")
+                        help="sequential cells as plain always blocks, and only outputs traced, for Verilator")
     parser.add_argument("--netlist", action="append", default=[],
                         help="fail unless every kit cell in this netlist has a model")
     parser.add_argument("--skip", action="append", default=[],
@@ -114,7 +114,13 @@ def main():
     if missing:
         sys.exit("cell models: no model for " + " ".join(sorted(missing)))
 
-    pathlib.Path(arguments.output).write_text("\n\n".join(out) + "\n")
+    text = "\n\n".join(out) + "\n"
+    # Only outputs are traced for Verilator's activity dump. The timer takes each load's
+    # activity from its driver, and tracing every port made the build take hours.
+    if arguments.two_state:
+        text = "/*verilator tracing_off*/\n" + re.sub(
+            r"\boutput\b[^;]*;", r"/*verilator tracing_on*/ \g<0> /*verilator tracing_off*/", text)
+    pathlib.Path(arguments.output).write_text(text)
     print(f"cell models: {len(written)} cells in {arguments.output}")
 
 

@@ -40,11 +40,66 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set annotation [report_text report_parasitic_annotation]
-  if {![regexp {unannotated\s+(\d+)} $annotation -> missing] || $missing > 0} {
-    puts $annotation
-    puts "FAIL: the parasitics do not cover every net of $::env(NETLIST)"
+  if {[catch {read_spef $::env(SPEF)} message]} {
+    puts "FAIL: the parasitics in $::env(SPEF) are unreadable: $message"
     exit 1
+  }
+  set annotation [report_text report_parasitic_annotation -report_unannotated]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts $annotation
+    puts "FAIL: no parasitic annotation report for $::env(SPEF)"
+    exit 1
+  }
+
+  # Drivers without loads have no wire to extract, such as the tie cells that held the
+  # scan outputs low before the chains were stitched. Every other unannotated driver fails.
+  set unloaded {}
+  set unread {}
+  set section ""
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated} $name -> part]} {
+      set section [expr {$part eq "" ? "missing" : "partial"}]
+      continue
+    }
+    if {$name eq "" || $section ne "missing"} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 1} {
+      set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set net [get_nets -quiet $name]
+    } else {
+      lappend unread $name
+      continue
+    }
+    set loads 0
+    if {[llength $net] == 1} {
+      set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    }
+    if {$loads == 0} {
+      lappend unloaded $name
+    } else {
+      lappend unread $name
+      if {[llength $unread] == 20} {
+        break
+      }
+    }
+  }
+  if {[llength $unread] > 0 || $partial > 0} {
+    puts "unannotated drivers with loads: $unread"
+    puts "FAIL: the parasitics do not cover every net of $::env(NETLIST) ($missing drivers unannotated, $partial partially)"
+    exit 1
+  }
+  if {$missing != [llength $unloaded]} {
+    puts $annotation
+    puts "FAIL: $missing unannotated drivers reported, [llength $unloaded] listed"
+    exit 1
+  }
+  if {$missing > 0} {
+    puts "parasitics: $missing drivers without loads have none, such as [lindex $unloaded 0]"
   }
 }

@@ -8,23 +8,29 @@ proc cell_power {} {
   expr {([lindex $power 3] - [lindex $power 19] - [lindex $power 23]) * 1e3}
 }
 
+# The simulation dumps ports, cell outputs and the SRAM models' pins, and each load takes its
+# driver's activity
+set macros [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+set drivers [expr {[llength [get_ports *]]
+                   + [llength [get_pins -hierarchical * -filter "direction == output"]]
+                   + [llength [get_pins -quiet -of_objects $macros -filter "direction == input"]]}]
+
 foreach window {load idle} {
   set activity $::env(SAIF_[string toupper $window])
-  read_saif -scope $::env(SAIF_SCOPE) $activity
-  set annotation [report_text report_activity_annotation]
-  set annotated 0
-  set missing 0
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^\s*unannotated\s+(\d+)} $line -> count]} {
-      set missing $count
-    } elseif {[regexp {^\s*\w+\s+(\d+)\s*$} $line -> count]} {
-      incr annotated $count
-    }
+  if {[catch {read_saif -scope $::env(SAIF_SCOPE) $activity} message]} {
+    puts "FAIL idle power: the $window activity $activity is unreadable: $message"
+    exit 1
   }
-  set share [expr {$annotated + $missing > 0 ? 100.0 * $annotated / ($annotated + $missing) : 0.0}]
-  puts [format "%s: %s annotates %d pins, %.1f%%" $window [file tail $activity] $annotated $share]
+  set annotation [report_text report_activity_annotation]
+  if {![regexp -line {^\s*saif\s+(\d+)\s*$} $annotation -> annotated]} {
+    set annotated 0
+  }
+  set share [expr {100.0 * $annotated / $drivers}]
+  puts [format "%s: %s annotates %d of %d ports, cell outputs and SRAM inputs, %.1f%%" \
+          $window [file tail $activity] $annotated $drivers $share]
   if {$share < 95.0} {
-    puts "FAIL idle power: the $window activity covers $share% of pins, under 95%"
+    puts $annotation
+    puts [format "FAIL idle power: the %s activity covers %.1f%% of drivers, under 95%%" $window $share]
     exit 1
   }
   report_power

@@ -38,7 +38,7 @@ if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $report -> slack]} {
   puts "FAIL register file: no timed path from the address registers to the lanes"
   exit 1
 }
-puts [format "FIGURE regfile_read_slack_ns %.3f" [expr {$slack / 1000.0}]]
+puts [format "FIGURE regfile_read_slack_ps %.1f" $slack]
 if {$slack >= 0} {
   puts "PASS register file: the read meets the core clock at $corner"
 } else {
