@@ -19,6 +19,9 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 21 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+# Clock pins: the 60 ps limit that sign-off applies at the typical corner, held at every
+# corner, so that the tree builder sizes the leaves for it
+set_max_transition 60 -clock_path [get_clocks {clk hclk}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
