@@ -1,4 +1,4 @@
-# Outline from the synthesized area: a 2:1 core at the target utilization
+# Outline: the frozen 2:1 core, and the synthesized area it holds
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -34,22 +34,10 @@ foreach inst [$block getInsts] {
 }
 
 # Core size
-# Taps stand in a checkerboard, one every two tap distances in a row, with an end cap at
-# each end; two passes settle their share.
-set utilization $::env(TARGET_UTILIZATION)
-set tap [$db findMaster $::env(TAP_CELL_NAME)]
-set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $micron / $micron}]
-set tap_distance 25.0
-set tap_total 0.0
-foreach pass {1 2} {
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-  set core_height [expr {sqrt($core_area / 2.0)}]
-  set core_width [expr {2.0 * $core_height}]
-  set rows [expr {$core_height / $row_height}]
-  set tap_total [expr {$rows * ($core_width / (2 * $tap_distance) + 2) * $tap_area}]
-}
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+# Frozen at RTL freeze from the routed area of run fx1: 72,701 um2 of cells, taps and
+# macros at 62% gives 117,260 um2, and a 2:1 core on the grid is 8,968 sites by 897 rows.
+set core_width [expr {8968 * $site_width}]
+set core_height [expr {897 * $row_height}]
 
 # Die and core
 set margin $::env(CORE_MARGIN)
@@ -62,5 +50,5 @@ set die_top [expr {$core_top + $core_bottom}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 $die_right $die_top]
 
-utl::report [format "Outline: cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.3f x %.3f um at %.1f%%" \
-  $cell_area $tap_total $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $tap_total + $macro_area) / ($core_width * $core_height)}]]
+utl::report [format "Outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, %.1f%% before scan swap and repair" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
