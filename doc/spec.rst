@@ -462,9 +462,20 @@ Floorplan
 ---------
 
 The outline is a rectangle of width twice its height, sized so that cells,
-taps and macros fill 62% of the core, and fixed at RTL freeze. The 17 macros
-are 55,600 um2 and the standard cells about 11,000 um2, so the first outline
-is about 464 x 232 um.
+taps and macros fill 62% of the core, and fixed at RTL freeze. The RTL was
+frozen at commit aadf848, whose layout is run fx4. The routed area of run fx1 (17,105 um2 of
+standard cells and taps, 55,596 um2 of macros) at 62% gives the frozen outline
+in the table below, on the site and row grid. After freeze, an RTL change
+needs a reason from a report, a review or a failing test.
+
+=============== ============================================
+Outline         Size
+=============== ============================================
+Core            484.272 x 242.190 um (8,968 sites, 897 rows)
+Core margin     1.998 um left and right, 1.890 um top and bottom
+Die             488.268 x 245.970 um, 120,099 um2
+=============== ============================================
+
 
 .. code-block:: text
 
