@@ -10,7 +10,7 @@ SRAMs (2048 x 39, SEC-DED), one scale SRAM (256 x 128), a register file of
 flip-flops and LANES complex multiply lanes (LANES = 2, see
 [runs/first_synthesis.rst](runs/first_synthesis.rst)).
 
-![placed layout](runs/placed_lanes2.png)
+![routed layout](runs/routed_fx4.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review findings with
@@ -18,30 +18,34 @@ the runs that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. It has been taken at full size (LANES = 2)
-through placement, clock tree, routing and GDS with no router violation, but
-the full sign-off run has not been made on the routed layout, and timing
-misses by 62 ps after extraction. Figures below come from run ``lanes2-r5``
-(runs/index.rst, runs/lanes2_route.rst), made on the RTL of commit 80e4b1a,
-and from the sign-off bench run on the RTL and bench of commit c46f6b6 (the CI run on that commit gave the -114 ps figure). Closed
-targets are marked met; everything else is open. Every miss is listed in
-`signoff/pending`.
+The design is not signed off. The RTL is frozen at commit aadf848 and the
+outline at 488.268 x 245.970 um (120,099 um2; core 484.272 x 242.190 um).
+Run fx4 (the code of commit bfe8596, runs/index.rst) is the layout on the
+frozen outline: routed with no router violation, setup met at SS in the
+sign-off's timing, and the routed netlist proved equal to the RTL. Hold
+misses by 4.6 ps on one SRAM write-data end, and clock-pin slew at TT is
+over its limit. The full sign-off run (every check, both modes, SS, TT and
+FF) was made on the layouts of c46f6b6 and of run fx1 (280cda8,
+runs/first_signoff.rst); the later run left only slack, clock slew and the
+record open. Every miss is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS with OCV | 709 ps, setup slack >= 0 | -62 ps WNS, -6.1 ns TNS after extraction (flow report); -114 ps, -13.4 ns in the CI run on the latest RTL | lanes2-r5, CI | open |
-| Hold, FF | >= 0 | +5.0 ps (flow report) | lanes2-r5 | flow figure only; sign-off not run |
-| Latency | <= 32 cycles | 30 cycles | bench, workload | met; the stalls run misses its 30-cycle check |
+| Core clock, SS with 5% OCV | 709 ps, setup slack >= 0 | met (worst +15.9 ps); +27.8 ps in the flow report | fx4 sign-off timing | met |
+| Hold, FF | >= 0 | -4.6 ps, one end (bank 0 write data into its SRAM) | fx4 sign-off timing | open |
+| Clock-pin slew, TT | <= 60 ps | 170 ps at 2,895 pins | fx4 sign-off clocks | open |
+| Latency | <= 32 cycles | 30 cycles (31 for a tone accepted right after out_ready was low) | bench on aadf848 | met |
 | Symbol, 4,096 tones, 2,048 windowed | <= 29,375 cycles | 24,576 cycles | bench, workload | met |
-| Bench runs | 12 pass | 11 of 12 pass (stalls fails) | sign-off bench | open (signoff/pending) |
-| Outline | 2:1 at 62% | 476.0 x 237.9 um, 62.5% placed, 63.7% final | lanes2-r5 | not frozen |
-| Placed cells | about 85,000 | 116,941 final | lanes2-r5 | over plan (runs/first_synthesis.rst) |
-| SLVT share | <= 25% of cells | 14.4% | lanes2-r5 | met (own script) |
-| Register file | area and read slack reported | 5,158 um2, -44.7 ps read slack at placement | lanes2-r4 | open |
-| Idle power | <= 15% of full load | not measured | | open |
-| Static IR drop | <= 3% per rail | not measured | | open |
-| Equivalence | proved | no answer within the search budget | lanes2-r5 | open |
-| DRC, LVS | clean | router: 0 violations; decks not run | lanes2-r5 | open |
+| Bench, coverage, mutants | 12 runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 pass; 99.9% and 99.1%; 27 of 30 and 17 of 20 | sign-off on ef0a3df, runs/mutants.rst | met |
+| Equivalence, routed netlist | proved | equivalent in 48 s | fx4 (CI flow) | met |
+| DRC, LVS | clean | 0 DRC violations, LVS passes | full sign-off on fx1 | met (fx4 not yet run) |
+| Static IR drop | <= 3% per rail | 2.59% (18.2 mV) | full sign-off on c46f6b6 | met |
+| Idle power | <= 15% of full load | 2.6% (1.72 of 64.97 mW) | own check on c46f6b6 | met |
+| Outline | 2:1 at 62% | 484.272 x 242.190 um core, 62.2% routed | fx4 | frozen |
+| Placed cells | about 85,000 | 121,421 standard cells, taps included | fx4 flow report | over plan (runs/first_synthesis.rst) |
+| SLVT share | <= 25% of cells | 8.2% | fx4, own script | met |
+| Register file | area and read slack reported | 5,170 um2, -30.2 ps read slack after extraction | own check on c46f6b6 | open |
+| Scan | 16 chains shift | 16 chains, 17,655 flops, none broken | own check on c46f6b6 | met |
 
 ## Using it
 
@@ -49,9 +53,10 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the sign-off command on the sources (lock, design, bench), the flow
-at full size as far as it goes, the early sign-off on the placed layout, and
-the floorplan and scan check. Other targets: `make synth`, `make place`,
+It runs the sign-off command on the sources (lock, design, bench, coverage,
+mutants), the flow at full size to GDS, the early sign-off on the placed
+layout, the floorplan, scan and constraint checks, and the equivalence proof
+of the routed netlist. Other targets: `make synth`, `make place`,
 `make early`, `make floorplan-check`, `make check-own` (the project's own
 checks of the targets that sign-off does not measure), `make signoff`.
 
