@@ -24,9 +24,22 @@ fx1            2     final      -21.9     -0.08      +6.0     6         0       
 fx1 sign-off   2     sign-off   -24.5     -0.05      met      n/a       not run    17,105         repair_settings.rst
 fx2            2     placement  -81       -5.1       not run  not run   not run    not read       repair_settings.rst
 fx2            2     final      -39.7     -1.98      not read not read  0          16,611         repair_settings.rst
+fx1 full       2     sign-off   -24.5     -0.05      met      n/a       0 (DRC)    17,105         README
+fx3            2     final      -26.7     -0.35      not read not read  0          not read       this table
+fx4            2     final      +27.8     0          -4.5     not read  0          17,339         README
+fx4 sign-off   2     sign-off   +15.9     0          -4.6     n/a       not run    17,339         README
 ============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
 last RTL timing changes and the halving fix. Its setup figure is worse than
 lanes2-r5's, and the cause has not been looked into yet. Its hold, overflow
 and area were not read.
+
+Run ``fx1 full`` is the whole sign-off with ``--record`` on fx1's layout: 26
+groups pass (DRC, LVS, gate simulation, mutants, coverage, equivalence, IR
+drop and power among them), slack and clock slew stay open. Run fx3 is fx1
+with the tree's sink clusters bounded to 30 um, which left the long leaf nets
+as they were, so the bound was not kept. Run fx4 is the frozen outline with
+the input stage on the free clock and a 60 ps clock-path limit in the SDC:
+setup is met at sign-off and the routed netlist proves equal to the RTL, but
+one hold end misses by 4.6 ps and 2,895 clock pins exceed 60 ps at TT.
