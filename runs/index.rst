@@ -28,6 +28,8 @@ fx1 full       2     sign-off   -24.5     -0.05      met      n/a       0 (DRC) 
 fx3            2     final      -26.7     -0.35      not read not read  0          not read       this table
 fx4            2     final      +27.8     0          -4.5     not read  0          17,339         README
 fx4 sign-off   2     sign-off   +15.9     0          -4.6     n/a       not run    17,339         README
+fx4            2     placement  -395.6    not read   not run  not run   not run    not read       README
+fx5            2     final      -54.2     -0.74      +8.4     not read  0          17,718         this table
 ============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -43,3 +45,12 @@ as they were, so the bound was not kept. Run fx4 is the frozen outline with
 the input stage on the free clock and a 60 ps clock-path limit in the SDC:
 setup is met at sign-off and the routed netlist proves equal to the RTL, but
 one hold end misses by 4.6 ps and 2,895 clock pins exceed 60 ps at TT.
+
+Run fx5 is fx4 rebuilt from the clock tree with a hold margin of 15 ps
+instead of 5 ps, against fx4's one hold miss. Hold then met by 8.4 ps in the
+flow report, but setup fell to -54.2 ps, so the margin was not kept and was
+not taken to sign-off. A trial of registered clock-gate enables (one flop
+beside each gate, set a cycle ahead) passed all 12 bench runs and was placed
+once: the enable paths met after the clock tree, but placed TNS went from
+-387 ns to -1,173 ns and the gates stayed open 11 to 33% longer on the banks
+and the scale memory, so it was not committed.
