@@ -497,14 +497,21 @@ channel of about 10 um that holds no cells, and pairs abut on their pinless
 sides. Macros are never rotated, because their M4 pins lie on one vertical
 edge. The scale memory sits at the centre under the reference unit. Lane,
 file slice and bank logic are kept above their banks by placement regions.
+The regions hold through placement and its setup repairs, each cell that a
+repair adds or moves joining the region it stands in; they are lifted before
+the clock tree, so that tree and repair cells stand next to their loads
+(runs/closure.rst).
 
 Signals use M1 to M7. The supply has rails on M1 and M2, straps on M5 to M7
 and top straps on M8 and M9. The static IR drop is at most 3% on each rail,
 with 5 mW for each bank and 3 mW for the scale memory.
 
-The clock pin is at the north centre. Unit clock gates sit near the root and
+The clock pin is at the north centre. Unit clock gates stand next to their
+loads, where the tree builder puts them (a trial with the gates at the root
+lost the tree's insertion delay on every enable, runs/lanes2_route.rst), and
 register groups have their own gates on valid, so an idle block stops almost
-the whole tree. The input stage (642 flops) has no unit gate and runs on
+the whole tree. Each SRAM is clocked by a leaf buffer of its own, fed beside
+the leaf of the registers that read and write it. The input stage (642 flops) has no unit gate and runs on
 ``clk``. Its gate would need in_valid at its enable in the cycle a beat
 arrives, and the 280 ps input budget counts from the mean register clock,
 which lies about 130 ps after the clock at a gate near the root, so the path

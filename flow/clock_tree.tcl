@@ -3,6 +3,22 @@
 # Clock wires are estimated as M5, where the trunks run
 set_wire_rc -clock -layer M5
 
+# Placement regions end here
+# The lane and output regions hold their logic together through placement, and the placed
+# design keeps them. The tree builder puts none of its cells inside a region, so with the
+# regions kept, the leaf buffers of the lane and bank registers stood in the band north of
+# the regions, up to 60 um from their registers: skew 112.8 ps, and 2,983 clock pins over
+# the 60 ps slew limit at TT (run fx6, runs/closure.rst). Without them (run fx8) the skew was
+# 6.5 ps. From here on every cell stays where placement put it, and new cells go next to
+# their loads.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Unit clock gates at the root
 # The clock comes in at the north centre and its root buffer is drawn to the die centre,
 # over the scale memory, outside both lane regions. Every integrated clock gate fed straight

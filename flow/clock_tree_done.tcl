@@ -1,9 +1,14 @@
 # After the clock tree: SRAMs onto the register tree, port budgets from the tree, timing repair
 
 # SRAM clock pins onto the register tree
-# Each SRAM set aside before the tree joins the leaf net of its own branch whose driver is
-# nearest its clock pin, so that it is clocked with the flops that read and write it.
+# Each SRAM set aside before the tree gets a leaf of its own: a buffer of the same cell as
+# the driver of the leaf net, on its own branch, whose driver is nearest the SRAM's clock pin,
+# fed from that driver's input, so that the SRAM is clocked with the flops that read and
+# write it. An SRAM's clock pin loads 25 fF, more than the 21 flops of a bank's leaf, and
+# hung on that leaf net it took the leaf's slew at TT to 84 ps, against the limit of 60
+# (run fx8, runs/closure.rst).
 set block [ord::get_db_block]
+set memory_leaves 0
 foreach entry $::memory_clocks {
   lassign $entry name net_name
   set inst [$block findInst $name]
@@ -52,9 +57,44 @@ foreach entry $::memory_clocks {
       }
     }
   }
-  $pin connect $target
-  utl::report [format "Clock tree: %s clocked from %s, %.1f um away" $name [$target getName] \
-    [expr {$nearest == inf ? 0.0 : $nearest / double([$block getDbUnitsPerMicron])}]]
+  # The leaf's driver and the net that feeds it
+  set driver NULL
+  foreach iterm [$target getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set feed NULL
+  if {$driver ne "NULL"} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set feed [$iterm getNet]
+      }
+    }
+  }
+  if {$feed eq "NULL" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+    # A branch without a leaf buffer (the gate drives the registers itself): the pin joins it
+    $pin connect $target
+    utl::report "Clock tree: $name clocked from [$target getName]"
+    continue
+  }
+  set leaf_name clkbuf_memory_$memory_leaves
+  set leaf_net [odb::dbNet_create $block clknet_memory_$memory_leaves]
+  $leaf_net setSigType CLOCK
+  set leaf [odb::dbInst_create $block [$driver getMaster] $leaf_name]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $leaf_net
+    }
+  }
+  $pin connect $leaf_net
+  $leaf setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $leaf setPlacementStatus PLACED
+  incr memory_leaves
+  utl::report [format "Clock tree: %s clocked by %s (%s) from %s, beside %s" $name $leaf_name \
+    [[$driver getMaster] getName] [$feed getName] [$driver getName]]
 }
 
 # Port budgets against the built tree

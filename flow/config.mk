@@ -44,6 +44,9 @@ export MACRO_ROWS_HALO_Y = 1
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair_legal.tcl
+export PLACE_REPAIR_ROUNDS = 2
 export SCAN_EXCLUDE = *u_core_reset*
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
@@ -66,6 +69,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Routed ECO: hold repair on the routed database, ahead of the fillers
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_HOLD_MARGIN = 5
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
