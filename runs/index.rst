@@ -4,40 +4,61 @@ Runs
 One row a run that decided something. Slack is setup at SS with 5% OCV,
 hold at FF. Area is the standard-cell area without macros.
 
-============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
-Run            LANES Stage      WNS (ps)  TNS (ns)   Hold     Overflow  DRC        Cell area um2  Record
-============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
-lanes4-place   4     placement  -475      -400       not run  not run   not run    16,164         first_synthesis.rst
-lanes2-r1      2     global rt  -139      -70.5      +6.5     none      not run    16,156         lanes2_route.rst
-lanes2-r2      2     global rt  -311      -108.8     +5.8     none      not run    16,506         lanes2_route.rst
-lanes2-r3      2     global rt  -63       -4.3       +7.9     none      40         16,388         lanes2_route.rst
-lanes2-r4      2     placement  -398      -138.9     not run  not run   not run    15,162         lanes2_route.rst
-lanes2-r4      2     global rt  -26       -1.9       +5.0     none      not run    16,233         lanes2_route.rst
-lanes2-r4      2     final      -13       -0.3       -4.1     none      0          16,233         lanes2_route.rst
-lanes2-r5      2     placement  -307      -313.7     not run  not run   not run    15,930         lanes2_route.rst
-lanes2-r5      2     global rt  -68       -18.6      +2.3     none      not run    17,258         lanes2_route.rst
-lanes2-r5      2     final      -62       -6.1       +5.0     none      0          17,258         lanes2_route.rst
-ci-c46f6b6     2     final      -114      -13.4      not read not read  0          not read       this table; README
-signoff-c46f6b6 2    sign-off   -119.6    -11.2      -5.6     n/a       0 (DRC)    17,004         first_signoff.rst
-fx1            2     placement  -327      -387.0     not run  not run   not run    not read       repair_settings.rst
-fx1            2     final      -21.9     -0.08      +6.0     6         0          17,105         repair_settings.rst
-fx1 sign-off   2     sign-off   -24.5     -0.05      met      n/a       not run    17,105         repair_settings.rst
-fx2            2     placement  -81       -5.1       not run  not run   not run    not read       repair_settings.rst
-fx2            2     final      -39.7     -1.98      not read not read  0          16,611         repair_settings.rst
-fx1 full       2     sign-off   -24.5     -0.05      met      n/a       0 (DRC)    17,105         README
-fx3            2     final      -26.7     -0.35      not read not read  0          not read       this table
-fx4            2     final      +27.8     0          -4.5     not read  0          17,339         README
-fx4 sign-off   2     sign-off   +15.9     0          -4.6     n/a       not run    17,339         README
-fx4            2     placement  -395.6    not read   not run  not run   not run    not read       README
-fx5            2     final      -54.2     -0.74      +8.4     not read  0          17,718         this table
-============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
+=============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
+Run             LANES Stage      WNS (ps)  TNS (ns)   Hold     Overflow  DRC        Cell area um2  Record
+=============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
+lanes4-place    4     placement  -475      -400       not run  not run   not run    16,164         first_synthesis.rst
+lanes2-r1       2     global rt  -139      -70.5      +6.5     none      not run    16,156         lanes2_route.rst
+lanes2-r2       2     global rt  -311      -108.8     +5.8     none      not run    16,506         lanes2_route.rst
+lanes2-r3       2     global rt  -63       -4.3       +7.9     none      40         16,388         lanes2_route.rst
+lanes2-r4       2     placement  -398      -138.9     not run  not run   not run    15,162         lanes2_route.rst
+lanes2-r4       2     global rt  -26       -1.9       +5.0     none      not run    16,233         lanes2_route.rst
+lanes2-r4       2     final      -13       -0.3       -4.1     none      0          16,233         lanes2_route.rst
+lanes2-r5       2     placement  -307      -313.7     not run  not run   not run    15,930         lanes2_route.rst
+lanes2-r5       2     global rt  -68       -18.6      +2.3     none      not run    17,258         lanes2_route.rst
+lanes2-r5       2     final      -62       -6.1       +5.0     none      0          17,258         lanes2_route.rst
+ci-c46f6b6      2     final      -114      -13.4      not read not read  0          not read       this table; README
+signoff-c46f6b6 2     sign-off   -119.6    -11.2      -5.6     n/a       0 (DRC)    17,004         first_signoff.rst
+fx1             2     placement  -327      -387.0     not run  not run   not run    not read       repair_settings.rst
+fx1             2     final      -21.9     -0.08      +6.0     6         0          17,105         repair_settings.rst
+fx1 sign-off    2     sign-off   -24.5     -0.05      met      n/a       not run    17,105         repair_settings.rst
+fx2             2     placement  -81       -5.1       not run  not run   not run    not read       repair_settings.rst
+fx2             2     final      -39.7     -1.98      not read not read  0          16,611         repair_settings.rst
+fx1 full        2     sign-off   -24.5     -0.05      met      n/a       0 (DRC)    17,105         README
+fx3             2     final      -26.7     -0.35      not read not read  0          not read       this table
+fx4             2     final      +27.8     0          -4.5     not read  0          17,339         README
+fx4 sign-off    2     sign-off   +15.9     0          -4.6     n/a       not run    17,339         README
+fx4             2     placement  -395.6    not read   not run  not run   not run    not read       README
+fx5             2     final      -54.2     -0.74      +8.4     not read  0          17,718         this table
+fx6             2     placement  -395.6    not read   not run  not run   not run    not read       closure.rst
+fx6             2     final      +27.8     0          not read not read  0          not read       closure.rst
+fx7             2     placement  -281.0    -39.9      not run  not run   not run    not read       closure.rst
+fx7             2     final      -100.9    -6.38      +5.1     not read  0          not read       closure.rst
+fx8             2     placement  -255.9    not read   not run  not run   not run    not read       closure.rst
+fx8             2     final      +15.6     0          +10.0    not read  0          not read       closure.rst
+fx9             2     placement  -391.0    not read   not run  not run   not run    not read       closure.rst
+fx9             2     final      +14.3     0          +9.7     not read  0          not read       closure.rst
+fx10            2     placement  -195.7    not read   not run  not run   not run    not read       closure.rst
+fx10            2     final      +18.3     0          +5.9     not read  0          not read       closure.rst
+fx11            2     placement  -391.0    not read   not run  not run   not run    not read       closure.rst
+fx11            2     final      +23.8     0          +9.9     not read  0          not read       closure.rst
+fx12            2     placement  -35.1     not read   not run  not run   not run    not read       closure.rst
+fx12            2     final      +28.2     0          +8.9     not read  0          not read       closure.rst
+fx13            2     placement  -52.4     not read   not run  not run   not run    not read       closure.rst
+fx13            2     final      +22.9     0          +8.2     not read  0          not read       closure.rst
+fx14            2     placement  -25.45    not read   not run  not run   not run    not read       closure.rst
+fx15            2     placement  -25.74    not read   not run  not run   not run    not read       closure.rst
+fx16            2     placement  -25.45    -0.25      not run  not run   not run    15,291         closure.rst; README
+fx16            2     final      +21.2     0          +8.0     none      0          16,044         closure.rst; README
+fx16 sign-off   2     sign-off   +27.5     0          +8.0     n/a       not run    16,044         closure.rst; README
+=============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
-Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
+Run ``ci-c46f6 b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
 last RTL timing changes and the halving fix. Its setup figure is worse than
 lanes2-r5's, and the cause has not been looked into yet. Its hold, overflow
 and area were not read.
 
-Run ``fx1 full`` is the whole sign-off with ``--record`` on fx1's layout: 26
+Run ``fx1 full `` is the whole sign-off with ``--record`` on fx1's layout: 26
 groups pass (DRC, LVS, gate simulation, mutants, coverage, equivalence, IR
 drop and power among them), slack and clock slew stay open. Run fx3 is fx1
 with the tree's sink clusters bounded to 30 um, which left the long leaf nets
@@ -46,7 +67,7 @@ the input stage on the free clock and a 60 ps clock-path limit in the SDC:
 setup is met at sign-off and the routed netlist proves equal to the RTL, but
 one hold end misses by 4.6 ps and 2,895 clock pins exceed 60 ps at TT.
 
-Run fx5 is fx4 rebuilt from the clock tree with a hold margin of 15 ps
+Run fx5 is fx4  rebuilt from the clock tree with a hold margin of 15 ps
 instead of 5 ps, against fx4's one hold miss. Hold then met by 8.4 ps in the
 flow report, but setup fell to -54.2 ps, so the margin was not kept and was
 not taken to sign-off. A trial of registered clock-gate enables (one flop

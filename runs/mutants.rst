@@ -33,6 +33,10 @@ and every bad size and offset of a count read. The repeated draw catches 27 of
                                                     that are discarded or written again.
 === =============================================== ===========================================
 
+The full sign-off on run fx16 (runs/signoff_fx16.txt, the RTL of aadf848) drew the
+same six survivors and again caught 27 of 30 and 17 of 20; it numbers the output tone
+count's mutant 21.
+
 Mutants 14 and 90 could be caught once the specification bounds the
 STATUS[0] delay and the in_ready window before a clear sweep. The other four
 change no output.
