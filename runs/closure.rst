@@ -42,6 +42,14 @@ timing (``--only slack,electrical,clocks``) on it: setup +27.5 ps at SS, hold +8
 electrical and clock slew met. The register file's read slack is +42.6 ps at SS after
 extraction (``make check-regfile``; -30.2 ps on c46f6b6), its area 5,122 um2.
 
+The full sign-off with ``--record`` on fx16 ends in SIGNOFF PASS (runs/signoff_fx16.txt):
+28 groups pass, DRC, LVS, gate simulation, equivalence, IR drop (0.77%) and power
+among them, and its figures are in runs/signoff.csv. The own checks pass too
+(runs/own_checks_fx16.txt): scan shift on all 16 chains, resets, and idle power at 6.5%
+of full load. That is up from 2.6% on c46f6b6; the cause was not looked into. One
+candidate is that the unit gates now stand beside their loads, so that more of the
+tree runs ahead of them.
+
 Placed timing
 -------------
 
