@@ -99,3 +99,6 @@ extracts the wires, reads them for each corner, and where hold misses 5 ps
 resized cells, drops the wires of every net on a changed cell, and routes those nets
 again. In fx7 it took hold from -6.8 ps to +5.1 ps with 157 hold buffers, and the
 router left no violation. The stage changes nothing where hold meets the margin (fx10).
+
+``runs/routed_fx16.png`` is generated: ``make pictures`` draws the routed DEF of fx16
+(``flow/picture.tcl``) and scales it to 900 pixels wide.
