@@ -38,10 +38,13 @@ route: stamps
 # Detailed route, fill, final report and GDS, with the files that sign-off reads
 FINAL = $(BUILD)/final
 
+# A router report passes only if it exists and lists no violation
+router_clean = test -f $(1) && ! grep -q 'violation type' $(1)
+
 final: stamps
 	$(ORFS) finish
-	if grep -q 'violation type' $(ORFS_REPORTS)/5_route_drc.rpt; then \
-	  grep -c 'violation type' $(ORFS_REPORTS)/5_route_drc.rpt; echo "router violations left"; exit 1; fi
+	for report in $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/5_3_eco_drc.rpt; do \
+	  $(call router_clean,$$report) || { echo "router violations left in $$report, or no report"; exit 1; }; done
 	mkdir -p $(FINAL)
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
@@ -117,6 +120,9 @@ check-cases: $(PLACED_ODB)
 	  $(call run-layout-check,flow/checks/floorplan.tcl) > $(BUILD)/checks/floorplan.badconfig.txt 2>&1; then \
 	  echo "floorplan passed an unreadable configuration"; exit 1; \
 	else echo "floorplan failed on an unreadable configuration, as expected"; fi
+	for report in tests/cases/router_violations.rpt tests/cases/no_such_report.rpt; do \
+	  if $(call router_clean,$$report); then echo "the router check passed $$report"; exit 1; \
+	  else echo "the router check failed on $$report, as expected"; fi; done
 
 # Continuous integration: the flow at full size through detailed routing, and its checks
 ci-flow:

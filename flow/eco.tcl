@@ -39,6 +39,11 @@ proc eco_report {tag} {
 eco_extract before
 eco_report "before"
 
+# The stage's router report: empty unless the router leaves violations after the ECO.
+# make final fails on a missing report, or on one with violations.
+set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+close [open $drc_report w]
+
 set margin $::env(ECO_HOLD_MARGIN)
 if {[eco_slack min] >= $margin} {
   utl::report "Routed ECO: hold meets the $margin ps margin, nothing to repair"
@@ -103,7 +108,7 @@ utl::report "Routed ECO: [llength $changed] cells new, resized or moved, [dict s
 
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $drc_report -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
@@ -111,8 +116,7 @@ detailed_route {*}$route_args
 if {![design_is_routed]} {
   error "Routed ECO: nets left unrouted"
 }
-if {[file exists $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
-    && ![catch {exec grep -c {violation type} $::env(REPORTS_DIR)/5_3_eco_drc.rpt} count] && $count > 0} {
+if {![catch {exec grep -c {violation type} $drc_report} count] && $count > 0} {
   error "Routed ECO: $count router violations left"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
