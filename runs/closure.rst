@@ -66,9 +66,11 @@ the banks of the other lane). ``flow/region_members.tcl`` now makes every cell a
 of the region it stands in after the repair, and of none if it stands outside them
 (fx8: new buffers only; fx10: both ways).
 
-That left paths whose new buffers the repair had put in the blocked channels between
-the SRAMs: the read data of the banks leave the SRAM pins there, and the legalizer moved
-those buffers up to 83 um (fx10, -195.7 ps). ``flow/place_repair_legal.tcl`` legalizes
+That left paths from the SRAMs' read pins, whose pins face the channels between the
+SRAMs that hold no cells: the worst placed path of fx10 (-195.7 ps) runs from bank 7's
+``rd_out[2]`` through three repair buffers with 84 to 87 ps of wire before two of them,
+and the legalizer moved some cell up to 83 um. Which cells moved that far was not
+read. ``flow/place_repair_legal.tcl`` legalizes
 and repairs again on legal places, twice (``PLACE_REPAIR_ROUNDS = 2``): -35.1 ps with
 one round, -25.45 ps with two, -25.74 ps with three. The worst placed path is then a
 combine tree of lane 1 (``comb_c12_i[0]`` to ``u_combine.re_carry[12]``), 3.6% of the
@@ -79,8 +81,8 @@ Clock slew
 ----------
 
 The tree builder places none of its cells inside a region either. In fx6, 357 of the
-tree's leaf buffers stood in the 10 um band north of the lane regions, up to 60 um from
-their registers, and 2,983 clock pins were over 60 ps at TT (170 ps at worst, on bank
+trees' 711 leaf buffers (both clocks) stood between 230 and 240 um, at the top edge of the lane regions
+(234.08 um) and in the band above it, up to 60 um from their registers, and 2,983 clock pins were over 60 ps at TT (170 ps at worst, on bank
 staging registers), with 112.8 ps of skew. ``flow/clock_tree.tcl`` now removes the
 regions and their groups before the tree; every cell stays where placement put it. In
 fx8 the tree's skew fell to 6.5 ps and its wire from 42.6 to 29.7 mm, and 90 pins were
