@@ -65,8 +65,9 @@ of the routed netlist. Other targets: `make synth`, `make place`,
 `make early`, `make floorplan-check`, `make check-own` (the project's own
 checks of the targets that sign-off does not measure), `make regfile`,
 `make pictures`, and `make signoff` (the flow, the full sign-off and the own
-checks, from a clean checkout). A fresh clone of commit 9a9755b passed
-`.ci/run` in about 15 minutes.
+checks, from a clean checkout). A fresh clone of commit 22a2f93 passed
+`.ci/run` in about 15 minutes, and its routed DEF had the same SHA-256 as
+run fx16's.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
