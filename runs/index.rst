@@ -51,6 +51,7 @@ fx15            2     placement  -25.74    not read   not run  not run   not run
 fx16            2     placement  -25.45    -0.25      not run  not run   not run    15,291         closure.rst; README
 fx16            2     final      +21.2     0          +8.0     none      0          16,044         closure.rst; README
 fx16 sign-off   2     sign-off   +27.5     0          +8.0     n/a       0 (DRC)    15,929         signoff_fx16.txt; README
+ci-22a2f93      2     final      +21.2     0          +8.0     none      0          16,044         README (same DEF as fx16)
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6 b6`` is the CI flow on a fresh clone at commit c46f6b6, after the

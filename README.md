@@ -28,8 +28,11 @@ commit aadf848 on the frozen outline of 488.268 x 245.970 um (120,099 um2; core
 placed slack, the clock slew and the last hold miss were closed. One target of
 the plan stays open: the block has 115,518 placed standard cells against about
 85,000 planned (`signoff/pending`, runs/first_synthesis.rst). In the table,
-met and frozen are closed, open is open, and each figure names its run and
-commit.
+met and frozen are closed, open is open, reported marks a figure that the
+specification asks for without a limit, and each figure names its run and
+commit (run fx16 is the layout of commit d53cac9; the later commits change only
+records, the ECO's report file and the router-report check, and a fresh clone
+of 22a2f93 rebuilt the same DEF).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -38,13 +41,13 @@ commit.
 | Hold, SS to FF | >= 0 | +8.0 ps after the routed ECO | run fx16, commit d53cac9, sign-off timing | met |
 | Clock-pin slew, TT | <= 60 ps | 34.1 ps at worst, no pin over | run fx16, commit d53cac9, sign-off clocks | met |
 | Clock skew, SS | no limit given | 37.7 ps over registers and SRAMs (96.3 ps on c46f6b6) | run fx16, commit d53cac9, own check (runs/own_checks_fx16.txt) | reported |
-| Latency | <= 32 cycles | 30 cycles (31 for a tone accepted right after out_ready was low) | sign-off bench, run fx16 | met |
-| Symbol, 4,096 tones, 2,048 windowed | <= 29,375 cycles | 24,576 cycles | sign-off bench, workload, run fx16 | met |
-| Bench, coverage, mutants | 12 runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 pass; 99.9% and 99.1%; 27 of 30 and 17 of 20 | full sign-off, run fx16, runs/mutants.rst | met |
+| Latency | <= 32 cycles | 30 cycles (31 for a tone accepted right after out_ready was low) | full sign-off bench, run fx16, commit d53cac9 (RTL of aadf848) | met |
+| Symbol, 4,096 tones, 2,048 windowed | <= 29,375 cycles | 24,576 cycles | full sign-off bench, workload, run fx16, commit d53cac9 (RTL of aadf848) | met |
+| Bench, coverage, mutants | 12 runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 pass; 99.9% and 99.1%; 27 of 30 and 17 of 20 | full sign-off, run fx16, commit d53cac9, runs/mutants.rst | met |
 | Equivalence, routed netlist | proved | equivalent (exit 0) | run fx16, commit d53cac9, `make equiv` and sign-off | met |
-| DRC, LVS | clean | 0 DRC violations, LVS passes | full sign-off, run fx16 | met |
-| Static IR drop | <= 3% per rail | 0.77% (5.4 mV) on VDD, 0.53% on VSS | full sign-off, run fx16 | met |
-| Power, workload at TT | reported | 180.8 mW, 124.0 mW of it the SRAMs' Liberty figures | full sign-off, run fx16 | reported |
+| DRC, LVS | clean | 0 DRC violations, LVS passes | full sign-off, run fx16, commit d53cac9 | met |
+| Static IR drop | <= 3% per rail | 0.77% (5.4 mV) on VDD, 0.53% on VSS | full sign-off, run fx16, commit d53cac9 | met |
+| Power, workload at TT | reported | 180.8 mW, 124.0 mW of it the SRAMs' Liberty figures | full sign-off, run fx16, commit d53cac9 | reported |
 | Idle power | <= 15% of full load | 6.5% (3.69 of 57.22 mW of standard cells) | own check, run fx16, commit d53cac9 | met |
 | Outline | 2:1 at 62% | 484.272 x 242.190 um core, 61.1% routed | run fx16, commit d53cac9, flow report | closed (frozen) |
 | Placed cells | about 85,000 | 115,518 standard cells, taps included | run fx16, commit d53cac9, layout database | open, over plan (runs/first_synthesis.rst) |
