@@ -104,3 +104,8 @@ max = 32
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 29375
+
+# Outline fixed at RTL freeze: die 488.268 x 245.970 um (core 484.272 x 242.190 um, 2:1 at 62%)
+[[goal]]
+figure = "die_area_um2"
+max = 120100
