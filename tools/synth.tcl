@@ -24,11 +24,8 @@ foreach macro $env(MACROS) {
 }
 flow_source $platform/setRC.tcl
 
-# Cells kept out of the netlist
-# DFFHQx4 and DFFLQx4 have no scan twin, and scan cells come in only at the swap after
-# the floorplan. FAx1 drives too weakly for a long wire: in the ECC count sum it took
-# 380 ps a stage at placement, which no resizing mends because it has no larger size.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* FAx1_*}
+# Cells kept out of the netlist (tools.mk)
+set_dont_use $env(BARRED_CELLS)
 
 # Registers keep their names and polarity for the checks against the RTL
 set_register_policy keep

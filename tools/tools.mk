@@ -9,16 +9,28 @@ PICTURE_EXE ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# Cells that neither synthesis nor any layout step may use. DFFHQx4 and DFFLQx4 have no
+# scan twin, scan flops come in only at the swap after the floorplan, and latches and clock
+# gates only where the RTL instantiates them. FAx1 drives too weakly for a long wire: in the
+# ECC count sum it took 380 ps a stage at placement, and it has no larger size. The HB delay
+# cells, taken by the hold repairs, drove 19 pins past the 320 ps slew limit at SS (run fx19).
+BARRED_CELLS ?= *x1p*_ASAP7* HB*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4_* DFFLQx4_* FAx1_*
+
+# Synthesis bars the xp sizes as well: mapped with them, the netlist missed the clock by
+# 163 ps against 79, and placement by 141 ps (run fx18). Every layout repair may use and
+# size them (runs/cell_list.rst).
+SYNTH_BARRED_CELLS = $(BARRED_CELLS) *xp*_ASAP7*
+
 # Synthesis
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_SDC = constraints/func.sdc
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/rfi_canceller.sdc $(DESIGN_JSON)
+$(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk $(RTL_FILES) constraints/func.sdc constraints/rfi_canceller.sdc $(DESIGN_JSON)
 	mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) THREADS=$(THREADS) \
 	MACROS="fakeram7_2048x39 fakeram_256x128" SYNTH_TOP=$(DESIGN) SYNTH_PARAMETERS="LANES=$(LANES)" \
-	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) BARRED_CELLS="$(SYNTH_BARRED_CELLS)" \
 	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/synth.log
@@ -38,7 +50,7 @@ PNR_SETTINGS ?= PNR_CLOSE_REACHABLE=1 PNR_EFFORT=high PNR_AIM=1
 ORFS = env $(PNR_SETTINGS) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_HOME) \
 	SYNTH_DIR=$(abspath $(SYNTH_DIR)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* FAx1_*" \
+	DONT_USE_CELLS="$(BARRED_CELLS)" \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # A database read by the layout tool, written out as DEF
