@@ -152,7 +152,7 @@ eco_settings = sed -n '/^\# Routed ECO/,/^\# Finish/p' $(FLOW_CONFIG)
 finish_settings = sed -n '/^\# Finish/,$$p' $(FLOW_CONFIG)
 
 stamps: $(SYNTH_NETLIST)
-	$(call stamp,netlist,cat $(SYNTH_NETLIST) constraints/rfi_canceller.sdc; $(common_settings),$(ORFS_RESULTS)/1_2_yosys.v)
+	$(call stamp,netlist,cat $(SYNTH_NETLIST) constraints/rfi_canceller.sdc; $(common_settings); echo '$(BARRED_CELLS)',$(ORFS_RESULTS)/1_2_yosys.v)
 	@mkdir -p $(ORFS_RESULTS)
 	@if [ ! -f $(ORFS_RESULTS)/1_2_yosys.v ]; then \
 	  cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v; \

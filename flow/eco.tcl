@@ -9,6 +9,10 @@
 # nets again. The stage then extracts again and reports setup and hold. Where hold already
 # meets the margin, it changes nothing.
 
+# The fillcell step sets no don't-use list of its own, so the hold repair takes the one
+# that every other layout step uses
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set corners $::env(CORNERS)
 set_propagated_clock [all_clocks]

@@ -4,6 +4,9 @@
 # legal places, so that what the legalizer undid is mended before the placed timing is
 # reported, in PLACE_REPAIR_ROUNDS rounds. The cells of each round join or leave the
 # regions the same way, and the flow's own detailed placement legalizes the last round's.
+# The flow's detailed placement step sets no don't-use list of its own, so the repairs here
+# take the one that every other layout step uses (runs/cell_list.rst).
+set_dont_use $::env(DONT_USE_CELLS)
 set members [file join [file dirname [info script]] region_members.tcl]
 source $members
 for {set round 1} {$round <= $::env(PLACE_REPAIR_ROUNDS)} {incr round} {
