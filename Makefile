@@ -53,6 +53,45 @@ final: stamps
 equiv: $(ORFS_RESULTS)/6_final.v
 	$(call run-equivalence,$<)
 
+# Hand-off views of the routed block, made from the routed results alone
+# GDS, abstract LEF, netlists with and without supplies, and at each corner the parasitics,
+# the timing model (functional mode) and each mode's constraints as resolved. The model of
+# each corner is then read against the port budgets beside the routed timing.
+VIEWS = $(BUILD)/views
+VIEWS_CORNERS = SS TT FF
+VIEWS_MODES = func scan_shift
+VIEWS_SUPPLY_LAYERS = M8 M9
+VIEWS_PORTS = in_valid in_data[0] in_sym in_ready out_ready out_valid out_data[0] \
+	ahb_hsel ahb_haddr[0] ahb_hwdata[0] ahb_hrdata[0] ahb_hreadyout
+ROUTED = $(ORFS_RESULTS)/6_final
+
+views_settings = LAYOUT_DB=$(ROUTED).odb PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS) VIEWS_DESIGN=$(DESIGN) \
+	VIEWS_SOURCE="$$source" VIEWS_PORTS="$(VIEWS_PORTS)" VIEWS_SUPPLY_LAYERS="$(VIEWS_SUPPLY_LAYERS)"
+
+# A views script, with settings of its own, and its log
+views-run = $(views_settings) $(1) $(call run-layout-check,$(2)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+.PHONY: views
+views:
+	@for file in $(ROUTED).odb $(ROUTED).def $(FINAL)/$(DESIGN).gds; do \
+	  test -f $$file || { echo "views: $$file is missing; the views are made from a routed build (make final)"; exit 1; }; \
+	done
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
+	source="DEF SHA-256 $$(sha256sum < $(ROUTED).def | cut -c1-64)"; \
+	$(call views-run,,flow/views_layout.tcl,$(VIEWS)/layout.log); \
+	for corner in $(VIEWS_CORNERS); do \
+	  model=1; \
+	  for mode in $(VIEWS_MODES); do \
+	    $(call views-run,VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=constraints/$$mode.sdc VIEWS_MODEL=$$model,flow/views.tcl,$(VIEWS)/$${mode}_$$corner.log); \
+	    model=0; \
+	  done; \
+	  $(call views-run,VIEWS_CORNER=$$corner VIEWS_MODE=$(firstword $(VIEWS_MODES)),flow/views_check.tcl,$(VIEWS)/check_$$corner.log); \
+	  cat $(VIEWS)/$(DESIGN)_$${corner}_ports.txt; \
+	done
+	if grep -l /opt/signoff $(VIEWS)/*.sdc $(VIEWS)/*.lib $(VIEWS)/*.lef $(VIEWS)/*.v $(VIEWS)/*.spef; then \
+	  echo "views: the files above name the sign-off installation"; exit 1; fi
+
 $(PLACED_DEF): $(PLACED_ODB) flow/write_def.tcl
 	mkdir -p $(@D)
 	$(call write-def,$(PLACED_ODB),$@)
@@ -182,9 +221,11 @@ bench-signoff:
 # The README's test command: what CI runs on every landing
 ci: bench-signoff ci-flow
 
-# Full sign-off from a clean checkout: the layout to GDS, the command, and the own checks
+# Full sign-off from a clean checkout: the layout to GDS, the hand-off views, the command,
+# and the own checks
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-own

@@ -66,3 +66,13 @@ reason = "the count snapshot is loaded before the count acknowledge rises and st
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave answers every transfer alike and has no burst logic, so SEQ and NONSEQ, and IDLE and BUSY, need not be told apart"
+
+# Hand-off views: the committed abstract and timing models against those that make views
+# builds from the routed layout
+[[rebuilt]]
+committed = "views/rfi_canceller.lef"
+built = "build/rfi_canceller/views/rfi_canceller.lef"
+
+[[rebuilt]]
+committed = "views/rfi_canceller_*.lib"
+built = "build/rfi_canceller/views/rfi_canceller_*.lib"
