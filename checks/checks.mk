@@ -147,3 +147,88 @@ check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF
 .PHONY: scan-cut
 scan-cut:
 	$(call scan-shift,$(CHECKS_OUT)/cases/scan_cut.v,$(CHECKS_OUT)/cases/scan_cut_shift.log)
+
+# Cells by unit and what each layout step adds, from every database of the flow, written into
+# runs/cell_count.rst under the name of the run: make cell-count RUN=name
+CELL_COUNT_OUT = $(CHECKS_OUT)/cell_count
+CELL_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts \
+	5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
+CELL_RECORD ?= runs/cell_count.rst
+CELL_METRICS ?= $(ORFS_LOGS)/6_report.json
+
+# The count's inputs, for the stages given
+cell-count-args = --netlist $(SYNTH_NETLIST) \
+	$(foreach stage,$(1),--stage $(stage)=$(CELL_COUNT_OUT)/$(stage).cells) \
+	--nets $(CELL_COUNT_OUT)/6_final.nets --arrivals $(CELL_COUNT_OUT)/clock_arrivals_FF.txt \
+	$(addprefix --log ,$(wildcard $(ORFS_LOGS)/*.log)) --run $(RUN)
+
+.PHONY: cell-count cell-count-cases
+cell-count: $(FINAL_NETLIST) $(FINAL_SPEF)
+	@test -n "$(RUN)" || { echo "FAIL cell count: no run named, give RUN="; exit 1; }
+	mkdir -p $(CELL_COUNT_OUT)
+	for stage in $(CELL_STAGES); do \
+	  nets=$$([ $$stage = 6_final ] && echo $(CELL_COUNT_OUT)/$$stage.nets); \
+	  LAYOUT_DB=$(ORFS_RESULTS)/$$stage.odb CELL_LIST=$(CELL_COUNT_OUT)/$$stage.cells CELL_NETS=$$nets \
+	    $(call run-layout-check,checks/cell_list.tcl) > $(CELL_COUNT_OUT)/$$stage.log 2>&1 \
+	    || { tail -5 $(CELL_COUNT_OUT)/$$stage.log; exit 1; }; \
+	done
+	$(LAYOUT_ENV) CORNER=FF CLOCK_ARRIVALS=$(CELL_COUNT_OUT)/clock_arrivals_FF.txt $(STA) checks/clock_arrival.tcl \
+	  > $(CELL_COUNT_OUT)/clock_arrival.log 2>&1 || { tail -5 $(CELL_COUNT_OUT)/clock_arrival.log; exit 1; }
+	python3 checks/cell_count.py $(call cell-count-args,$(CELL_STAGES)) --metrics $(CELL_METRICS) \
+	  --tables $(CELL_COUNT_OUT)/tables.rst --record $(CELL_RECORD)
+
+# The count must fail on a flow report that disagrees, a stage left out, a list cut short
+# and a database that is not there
+cell-count-cases: cell-count
+	mkdir -p $(CHECKS_OUT)/cases
+	python3 -c 'import json, sys; metrics = json.load(open(sys.argv[1])); \
+	  metrics["finish__design__instance__count__stdcell"] += 1; json.dump(metrics, open(sys.argv[2], "w"))' \
+	  $(CELL_METRICS) $(CHECKS_OUT)/cases/metrics_one_more.json
+	$(call expect-failure,python3 checks/cell_count.py $(call cell-count-args,$(CELL_STAGES)) \
+	  --metrics $(CHECKS_OUT)/cases/metrics_one_more.json --tables $(CHECKS_OUT)/cases/tables.rst,cell_count_sum,^FAIL cell count: the categories add up to)
+	$(call expect-failure,python3 checks/cell_count.py $(call cell-count-args,$(filter-out 4_1_cts,$(CELL_STAGES))) \
+	  --metrics $(CELL_METRICS) --tables $(CHECKS_OUT)/cases/tables.rst,cell_count_stage,created cells of no known kind)
+	head -1000 $(CELL_COUNT_OUT)/5_1_grt.cells > $(CHECKS_OUT)/cases/cut_short.cells
+	$(call expect-failure,python3 checks/cell_count.py \
+	  $(subst $(CELL_COUNT_OUT)/5_1_grt.cells,$(CHECKS_OUT)/cases/cut_short.cells,$(call cell-count-args,$(CELL_STAGES))) \
+	  --metrics $(CELL_METRICS) --tables $(CHECKS_OUT)/cases/tables.rst,cell_count_cut,is cut short)
+	$(call expect-failure,LAYOUT_DB=$(CHECKS_OUT)/cases/no_such.odb CELL_LIST=$(CHECKS_OUT)/cases/no_such.cells \
+	  $(call run-layout-check,checks/cell_list.tcl),cell_list_missing,^FAIL: no layout database)
+	$(call expect-failure,$(LAYOUT_ENV) CORNER=FF CLOCK_ARRIVALS= $(STA) checks/clock_arrival.tcl,clock_arrival,^FAIL: CLOCK_ARRIVALS)
+
+# Register file record: area by role, read paths at SS and a picture of the slices, written
+# into runs/register_file.rst under the name of the run: make regfile-record RUN=name
+REGFILE_OUT = $(CHECKS_OUT)/regfile
+REGFILE_RECORD ?= runs/register_file.rst
+REGFILE_PICTURE = runs/register_file_$(RUN).png
+REGFILE_DEF ?= $(FINAL)/$(DESIGN).def
+
+.PHONY: regfile-record regfile-record-cases
+regfile-record: $(FINAL_NETLIST) $(FINAL_SPEF) $(REGFILE_DEF)
+	@test -n "$(RUN)" || { echo "FAIL register file record: no run named, give RUN="; exit 1; }
+	mkdir -p $(REGFILE_OUT)
+	LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb CELL_LIST=$(REGFILE_OUT)/6_final.cells CELL_NETS=$(REGFILE_OUT)/6_final.nets \
+	  $(call run-layout-check,checks/cell_list.tcl) > $(REGFILE_OUT)/cell_list.log 2>&1 \
+	  || { tail -5 $(REGFILE_OUT)/cell_list.log; exit 1; }
+	$(LAYOUT_ENV) CORNER=SS $(STA) checks/regfile_paths.tcl > $(REGFILE_OUT)/paths.txt 2>&1 \
+	  || { tail -5 $(REGFILE_OUT)/paths.txt; exit 1; }
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(REGFILE_DEF) \
+	  PICTURE=$(REGFILE_OUT)/slices_full.png PICTURE_RESOLUTION=0.15 \
+	  $(PICTURE_EXE) -no_init -exit -threads $(THREADS) checks/regfile_picture.tcl > $(REGFILE_OUT)/picture.log 2>&1 \
+	  || { tail -5 $(REGFILE_OUT)/picture.log; exit 1; }
+	convert $(REGFILE_OUT)/slices_full.png -resize 900x -colors 16 $(REGFILE_PICTURE)
+	python3 checks/regfile_record.py --cells $(REGFILE_OUT)/6_final.cells --nets $(REGFILE_OUT)/6_final.nets \
+	  --paths $(REGFILE_OUT)/paths.txt --run $(RUN) --picture $(notdir $(REGFILE_PICTURE)) \
+	  --tables $(REGFILE_OUT)/tables.rst --record $(REGFILE_RECORD)
+
+# The record must fail on a timing report without a read path and on a layout that is not there
+regfile-record-cases: regfile-record
+	mkdir -p $(CHECKS_OUT)/cases
+	grep -v -e '^END' -e 'slack' $(REGFILE_OUT)/paths.txt > $(CHECKS_OUT)/cases/paths_without_path.txt
+	$(call expect-failure,python3 checks/regfile_record.py --cells $(REGFILE_OUT)/6_final.cells \
+	  --nets $(REGFILE_OUT)/6_final.nets --paths $(CHECKS_OUT)/cases/paths_without_path.txt --run $(RUN) \
+	  --picture none.png --tables $(CHECKS_OUT)/cases/regfile_tables.rst,regfile_record,holds no read path)
+	$(call expect-failure,QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(CHECKS_OUT)/cases/no_such.def \
+	  PICTURE=$(CHECKS_OUT)/cases/no_such.png PICTURE_RESOLUTION=0.15 \
+	  $(PICTURE_EXE) -no_init -exit -threads $(THREADS) checks/regfile_picture.tcl,regfile_picture,^FAIL: no layout)
