@@ -177,6 +177,42 @@ through a request and acknowledge, and holds ahb_hreadyout low until it
 returns (three to five hclk cycles). Both counts are from the same core cycle. The
 counts are cleared only by the core reset.
 
+Commit timing
+~~~~~~~~~~~~~
+
+The commit request reaches the core through three synchronizer stages. The
+core takes the held copy on a clk edge (see :doc:`spec`, Configuration) and
+acknowledges on the next one. The acknowledge crosses back through two stages,
+so STATUS[0] clears on the second hclk edge after the acknowledge edge: a
+STATUS read whose address phase ends on that edge or before returns 1 (from
+the read whose address phase is the COMMIT's data phase on), every later read
+0. That is one to two hclk cycles after the acknowledge. An hclk edge that
+falls on the acknowledge edge itself may count as the first or not.
+
+Edge 1 below is the first clk edge after the hclk edge that ends the COMMIT
+write's data phase. The at-once rows hold while no beat is offered between
+the COMMIT and the acknowledge.
+
+========================== ================================= ===================================
+Commit taken               Take and acknowledge              in_ready
+========================== ================================= ===================================
+With an in_sym tone        Taken on the clk edge that        High through the tone, as for any
+                           accepts the tone's first beat,    tone.
+                           acknowledged on the next.
+At once, core idle         Request after edge 3, taken on    Falls on edge 6. Low for one cycle,
+                           edge 5, acknowledged on edge 6.   or until the sweep of a clear ends.
+At once, when a sweep ends Taken on the edge after in_ready  High for exactly two cycles, then as
+                           rises, acknowledged on the next.  above.
+========================== ================================= ===================================
+
+At the functional clocks, edge 6 falls 3.5 to 4.3 ns after the COMMIT data
+phase ends, so for a commit taken at once by an idle core STATUS[0] clears on
+the third hclk edge after that data phase: reads whose address phases lie in
+the first three hclk cycles after it return 1, reads from the fourth cycle on
+return 0. For a commit taken with an in_sym tone, STATUS[0] clears 3.2 to
+5.7 ns (one clk period plus one to two hclk periods) after the clk edge that
+accepts the tone's first beat.
+
 Where requests meet
 -------------------
 

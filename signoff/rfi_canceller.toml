@@ -76,3 +76,9 @@ built = "build/rfi_canceller/views/rfi_canceller.lef"
 [[rebuilt]]
 committed = "views/rfi_canceller_*.lib"
 built = "build/rfi_canceller/views/rfi_canceller_*.lib"
+
+# The workload again with the idle clock-gate probe, which is bound to the kit's clock-gate cell
+[[extra_bench]]
+top = "rfi_canceller_tb"
+files = ["model/rfi_model_pkg.sv", "tb/rfi_tb_pkg.sv", "tb/rfi_canceller_tb.sv", "tb/rfi_gate_probe.sv"]
+plusargs = ["+test=workload +seed=1"]

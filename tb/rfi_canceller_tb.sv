@@ -2,6 +2,13 @@
 
 // Runs: workload R1 R12 S3, windows R9, backpressure R8, overlap R10, core_reset R5 R6 S2 S4, fabric_reset R4 R6,
 // both_resets R5 R6 (also from a random start), commit R2 R7 S5, registers (map and bus rules), ecc R5, renorm R3 S1, stalls S3
+//
+// Every run also judges the commit timing of doc/interface.rst at the ports, so on the netlists too:
+// in_ready around a commit taken at once, and STATUS[0] in every STATUS read after a commit (see
+// commit_window_step and status_bound_check). The workload run judges the unit clock gates in its
+// idle stretch (check_idle_gates) where tb/rfi_gate_probe.sv is built in: tb/run.sh and the
+// sign-off's extra bench add it, and the design's own bench leaves it out, because the design
+// check allows no bind there. Without probes the run prints that the gate check was not run.
 module rfi_canceller_tb;
 
   import rfi_model_pkg::*;
@@ -114,6 +121,7 @@ module rfi_canceller_tb;
   bit              judge_fabric = 0;
   bit              clocks_set = 0;
   realtime         clk_period;
+  longint          clk_period_ps;    // the period as the clock process applies it, in ps
   realtime         hclk_period;
   realtime         clk_high;
   realtime         clk_low;
@@ -196,6 +204,34 @@ module rfi_canceller_tb;
   bit              bus_data_phase;
   bit              bus_error_first;
   logic            hresetn_sampled;
+
+  // Commit timing (doc/interface.rst, Commit timing): how the commit written last by commit()
+  // is taken, the clk edge on which the core acknowledges it, and the hclk edge on which
+  // STATUS[0] clears (two values only when an hclk edge falls on the acknowledge edge)
+  localparam int   CT_NONE  = 0;   // not followed: a reset, another COMMIT, or a beat in the window
+  localparam int   CT_IDLE  = 1;   // taken at once, the core idle with in_ready high
+  localparam int   CT_SWEEP = 2;   // taken at once, when the running sweep ends
+  localparam int   CT_TONE  = 3;   // taken with the first in_sym tone admitted after it arrives
+  int              ct_kind;
+  bit              ct_clear;
+  realtime         ct_written;
+  int              ct_edges;
+  longint          ct_first_edge;
+  bit              ct_rose;
+  int              ct_low;
+  bit              ct_ack_known;
+  realtime         ct_ack;
+  realtime         ct_clear_first;
+  realtime         ct_clear_last;
+  realtime         prev_commit_written;
+  realtime         last_commit_written;
+  realtime         last_status_clear;
+  realtime         last_reset_release;
+  int              ct_windows_judged;
+  int              ct_windows_skipped;
+  int              ct_status_judged;
+  int              ct_status_edge;
+  logic [31:0]     bus_poll_mask;
 
   // Saved model state
   logic [38:0]     saved_bank [16][2048];
@@ -446,6 +482,7 @@ module rfi_canceller_tb;
       end
       monitor_input();
       monitor_output();
+      commit_window_step();
     end
     if (out_ready !== 1'b1) begin
       last_ready_low = cycle;
@@ -482,6 +519,8 @@ module rfi_canceller_tb;
         apply_commit(pend_cfg, pend_clear);
         in_rec.no_claim = pend_clear;
         pend_valid = 0;
+        // The core takes it on this edge and acknowledges on the next
+        if (ct_kind == CT_TONE && !ct_ack_known) commit_acknowledged($realtime + real'(clk_period_ps) / 1000.0);
       end
     end else begin
       if (cycle != last_beat_cycle + 1) in_rec.contiguous = 0;
@@ -589,6 +628,185 @@ module rfi_canceller_tb;
   endfunction
 
   // ------------------------------------------------------------------
+  // Commit timing (doc/interface.rst, Commit timing)
+  //
+  // Judged at the ports, so also on the netlists:
+  // - a commit taken at once with the core idle drops in_ready on the sixth clk edge after the
+  //   hclk edge that ends COMMIT's data phase, for one cycle, or through the sweep of a clear;
+  // - a commit taken at once when a sweep ends leaves in_ready high for exactly two cycles;
+  // - the core acknowledges on that falling edge of in_ready, or on the clk edge after the one
+  //   that accepts the first beat of the in_sym tone that takes the commit;
+  // - STATUS[0] reads 1 in every read whose address phase is taken on or before the second hclk
+  //   edge after the acknowledge, and 0 in every later read.
+  // A window is not judged when the source offers a beat in it, or a reset or another COMMIT
+  // comes first.
+
+  function automatic void commit_acknowledged(realtime ack);
+    longint a;
+    longint phase;
+    longint period;
+    longint k;
+    longint edge_ps;
+    a = longint'(ack * 1000.0);
+    phase = longint'(hclk_phase * 1000.0);
+    period = longint'(hclk_period * 1000.0);
+    k = (a <= phase) ? 0 : (a - phase + period - 1) / period;
+    edge_ps = phase + k * period;
+    // The first hclk edge after the acknowledge fills the first synchronizer stage, the next
+    // one the second, which clears the pending flag. An hclk edge on the acknowledge edge
+    // itself may take it or not.
+    ct_ack_known = 1;
+    ct_ack = ack;
+    ct_clear_first = real'(edge_ps + period) / 1000.0;
+    ct_clear_last = real'(edge_ps + ((edge_ps == a) ? 2 : 1) * period) / 1000.0;
+  endfunction
+
+  function automatic void commit_timing_start(realtime written, bit clear, bit refused);
+    ct_kind = CT_NONE;
+    ct_ack_known = 0;
+    ct_clear = clear;
+    ct_written = written;
+    ct_edges = 0;
+    ct_first_edge = 0;
+    ct_rose = 0;
+    ct_low = 0;
+    // A commit written while a reset is under way, or while the previous handshake may still
+    // be returning to idle (the request then waits for it), is not followed
+    if (refused || rst_n !== 1'b1 || hresetn !== 1'b1 || reset_requested != reset_finished ||
+        last_status_clear < prev_commit_written || written - last_status_clear < 8.0 * hclk_period ||
+        written - last_reset_release < 8.0 * hclk_period) begin
+      ct_windows_skipped++;
+      return;
+    end
+    if (beats_since_reset != 0) begin
+      ct_kind = CT_TONE;
+    end else if (in_ready === 1'b1) begin
+      // A clk edge on the hclk edge itself may or may not take the request. Clk edges are at
+      // 100 ps and then every period.
+      if ((longint'(written * 1000.0) - 100) % clk_period_ps == 0) begin
+        ct_windows_skipped++;
+        return;
+      end
+      ct_first_edge = 100 + ((longint'(written * 1000.0) - 100) / clk_period_ps + 1) * clk_period_ps;
+      ct_kind = CT_IDLE;
+    end else begin
+      ct_kind = CT_SWEEP;
+    end
+  endfunction
+
+  // Called on every clk edge; in_ready and in_valid are the values of the cycle that ends, so
+  // the value seen on edge n was set on edge n - 1. Edges are counted from times, because
+  // commit() learns the COMMIT's last edge a little after it.
+  function automatic void commit_window_step();
+    longint now;
+    longint n;
+    realtime edge_time;
+    // $realtime goes through a variable: inside an integer cast Verilator reads it as $time
+    edge_time = $realtime;
+    now = longint'(edge_time * 1000.0);
+    if (ct_kind != CT_IDLE && ct_kind != CT_SWEEP) return;
+    if (!ct_ack_known) begin
+      if (ct_kind == CT_IDLE && now <= longint'(ct_written * 1000.0)) return;
+      if (in_valid === 1'b1 || beats_since_reset != 0) begin
+        // A beat offered before the take may be accepted first: not judged
+        ct_kind = CT_NONE;
+        ct_windows_skipped++;
+        return;
+      end
+      if (ct_kind == CT_IDLE) begin
+        // Edge 1 is the first clk edge after the COMMIT's last hclk edge
+        n = (now - ct_first_edge) / clk_period_ps + 1;
+        if (n <= 6) begin
+          if (in_ready !== 1'b1)
+            fail($sformatf("commit taken at once: in_ready low before clk edge %0d after the COMMIT at %0.3f ns, before the take",
+                           n, ct_written));
+          return;
+        end
+        if (in_ready !== 1'b0)
+          fail($sformatf("commit taken at once: in_ready not low after the sixth clk edge after the COMMIT at %0.3f ns",
+                         ct_written));
+      end else begin
+        if (!ct_rose) begin
+          if (in_ready === 1'b1) begin
+            // in_ready rose on the previous edge, as the sweep ended
+            ct_rose = 1;
+            ct_first_edge = now - clk_period_ps;
+          end else if (++ct_low > 20000) begin
+            fail($sformatf("in_ready low for 20000 cycles after the COMMIT at %0.3f ns, written during a sweep", ct_written));
+            ct_kind = CT_NONE;
+          end
+          return;
+        end
+        n = (now - ct_first_edge) / clk_period_ps;
+        if (n <= 2) begin
+          if (in_ready !== 1'b1)
+            fail($sformatf("commit taken at the end of a sweep: in_ready high for one cycle only (COMMIT at %0.3f ns)", ct_written));
+          return;
+        end
+        if (in_ready !== 1'b0)
+          fail($sformatf("commit taken at the end of a sweep: in_ready high for more than two cycles (COMMIT at %0.3f ns)",
+                         ct_written));
+      end
+      commit_acknowledged($realtime - real'(clk_period_ps) / 1000.0);
+      ct_windows_judged++;
+      ct_low = 0;
+      ct_edges = 1;
+      return;
+    end
+    // After the acknowledge: low for one cycle, or through the sweep of a clear
+    if (ct_edges <= 0) return;
+    ct_edges++;
+    if (ct_edges == 2) begin
+      if (!ct_clear) begin
+        if (in_ready !== 1'b1)
+          fail($sformatf("in_ready low for more than one cycle after a commit taken at once without clear (COMMIT at %0.3f ns)",
+                         ct_written));
+        ct_edges = -1;
+      end else if (in_ready !== 1'b0) begin
+        fail($sformatf("in_ready high again right after a commit with clear was taken (COMMIT at %0.3f ns)", ct_written));
+        ct_edges = -1;
+      end
+    end else if (in_ready === 1'b1) begin
+      if (ct_low < 2048)
+        fail($sformatf("in_ready low for only %0d cycles for the sweep of a commit with clear (COMMIT at %0.3f ns)",
+                       ct_low + 2, ct_written));
+      ct_edges = -1;
+    end else begin
+      ct_low++;
+    end
+  endfunction
+
+  // Every STATUS read in its format, and bit 0 against the commit timing
+  function automatic void status_bound_check(realtime sampled, logic [31:0] status);
+    longint s;
+    if (status[31:3] !== 0) fail($sformatf("STATUS unused bits set: 0x%08h", status));
+    if (status[0] === 1'b0 && sampled > last_status_clear) last_status_clear = sampled;
+    if (ct_kind == CT_NONE || sampled < ct_written) return;
+    ct_status_judged++;
+    if (!ct_ack_known) begin
+      if (status[0] !== 1'b1)
+        fail($sformatf("STATUS[0] clear in the read taken at %0.3f ns, before the core took the COMMIT written at %0.3f ns",
+                       sampled, ct_written));
+      return;
+    end
+    s = longint'(sampled * 1000.0);
+    if (s <= longint'(ct_clear_first * 1000.0)) begin
+      if (status[0] !== 1'b1)
+        fail($sformatf("STATUS[0] clear in the read taken at %0.3f ns, before the second hclk edge (%0.3f ns) after the acknowledge (%0.3f ns)",
+                       sampled, ct_clear_first, ct_ack));
+    end else if (s > longint'(ct_clear_last * 1000.0)) begin
+      if (s <= longint'((ct_clear_last + hclk_period) * 1000.0)) ct_status_edge++;
+      if (status[0] !== 1'b0)
+        fail($sformatf("STATUS[0] still set in the read taken at %0.3f ns, after the second hclk edge (%0.3f ns) after the acknowledge (%0.3f ns)",
+                       sampled, ct_clear_last, ct_ack));
+    end
+  endfunction
+
+  // A reset ends the timing that the bench follows
+  always @(negedge rst_n or negedge hresetn) ct_kind = CT_NONE;
+  always @(posedge rst_n or posedge hresetn) last_reset_release = $realtime;
+
+  // ------------------------------------------------------------------
   // Bus monitor
 
   always @(posedge hclk) begin
@@ -624,14 +842,19 @@ module rfi_canceller_tb;
     int data;
     int waits;
     bit first_error;
+    int limit;
+    bit poll_met;
+    realtime edge_time;
     // Drive at once unless the next hclk edge is too close for the skewed drive to land before it
     if ($realtime - hclk_edge > hclk_period - 0.2) @(posedge hclk);
     issue = 0;
     data = -1;
     waits = 0;
     first_error = 0;
+    limit = t.size();
+    poll_met = 0;
     forever begin
-      if (issue < t.size()) begin
+      if (issue < limit) begin
         ahb_hsel <= #(DRIVE_SKEW) 1'b1;
         ahb_haddr <= #(DRIVE_SKEW) t[issue].addr;
         ahb_htrans <= #(DRIVE_SKEW) t[issue].trans;
@@ -642,12 +865,14 @@ module rfi_canceller_tb;
         ahb_htrans <= #(DRIVE_SKEW) HTRANS_IDLE;
         ahb_hwrite <= #(DRIVE_SKEW) 1'b0;
       end
-      if (data < 0 && issue >= t.size()) break;
+      if (data < 0 && issue >= limit) break;
       @(posedge hclk);
+      // Kept before the skewed drives below, which Verilator runs as delays of this process
+      edge_time = $realtime;
       if (hresetn !== 1'b1) begin
         if (data >= 0) t[data].error = 1;
         data = -1;
-        issue = t.size();
+        issue = limit;
         continue;
       end
       if (data >= 0) begin
@@ -658,24 +883,36 @@ module rfi_canceller_tb;
           if (t[data].waits > 200) begin
             fail($sformatf("transfer at 0x%03h held for 200 cycles", t[data].addr));
             data = -1;
-            issue = t.size();
+            issue = limit;
           end
           continue;
         end
         t[data].error = (ahb_hresp === 1'b1);
         t[data].rdata = ahb_hrdata;
+        t[data].completed = edge_time;
         if (first_error && ahb_hresp !== 1'b1) fail("ERROR response without its second cycle");
         first_error = 0;
+        // Any COMMIT that starts a commit ends the timing followed for the one before
+        if (t[data].write && t[data].addr == REG_COMMIT && t[data].size == 3'd2 && t[data].wdata[0] && !t[data].error) begin
+          prev_commit_written = last_commit_written;
+          last_commit_written = edge_time;
+          ct_kind = CT_NONE;
+        end
+        // A STATUS poll stops issuing once a read shows the awaited bits clear
+        if (bus_poll_mask != 0 && !t[data].error && (t[data].rdata & bus_poll_mask) == 0) poll_met = 1;
         data = -1;
       end
-      if (ahb_hready === 1'b1 && issue < t.size()) begin
+      if (ahb_hready === 1'b1 && issue < limit) begin
         if (t[issue].trans[1]) begin
           data = issue;
           ahb_hwdata <= #(DRIVE_SKEW) t[issue].write ? t[issue].wdata : 32'hDEAD_BEEF;
         end
+        t[issue].sampled = edge_time;
         issue++;
       end
+      if (poll_met) limit = issue;
     end
+    if (poll_met) t = t[0:limit-1];
   endtask
 
   // One process drives the bus, so the long transfer loop is built once;
@@ -710,6 +947,8 @@ module rfi_canceller_tb;
   logic [31:0] access_rdata;
   bit access_error;
   int access_waits;
+  realtime access_sampled;
+  realtime access_completed;
   int access_requested = 0;
   int access_finished = 0;
 
@@ -723,6 +962,8 @@ module rfi_canceller_tb;
       access_rdata = t[0].rdata;
       access_error = t[0].error;
       access_waits = t[0].waits;
+      access_sampled = t[0].sampled;
+      access_completed = t[0].completed;
       if (access_check) check_access();
       access_finished = access_requested;
     end
@@ -797,6 +1038,7 @@ module rfi_canceller_tb;
                        access_error ? "ERROR" : "OKAY", access_expect_error ? "ERROR" : "OKAY"));
       if (access_waits != 0 && access_addr != REG_ECC_CORR && access_addr != REG_ECC_UNCORR)
         fail($sformatf("read of 0x%03h took %0d wait states", access_addr, access_waits));
+      if (!access_error && access_addr == REG_STATUS && access_size == 3'd2) status_bound_check(access_sampled, access_rdata);
     end
   endfunction
 
@@ -817,7 +1059,27 @@ module rfi_canceller_tb;
 
   task automatic read_status(output logic [31:0] status);
     reg_read(REG_STATUS, status);
-    if (status[31:3] !== 0) fail($sformatf("STATUS unused bits set: 0x%08h", status));
+  endtask
+
+  // STATUS read back to back, an address phase on every hclk edge, until a read shows the bits
+  // of mask clear or limit reads are made; every read is judged against the commit timing
+  task automatic status_poll(input logic [31:0] mask, input int limit, output logic [31:0] status, output bit met);
+    transfer_t t [$];
+    for (int i = 0; i < limit; i++) t.push_back(make_transfer(0, REG_STATUS));
+    bus_poll_mask = mask;
+    bus_run(t);
+    bus_poll_mask = 0;
+    met = 0;
+    status = 32'hFFFF_FFFF;
+    foreach (t[i]) begin
+      if (t[i].error || t[i].waits != 0) begin
+        fail($sformatf("STATUS read answered with %s after %0d wait states", t[i].error ? "ERROR" : "OKAY", t[i].waits));
+        continue;
+      end
+      status_bound_check(t[i].sampled, t[i].rdata);
+      status = t[i].rdata;
+      if ((t[i].rdata & mask) == 0) met = 1;
+    end
   endtask
 
   // Counts as the model has them, once the pipeline is empty
@@ -833,22 +1095,18 @@ module rfi_canceller_tb;
 
   task automatic wait_no_pending();
     logic [31:0] status;
-    for (int i = 0; i < 400; i++) begin
-      read_status(status);
-      if (!status[0]) return;
-    end
-    fail("commit still pending after 400 STATUS reads");
+    bit met;
+    status_poll(32'h1, 2000, status, met);
+    if (!met) fail("commit still pending after 2000 STATUS reads");
   endtask
 
   // Core idle: no commit pending, no sweep, and in_ready high
   task automatic wait_core_idle();
     logic [31:0] status;
+    bit met;
     int i;
-    for (i = 0; i < 2000; i++) begin
-      read_status(status);
-      if (status[2:0] == 0) break;
-    end
-    if (i == 2000) fail($sformatf("STATUS stayed at 0x%0h", status));
+    status_poll(32'h7, 4000, status, met);
+    if (!met) fail($sformatf("STATUS stayed at 0x%0h", status));
     for (i = 0; i < 10000; i++) begin
       @(posedge clk);
       if (in_ready === 1'b1) break;
@@ -874,6 +1132,7 @@ module rfi_canceller_tb;
     while (presenting_sym) @(posedge clk);
     @(posedge hclk);
     reg_write(REG_COMMIT, {30'd0, clear, 1'b1});
+    commit_timing_start(access_completed, clear, access_error);
     pend_valid = 1;
     pend_cfg = to_config(staged);
     pend_clear = clear;
@@ -883,6 +1142,9 @@ module rfi_canceller_tb;
     sym_release = pend_arrival;
     hold_sym = 0;
     if (clear && sweep_watch) sweep_limit = 4400;
+    // Taken at once by an idle core: STATUS read on every hclk edge until bit 0 clears, so that
+    // the read on the hclk edge after the clear is judged in every run that commits this way
+    if (ct_kind == CT_IDLE) wait_no_pending();
   endtask
 
   task automatic configure(input registers_t r, input bit clear);
@@ -1226,6 +1488,8 @@ module rfi_canceller_tb;
   task automatic finish();
     if (latency_tones > 0) $display("FIGURE latency_cycles %0d", worst_latency);
     $display("%0d tones checked, %0d with a latency claim", tones_checked, latency_tones);
+    $display("commit timing: %0d in_ready windows judged, %0d commits not followed, %0d STATUS reads judged, %0d of them on the hclk edge after STATUS[0] clears",
+             ct_windows_judged, ct_windows_skipped, ct_status_judged, ct_status_edge);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1329,10 +1593,33 @@ module rfi_canceller_tb;
     @(posedge clk);
     idle_start = $realtime;
     $display("FIGURE idle_start_ns %0.3f", idle_start);
+    rfi_tb_pkg::idle_window = 1;
     repeat (29375 + 25) @(posedge clk);
+    rfi_tb_pkg::idle_window = 0;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
     if (out_valid !== 1'b0) fail("out_valid high in the idle stretch");
+    check_idle_gates();
   endtask
+
+  // Every unit clock gate closed on every clk edge of the idle stretch: control, reference,
+  // scale, output, each lane's slice and datapath gate, and each bank's gate. RTL only: the
+  // probes come from tb/rfi_gate_probe.sv, which only tb/run.sh builds with the bench.
+  function automatic void check_idle_gates();
+    int expected;
+    expected = 4 + 2 * lanes + 16;
+    if (rfi_tb_pkg::gate_probes == 0) begin
+      $display("idle clock-gate check not run: this build has no gate probe (tb/rfi_gate_probe.sv, RTL runs of tb/run.sh only)");
+      return;
+    end
+    if (rfi_tb_pkg::gate_probes != expected)
+      fail($sformatf("%0d clock gates probed, expected %0d", rfi_tb_pkg::gate_probes, expected));
+    if (rfi_tb_pkg::gate_open_edges != 0)
+      fail($sformatf("%0d of %0d clock gates open in the idle stretch, on %0d gate-edges in all; first %s",
+                     rfi_tb_pkg::gates_open, rfi_tb_pkg::gate_probes, rfi_tb_pkg::gate_open_edges,
+                     rfi_tb_pkg::first_open_gate));
+    else
+      $display("idle clock gates: all %0d closed on every clk edge of the idle stretch", rfi_tb_pkg::gate_probes);
+  endfunction
 
   // ------------------------------------------------------------------
   // windows
@@ -1531,6 +1818,8 @@ module rfi_canceller_tb;
     commit(0);
     send_symbol(0, 127, 1);
     send_symbol(0, 127, 1);
+    // STATUS read on every hclk edge while the in_sym tone takes the commit
+    wait_no_pending();
     wait_drained();
 
     // Commit during a pause inside a symbol: it waits for the next in_sym tone
@@ -1546,6 +1835,7 @@ module rfi_canceller_tb;
     for (int t = 64; t < 128; t++) send_tone(t, 0, 1, rand_range(0, 5));
     send_symbol(0, 127, 1);
     send_symbol(0, 127, 1);
+    wait_no_pending();
     wait_drained();
 
     // Commit with clear and a new initial value during the sweep of a core reset
@@ -1781,8 +2071,9 @@ module rfi_canceller_tb;
     reg_expect(REG_WIN_RANGE + 12'd16, staged.range[2]);
     reg_expect(REG_ECC_CORR, 0);
     send_symbol(0, 31, 1);
-    wait_drained();
+    // STATUS read on every hclk edge while the in_sym tone takes the commit
     wait_no_pending();
+    wait_drained();
     reg_write(REG_STEP, 32'h2);
     reg_expect(REG_STEP, 2);
 
@@ -2277,6 +2568,29 @@ module rfi_canceller_tb;
     bus_data_phase = 0;
     bus_error_first = 0;
     hresetn_sampled = 1'b0;
+    ct_kind = CT_NONE;
+    ct_clear = 0;
+    ct_written = 0;
+    ct_edges = 0;
+    ct_first_edge = 0;
+    ct_rose = 0;
+    ct_low = 0;
+    ct_ack_known = 0;
+    ct_ack = 0;
+    ct_clear_first = 0;
+    ct_clear_last = 0;
+    prev_commit_written = 0;
+    last_commit_written = 0;
+    last_status_clear = 0;
+    last_reset_release = 0;
+    ct_windows_judged = 0;
+    ct_windows_skipped = 0;
+    ct_status_judged = 0;
+    ct_status_edge = 0;
+    bus_poll_mask = 0;
+    access_sampled = 0;
+    access_completed = 0;
+    rfi_tb_pkg::idle_window = 0;
     lanes = 4;
     rows = 4;
     tone_cycles = 4;
@@ -2293,6 +2607,7 @@ module rfi_canceller_tb;
     begin
       int period_ps;
       period_ps = int'(clk_period * 1000.0 + 0.5);
+      clk_period_ps = longint'(period_ps);
       clk_high = real'(period_ps / 2) / 1000.0;
       clk_low = real'(period_ps - period_ps / 2) / 1000.0;
     end

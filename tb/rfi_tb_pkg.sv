@@ -39,6 +39,8 @@ package rfi_tb_pkg;
     logic [31:0] rdata;
     bit          error;
     int          waits;
+    realtime     sampled;    // hclk edge that took the address phase
+    realtime     completed;  // hclk edge that ended the data phase
   } transfer_t;
 
   typedef struct {
@@ -69,6 +71,8 @@ package rfi_tb_pkg;
     t.rdata = 0;
     t.error = 0;
     t.waits = 0;
+    t.sampled = 0;
+    t.completed = 0;
     return t;
   endfunction
 
@@ -124,5 +128,15 @@ package rfi_tb_pkg;
     if (value < -2048) return -2048;
     return int'(value);
   endfunction
+
+  // Idle clock-gate check. The bench raises idle_window over the workload's idle stretch.
+  // tb/rfi_gate_probe.sv, which tb/run.sh adds to its RTL build, binds one probe to every
+  // clock gating cell; each counts itself in gate_probes and the clk edges of the window on
+  // which its enable was not low. The sign-off's builds hold no probe, so gate_probes stays 0.
+  bit          idle_window = 0;
+  int          gate_probes = 0;
+  int          gate_open_edges = 0;
+  int          gates_open = 0;
+  string       first_open_gate = "";
 
 endpackage

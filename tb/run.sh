@@ -11,7 +11,7 @@ sources=$(grep -v '^\s*$' rtl/rfi_canceller.f rtl/sim/sim.f | cut -d: -f2)
 if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --top-module rfi_canceller_tb --Mdir "$out/obj" -o bench \
-    $sources model/rfi_model_pkg.sv tb/rfi_tb_pkg.sv tb/rfi_canceller_tb.sv > "$out/build.log" 2>&1; then
+    $sources model/rfi_model_pkg.sv tb/rfi_tb_pkg.sv tb/rfi_canceller_tb.sv tb/rfi_gate_probe.sv > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "0 passed, $(grep -c . tb/runs.txt) failed"
   exit 1
