@@ -5,7 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and later by a second reading of the plan. Each
 row gives a case that failed on the plan, its severity, the fix now in
 :doc:`spec` and :doc:`interface`, and the bench run (``+test=NAME``) or flow
-run that covers it. Bench runs are listed in ``tb/runs.txt``.
+run that covers it. Bench runs are listed in ``tb/runs.txt``. The figures in
+the failing-case column are those of the plan as it was reviewed, before the
+RTL freeze at commit aadf848, and they name no run. They are kept as history
+and do not describe the block as built, whose figures are in :doc:`spec` and
+the run records.
 
 First review
 ------------

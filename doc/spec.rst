@@ -12,7 +12,7 @@ that is not common to all lines is left for the vectoring canceller. Tones
 outside the windows pass through unchanged, at the same latency.
 
 The block is one flat hard macro in ASAP7 with 16 coefficient SRAMs, one
-scale SRAM and about 85,000 placed standard cells. Ports and registers are
+scale SRAM and about 114,000 placed standard cells (`Size`_). Ports and registers are
 specified in :doc:`interface`. This document fixes the arithmetic, the
 pipeline, the memories, the clocks and resets, and the floorplan.
 
@@ -458,14 +458,85 @@ clock gate. The scan shift mode runs both clocks at 10 ns. All flops but the
 core reset synchronizer's are scan flops. Flops are swapped after the
 floorplan and stitched by location after global placement.
 
+Size
+----
+
+The standard-cell count follows from each unit's registers and arithmetic. The
+kit's scan flops have a QN output only, so a register bit that loads on an
+enable takes three cells (the flop, the inverter of its output and the hold
+multiplexer in front of it). A radix-4 Booth product of 12 by 12 bits, with
+its share of the 4:2 tree and of the carry-save result register, takes about
+600 cells, and a reciprocal (28-bit power to the 16-bit scale word) about
+2,700. The plan below is for LANES = 2. The early estimate is the plan of
+runs/first_synthesis.rst, made for four lanes, and the measured count is that
+of run fx16 (commit d53cac9, runs/cell_count.rst).
+
+================================ ====== ======= ========== ==========================================
+Unit                             Early  Plan    Run fx16   Basis
+================================ ====== ======= ========== ==========================================
+Lane datapath, each of two       6,000  12,500  12,684,    14 Booth products (combine, cancel and
+                                                12,692     update four each, power two), about 850
+                                                           more register bits, rounding and saturation
+File slice, each of two          5,000  15,500  15,806,    3,584 storage bits (8 slots, 8 lines, 56
+                                                15,831     bits) at three cells, two 56-bit 64-way
+                                                           read multiplexers and the samples-only port
+                                                           (about 4,000), write decode and halving
+16 bank wrappers                 8,800  17,300  17,255     227 register bits a bank at three cells,
+                                                           SEC-DED encoder, syndrome and corrector
+                                                           (about 240), write buffer and injection
+Reference unit                   6,000  8,000   8,039      two 29 by 11 scale products (about 1,100
+                                                           each), the reciprocal, the cross-lane sum
+Control                          1,500  7,400   7,432      1,362 register bits, the reciprocal of the
+                                                           sweep's initial scale, two ECC counters that
+                                                           step by up to 16, hazards and schedule
+Input stage                      1,500  2,900   2,937      642 register bits, eight window matches and
+                                                           the address add
+Output stage                     800    1,800   1,779      497 register bits, skid buffer
+AHB registers and crossings      2,500  3,100   3,132      805 register bits, read multiplexer
+Scale memory wrapper             800    450     445        65 register bits, read-modify-write
+Clock gates, reset, top level           150     147        24 unit clock gates, 3 synchronizer flops
+Synthesized                      66,000 97,100  98,179
+Taps and end caps                       4,000   3,971      the outline and the 25 um tap pitch
+Port buffers and tie cells              350     339        one buffer for each signal port bit
+Clock tree                              850     835        a leaf buffer for about 25 clock pins, the
+                                                           levels above, a leaf for each SRAM
+Setup and design repairs, net           6,500   6,608      about 7% of the synthesized cells, less
+                                                           those that the repairs replace
+Hold buffers, functional paths          2,300   2,281      about 2.5% of the synthesized cells
+Hold buffers, scan shift paths          3,300   3,305      chain links between two clock gates' flops
+                                                           or two leaves of one gate, with the chains
+                                                           stitched by location
+Placed                           85,000 114,400 115,518
+================================ ====== ======= ========== ==========================================
+
+The planned size is 114,400 placed standard cells, taps included, with a
+tolerance of 7,000 cells either way (about 6%). The units' registers are fixed
+by the RTL and their logic moves with the synthesis settings only, by about 2%
+(2,000 cells). The layout's additions follow the timing closure: the repair
+cells depend on how far placement misses the clock, and the hold buffers on
+the tree's skew and on the chain order, so they are given 35% (5,000 cells).
+Each further lane adds a datapath of about 12,500 cells and splits the same
+file into more slices.
+
+The shift-path hold buffers are planned for the chains as they are stitched,
+by location after global placement. Such a chain changes gate wherever the
+gates' flops share a region, and a link between two gates needs a hold buffer
+once its clock paths part near the root. In run fx16 the chains changed gate
+on 1,809 links where about 60 changes would do, and the shift paths took
+3,305 hold buffers (runs/cell_count.rst). Chains that take each gate's flops
+together would need about 700, which is left for a later area recovery.
+
 Floorplan
 ---------
 
 The outline is a rectangle of width twice its height, sized so that cells,
 taps and macros fill 62% of the core, and fixed at RTL freeze. The RTL was
-frozen at commit aadf848, whose layout is run fx4. The routed area of run fx1 (17,105 um2 of
-standard cells and taps, 55,596 um2 of macros) at 62% gives the frozen outline
-in the table below, on the site and row grid. After freeze, an RTL change
+frozen at commit aadf848, whose first layout is run fx4, and the signed-off
+layout is run fx16 (commit d53cac9). The outline comes from run fx1, before
+the freeze (RTL of commit 280cda8, runs/index.rst): its routed area
+of 17,105 um2 of standard cells and taps and 55,596 um2 of macros at 62% gives
+the frozen outline in the table below, on the site and row grid. The routed
+DEF of run fx16 has exactly this outline. After freeze, an RTL change
 needs a reason from a report, a review or a failing test.
 
 =============== ============================================
@@ -479,15 +550,31 @@ Die             488.268 x 245.970 um, 120,099 um2
 
 .. code-block:: text
 
-    north   AHB pins           clk rst_n hclk hresetn
-    +-----+-------------+-------------+-----------+-------------+-------------+------+
-    | in  | lane 0      | lane 1      | reference | lane 2      | lane 3      | out  |
-    |stage| file slice 0| file slice 1| AHB regs  | file slice 2| file slice 3|stage |
-    |     | bank logic  | bank logic  |           | bank logic  | bank logic  |      |
-    +-----+-------------+-------------+-----+-----+-------------+-------------+------+
-    | 0 |:| 4 | 8 |:| 12 | 1 |:| 5 | 9 |:| 13 |:| S | 2 |:| 6 | 10 |:| 14 | 3 |:| 7 | 11 |:| 15 |
-    +--------------------------------------------------------------------------------+
-    south   banks 166.6 um tall, ':' a routing channel between facing pin edges
+                                   AHB inputs   rst_n clk hclk hresetn   AHB outputs
+    +--------+---------------------------------------+-----------+---------------------------------------+--------+
+    | input  | lane 0                                | control   | lane 1                                | output |
+    | stage  | register file slice 0                 | reference | register file slice 1                 | stage  |
+    | AHB    | logic of banks 0, 2, ..., 14          | scale     | logic of banks 1, 3, ..., 15          |        |
+    | regs   | (region lane_0)                       | logic     | (region lane_1)                       | (region|
+    |        |                                       |           |                                       |u_output|
+    +--------+---------------------------------------+           +---------------------------------------+--------+
+    |########|   |:|   |   |:|   |   |:|   |   |:|   |:|         |   |:|   |   |:|   |   |:|   |   |:|   |########|
+    |########| 0 |:| 2 | 4 |:| 6 | 8 |:|10 |12 |:|14 |:|---------| 1 |:| 3 | 5 |:| 7 | 9 |:|11 |13 |:|15 |########|
+    |########|   |:|   |   |:|   |   |:|   |   |:|   |:| scale   |   |:|   |   |:|   |   |:|   |   |:|   |########|
+    |########|   |:|   |   |:|   |   |:|   |   |:|   |:| memory  |   |:|   |   |:|   |   |:|   |   |:|   |########|
+    +--------+---------------------------------------+-----------+---------------------------------------+--------+
+    west: in_* above the row, scan ports beside it                                 east: out_* above the row
+    south: banks 166.6 um tall, scale memory 84 um tall, ':' a 10 um channel between facing pin edges,
+    '#' kept free of cells
+
+The drawing is the block as built at LANES = 2, in the routed layout of run
+fx16 (commit d53cac9, runs/routed_fx16.png). The input stage, the AHB
+registers, control, the reference unit and the scale memory's logic have no
+region, and placement put them where the drawing shows. At LANES = 3 the
+row holds six banks of lane 0 and five each of lanes 1 and 2, the scale
+memory falls after the eighth bank among those of lane 1 (between banks 4
+and 7), and lane 1's region spans it, while at LANES = 4 each of four
+regions stands over four banks, with the scale memory between lanes 1 and 2.
 
 The banks stand in one row flush with the south core edge, grouped by lane:
 the lines ``l`` with ``l mod LANES = i`` under lane ``i``, with region widths
@@ -506,14 +593,27 @@ Signals use M1 to M7. The supply has rails on M1 and M2, straps on M5 to M7
 and top straps on M8 and M9. The static IR drop is at most 3% on each rail,
 with 5 mW for each bank and 3 mW for the scale memory.
 
-The clock pin is at the north centre. Unit clock gates stand next to their
-loads, where the tree builder puts them (a trial with the gates at the root
-lost the tree's insertion delay on every enable, runs/lanes2_route.rst), and
-register groups have their own gates on valid, so an idle block stops almost
-the whole tree. Each SRAM is clocked by a leaf buffer of its own, fed beside
-the leaf of the registers that read and write it. The input stage (642 flops) has no unit gate and runs on
-``clk``. Its gate would need in_valid at its enable in the cycle a beat
-arrives, and the 280 ps input budget counts from the mean register clock,
-which lies about 130 ps after the clock at a gate near the root, so the path
-missed by 25 ps in run fx1. Standard-cell idle power, clock tree included, must be at most
-15% of full load.
+The clock pin is at the north centre. Clock gating is by unit only. At
+LANES = 2 the RTL has 24 instances of ``rfi_clock_gate``, each the kit's
+ICG cell: one each for control, the reference unit, the scale memory and the
+output stage, two for each lane (its register-file slice and its datapath)
+and one for each bank. A gate opens while its unit is busy, and no register
+group inside a unit has a gate of its own. Synthesis infers no further gates.
+The synthesized netlist of run fx16 (commit d53cac9) holds 24 ICG cells
+(``ICGx1_ASAP7_75t_L``), exactly the RTL's instances. The input stage, the
+core reset synchronizer and the core side of the configuration crossing run
+on ``clk`` without a gate, and the AHB side on ``hclk``, so an idle block
+still clocks them and the tree up to the gates.
+
+The unit gates stand next to their loads, where the tree builder puts them. In
+run lanes2-r2, before the freeze (runs/lanes2_route.rst), gates held at the
+root lost the tree's insertion delay on every enable. Each SRAM is clocked by
+a leaf buffer of its own, fed beside the leaf of the registers that read and
+write it. The input stage (642 flops in the synthesized netlist of run fx16)
+has no gate because its gate would need in_valid at its enable in the cycle a
+beat arrives, and the 280 ps input budget counts from the mean register
+clock. In run fx1, before the freeze (RTL of commit 280cda8), that clock lay
+about 130 ps after the clock at a gate near the root, and the path missed by
+24.5 ps at sign-off (runs/repair_settings.rst). Standard-cell idle power,
+clock tree included, must be at most 15% of full load. It is 6.5% in run fx16
+(commit d53cac9, runs/own_checks_fx16.txt).

@@ -1,0 +1,312 @@
+Integration notes
+=================
+
+``rfi_canceller`` is one flat hard macro in ASAP7. The core runs on ``clk``
+at 1.41 GHz (0.709 ns) and the AHB-Lite slave on ``hclk`` at 400 MHz
+(2.5 ns), and the two clocks are asynchronous. The input stream enters on the
+west edge, the output stream leaves on the east edge, and the AHB port, the
+clocks and the resets are on the north edge. The supply is taken on M9 over
+the whole block. Ports, registers and stream rules are in :doc:`interface`,
+the behaviour in :doc:`spec`.
+
+The layout described here is run fx16, the layout of commit d53cac9 (RTL
+frozen at commit aadf848). Its full sign-off passes, with setup slack
++27.5 ps at SS and hold slack +8.0 ps at worst over SS and FF
+(runs/signoff_fx16.txt). Every measured
+figure below names the report it comes from, and the table at the end lists
+them.
+
+Views
+-----
+
+``make views`` builds the views of the routed layout into
+``build/rfi_canceller/views``. The LEF and the Liberty are committed under
+``views/`` for the parent: ``views/rfi_canceller.lef`` and
+``views/rfi_canceller_SS.lib``, ``views/rfi_canceller_TT.lib`` and
+``views/rfi_canceller_FF.lib``.
+
+==================== ========================================================
+View                 Contents
+==================== ========================================================
+GDS                  the routed layout, SRAMs as references only (see `SRAMs`_)
+LEF                  abstract of the outline and the pins
+Liberty              SS, TT and FF, built from the routed netlist with that
+                     corner's parasitics
+Netlist              the routed netlist, with and without supply pins
+SPEF                 parasitics, one file for each corner
+SDC                  one for each mode, ``func`` and ``scan_shift``
+==================== ========================================================
+
+Outline and pins
+----------------
+
+The die is 488.268 x 245.970 um (120,099 um2), with the core 484.272 x
+242.190 um inside margins of 1.998 um left and right and 1.890 um top and
+bottom. The outline was frozen with the RTL. Pins are placed by
+``flow/pins.tcl`` and sit on the die edge, 0.084 x 0.024 um on M4 on the side
+edges and 0.024 x 0.084 um on M5 on the north edge. Buses run most
+significant bit first, from the top of a side edge downwards and from the
+centre of the north edge outwards. The south edge has no pins.
+
+The counts below are taken from the routed DEF of run fx16.
+
+====== ===== ==== ================================================== ==========================
+Edge   Layer Pins Ports                                              Position (um)
+====== ===== ==== ================================================== ==========================
+West   M4    111  in_valid, in_sym, in_tone[11:0], in_data[95:0],    y 242.076 down to 170.508,
+                  in_ready                                           0.651 apart
+West   M4    34   scan_en, test_mode, scan_in[15:0], scan_out[15:0]  y 164.508 down to 5.868,
+                                                                     beside the bank row
+North  M5    52   ahb_hsel, ahb_hwrite, ahb_hready, ahb_htrans[1:0], x 236.124 down to 184.140
+                  ahb_hsize[2:0], ahb_haddr[11:0], ahb_hwdata[31:0]
+North  M5    4    rst_n, clk, hclk, hresetn                          x 241.116 to 247.116,
+                                                                     2 apart
+North  M5    34   ahb_hreadyout, ahb_hresp, ahb_hrdata[31:0]         x 252.156 to 284.124
+East   M4    111  out_valid, out_sym, out_tone[11:0],                y 242.076 down to 170.508,
+                  out_data[95:0], out_ready                          0.651 apart
+South         0
+Top    M9    2    VDD, VSS, 23 straps each                           see `Supply`_
+====== ===== ==== ================================================== ==========================
+
+That makes 145 pins on the west edge, 90 on the north edge and 111 on the
+east edge, 346 signal pins in all. The streams face the FFT reorder (west)
+and the vectoring canceller (east) at the same height, above the bank row.
+
+Supply
+------
+
+The block has one supply, VDD and VSS, at 0.7 V typical. The grid is built by
+``flow/pdn.tcl``: rails on M1 and M2, straps on M5 to M7, and top straps on M8
+(horizontal) and M9 (vertical). The M9 straps are the supply pins.
+
+===== ========== ======= ======= ============================================
+Layer Direction  Width   Pitch   Extent
+===== ========== ======= ======= ============================================
+M8    horizontal 1.6 um  21.6 um x 3.398 to 482.598 um, not pins
+M9    vertical   1.6 um  21.6 um y 1.881 to 244.089 um, the supply pins
+===== ========== ======= ======= ============================================
+
+Each net has 23 straps on M9, VSS centred at x = 3.998 + 21.6k um and VDD at
+x = 6.598 + 21.6k um (k = 0 to 22), so that each VSS strap has its VDD strap
+1.0 um to its right. The parent must connect its grid to every one of these
+straps. Signals inside the block use M2 to M7 (``flow/config.mk``).
+
+The block's share of the static IR-drop budget is 3% of the supply on each
+rail. It was measured from an ideal supply on all 23 M9 straps of each net,
+with 5 mW for each bank and 3 mW for the scale memory, so the drop in the
+parent's grid up to the straps comes on top and is the parent's to budget.
+Run fx16 measured 0.77% (5.4 mV) on VDD and 0.53% (3.7 mV) on VSS, static,
+at the full-load power below (IR group of its full sign-off, reports
+``ir/VDD.log`` and ``ir/VSS.log``). Both are estimates, because the SRAM
+power rests on their Liberty and the fixed figures above.
+
+Clocks
+------
+
+============ ====== ========= ===============================================
+Clock        Port   Period    Gated inside
+============ ====== ========= ===============================================
+core         clk    0.709 ns  by unit (24 gates), the input stage runs free
+AHB          hclk   2.5 ns    not gated
+============ ====== ========= ===============================================
+
+The clocks are asynchronous to each other, and every crossing inside the
+block is a synchronizer or a handshake, so the parent needs no relation
+between them. Both clock pins are at the north centre, and each clock has its
+own tree. The port budgets (see `Port timing`_) count from the mean clock
+arrival at the block's registers, so the parent's registers that face the
+block should see their clock at about the block's mean insertion delay.
+
+Insertion delay is the mean arrival at the register clock pins from the clock
+pin, and skew the spread over every clock pin of that clock, SRAMs included.
+They come from the project's own clock check on the routed netlist of run
+fx16, with the layout's parasitics, each corner's cells and no OCV derates
+(``build/rfi_canceller/checks/own/clocks_SS.txt``, ``clocks_TT.txt`` and
+``clocks_FF.txt``, quoted in runs/own_checks_fx16.txt).
+
+====== ========================= ========== ========================= ==========
+Corner clk insertion delay        clk skew   hclk insertion delay      hclk skew
+====== ========================= ========== ========================= ==========
+SS     365.8 ps                  37.7 ps    225.4 ps                  8.0 ps
+TT     277.3 ps                  25.5 ps    171.4 ps                  5.9 ps
+FF     226.4 ps                  20.0 ps    140.5 ps                  5.6 ps
+====== ========================= ========== ========================= ==========
+
+Resets
+------
+
+======== =============================================== ==================================
+Reset    Kind                                            Minimum low time
+======== =============================================== ==================================
+rst_n    core, asynchronous, synchronized inside on both 16 clk cycles and 4 hclk cycles
+         edges through three stages
+hresetn  AHB, released in step with hclk, synchronous    2 hclk cycles
+======== =============================================== ==================================
+
+Both clocks must run while their resets are low, because the core reset
+takes effect on ``clk`` edges and ``hresetn`` is a synchronous reset.
+The two resets may come alone or together, in any order and with any
+overlap, each for at least its own minimum (bench run ``both_resets``). The
+first AHB transfer may follow the release of ``hresetn`` at once.
+
+After the core reset ends, the block sweeps every coefficient and scale
+address (2,048 cycles plus a few) with ``in_ready`` low, and then discards
+input beats until one with ``in_sym`` set. A core reset alone returns the
+core's active configuration to its reset values (no window enabled) and
+keeps the staged AHB registers, so software must write COMMIT again. Count
+reads during a core reset get ERROR. An AHB reset alone clears the staged
+registers and leaves the core running with its active configuration. The
+details are in :doc:`spec` (Clocks and resets).
+
+Port timing
+-----------
+
+A budget is the parent's share of the clock period, counted from the mean
+clock arrival at the block's registers. For an input it is the latest arrival
+of the data at the pin. For an output it is the time the parent needs from
+the pin to its own register, setup included. The minimum delay is 0 on every
+timed port, so inputs must not change before that clock edge, and outputs do
+not change before it either. The figures are those of
+``signoff/rfi_canceller.limits.toml`` and ``constraints/rfi_canceller.sdc``.
+
+====================================== ===== ============ =====
+Ports                                  Clock Budget       Load
+====================================== ===== ============ =====
+in_valid, in_sym, in_tone, in_data     clk   280 ps
+in_ready                               clk   280 ps       5 fF
+out_valid, out_sym, out_tone, out_data clk   320 ps       5 fF
+out_ready                              clk   320 ps
+AHB inputs, hresetn                    hclk  1.25 ns
+AHB outputs                            hclk  1.25 ns      10 fF
+rst_n                                  none  asynchronous
+scan_en, test_mode, scan_in            none  held low
+scan_out                               none  unused
+====================================== ===== ============ =====
+
+The table is for the functional mode. The AHB inputs are ahb_hsel,
+ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata and ahb_hready, and
+the AHB outputs ahb_hrdata, ahb_hreadyout and ahb_hresp. Every input was
+timed with a ``BUFx2_ASAP7_75t_L`` as its driver. ``rst_n`` has no budget,
+and inside the block it is bounded to one core period from the pin to its
+synchronizer. In the scan shift mode both clocks run at 10 ns and every port
+has a budget of 2 ns.
+
+Streams
+-------
+
+Both streams move a beat in a cycle where valid and ready are both high, and
+a source holds its beat until it is taken. A tone is four beats on
+consecutive cycles, and ``in_sym`` is set on the first beat of a symbol's
+first tone only. The block keeps ``in_ready`` high through a tone once it has
+taken its first beat, and lowers it only between tones or in a core reset.
+``out_ready`` may fall in any cycle. After a core reset the block discards
+beats until one with ``in_sym`` set, so a source that was not reset is
+realigned at the next symbol.
+
+At LANES = 2 the latency from a tone's first beat in to its first beat out is
+30 cycles (one more for a tone taken right after ``out_ready`` was low), and
+a windowed tone may leave with gaps between its beats. The bound of 32 cycles
+holds for contiguous beats with ``out_ready`` high, under the conditions that
+:doc:`spec` (Slots and admission) gives.
+
+Scan
+----
+
+There are 16 chains, stitched by location after placement, so their order
+changes with every layout and the tester's patterns must come from the same
+run. ``scan_en`` high selects shift. ``test_mode`` high holds the core reset
+inactive and opens every clock gate. Both are low in the functional mode. All
+flops but the three of the core reset synchronizer are on a chain.
+
+The chain lengths are those of the project's own scan check of run fx16, a
+shift simulation of the routed netlist
+(``build/rfi_canceller/checks/own/scan.log``, read by
+``checks/scan_chains.py``).
+
+======== ===== ========================== ============ ===============
+Chains   Clock Ports                      Flops        Inverting
+======== ===== ========================== ============ ===============
+0 to 14  clk   scan_in[i], scan_out[i]    1,126 each   no
+15       hclk  scan_in[15], scan_out[15]  765          yes
+======== ===== ========================== ============ ===============
+
+Every scan flop of the kit has only an inverted output, so a chain with an
+odd number of flops inverts from scan_in to scan_out.
+
+SRAMs
+-----
+
+================================= ================== ===== ==================
+Instance                          Macro              Count Size (um)
+================================= ================== ===== ==================
+u_bank[l].u_logic.u_sram.u_macro  fakeram7_2048x39   16    20.330 x 166.600
+u_scale.u_sram.u_macro            fakeram_256x128    1     16.720 x 84.000
+================================= ================== ===== ==================
+
+Both are the kit's example macros, with a LEF and a typical-only Liberty and
+no layout. The block's GDS places them as references to cells it does not
+contain, so the parent's merge must supply those cells. Sign-off uses the
+typical Liberty at every corner with a 10% derate, so every timing path that
+starts or ends at an SRAM is an estimate, and so are their power and their
+part of the IR drop. DRC and LVS took them as black boxes with the pins of
+their LEF.
+
+Power
+-----
+
+Full load is the workload symbol (4,096 tones, 2,048 windowed) at TT, and
+idle is a symbol's time with no input and both clocks running.
+
+=========================================== ========== ==============================
+Figure (run fx16, commit d53cac9)           Value      Report
+=========================================== ========== ==============================
+block at full load, estimate                180.8 mW   runs/signoff_fx16.txt
+standard cells at full load                 57.2 mW    runs/own_checks_fx16.txt
+standard cells idle                         3.69 mW    runs/own_checks_fx16.txt
+idle against full load, limit 15%           6.5%       runs/own_checks_fx16.txt
+=========================================== ========== ==============================
+
+The block figure is an estimate, because the SRAMs' share rests on their
+Liberty. The activity comes from a simulation without cell delays, so glitch
+power is left out. Idle power with the SRAMs was not measured.
+
+Not checked
+-----------
+
+- Timing, power and IR drop of the SRAMs rest on their typical-only models,
+  and the SRAMs have no layout in the block's GDS.
+- The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
+  and vias to the cells' pins without extracting devices, and no antenna
+  check was made.
+- DRC ran on 245 of the die's 1,225 windows, and markers in 14 rules that
+  the kit's stock blocks break too were not judged.
+- One set of RC rules serves the slow and the fast corner.
+- Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` low
+  only, and the scan outputs were not compared.
+- Of the test modes only scan shift is constrained and simulated. Capture
+  was neither timed nor simulated, and the project has no test patterns.
+- The crossings were checked for structure. Their pulse widths and data
+  stability rest on the bench.
+- IR drop is static. Dynamic drop was not analysed.
+- Routing of the parent over the block was not checked.
+
+Figures and their reports
+-------------------------
+
+Each figure above is from run fx16 (commit d53cac9) and is read from one
+report.
+
+================================== ==============================================================
+Figures                            Report
+================================== ==============================================================
+setup and hold slack               runs/signoff_fx16.txt (setup_slack_ns, hold_slack_ns)
+block power at full load           runs/signoff_fx16.txt (power_mw)
+standard-cell power and idle share runs/own_checks_fx16.txt (power/power.txt)
+clock insertion delay and skew     runs/own_checks_fx16.txt (clocks_SS.txt, clocks_TT.txt,
+                                   clocks_FF.txt)
+scan chain lengths                 build/rfi_canceller/checks/own/scan.log, read by
+                                   checks/scan_chains.py
+IR drop                            ir/VDD.log and ir/VSS.log of the full sign-off's output
+pin counts and positions           routed DEF (build/rfi_canceller/final/rfi_canceller.def)
+supply strap positions             routed DEF, from ``flow/pdn.tcl``
+================================== ==============================================================
