@@ -108,6 +108,21 @@ check-power: $(POWER_SIM)
 	  $(STA) checks/power.tcl > $(POWER_OUT)/power.txt 2>&1; status=$$?; \
 	grep -E '^(FIGURE|PASS|FAIL)' $(POWER_OUT)/power.txt || tail -5 $(POWER_OUT)/power.txt; exit $$status
 
+# Power by group from the SAIFs and report of check-power, for runs/idle_power.rst. The run is
+# named on the command line, such as GROUPS_RUN="run fx16, commit d53cac9".
+POWER_GROUPS_OUT ?= $(POWER_OUT)
+GROUPS_RUN ?=
+
+.PHONY: power-groups
+power-groups: $(FINAL_NETLIST) $(FINAL_SPEF)
+	test -n "$(GROUPS_RUN)" || { echo "power groups: GROUPS_RUN names no run"; exit 1; }
+	mkdir -p $(POWER_GROUPS_OUT)
+	$(LAYOUT_ENV) CORNER=TT SAIF_SCOPE=$(POWER_SCOPE) \
+	  SAIF_LOAD=$(POWER_OUT)/load.saif SAIF_IDLE=$(POWER_OUT)/idle.saif POWER_REPORT=$(POWER_OUT)/power.txt \
+	  GROUPS_TABLE=$(POWER_GROUPS_OUT)/groups.rst GROUPS_DETAIL=$(POWER_GROUPS_OUT)/groups_instances.txt \
+	  GROUPS_RUN="$(GROUPS_RUN)" $(STA) checks/power_groups.tcl > $(POWER_GROUPS_OUT)/groups.txt 2>&1; status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL)' $(POWER_GROUPS_OUT)/groups.txt || tail -5 $(POWER_GROUPS_OUT)/groups.txt; exit $$status
+
 # Register file area and read slack at the slow corner
 check-regfile: $(FINAL_NETLIST) $(FINAL_SPEF)
 	mkdir -p $(CHECKS_OUT)

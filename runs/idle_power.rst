@@ -1,0 +1,397 @@
+Idle power
+==========
+
+The core of ``rfi_canceller`` runs on ``clk`` (1.41 GHz) and the AHB slave on ``hclk``
+(400 MHz). 24 unit clock gates, the kit's ICG cell instantiated by
+``rtl/rfi_clock_gate.sv``, stop ``clk`` to the control, reference, scale and output units,
+to each lane's register-file slice and datapath, and to each of the 16 coefficient banks.
+The SRAMs are clocked behind the bank and scale gates. The input stage (642 registers) has
+had no gate since commit aadf848 and runs on ``clk``, together with 43 configuration and
+reset registers. The 765 registers on ``hclk`` have no gate either. The specification
+(doc/spec.rst, Floorplan) requires standard-cell idle power, clock tree included, to be at
+most 15% of full load.
+
+Run fx16 (commit d53cac9) gives 6.5% against 2.6% on commit c46f6b6. The rise comes mostly
+from the ungated input stage: its registers and their 41 leaf buffers now take 1.74 mW in
+every idle cycle, 2.6 points of the 3.8. The rest is a larger trunk, the bench's new
+activity on the idle inputs, and a full-load figure that fell by 7.8 mW.
+
+Method
+------
+
+``make check-power`` (checks/checks.mk) runs the bench's ``workload`` test on the routed
+netlist (``6_final.v``) in Verilator 5.046, with the two-state cell models of
+``checks/cell_models.py`` and the SRAM models of ``rtl/sim``. The simulation has no delays,
+initial values are random (``+verilator+rand+reset+2``, seed 7) and the run must end in
+``BENCH PASS``. Its FIGURE lines give the two windows:
+
+========== ============================== ============ ============ ====================================
+Window     FIGURE lines                   Start (ns)   End (ns)     Content
+========== ============================== ============ ============ ====================================
+Full load  load_start_ns, load_end_ns     19,064.310   36,513.270   the second of two full symbols,
+                                                                    4,096 tones in 24,576 cycles
+Idle       idle_start_ns, idle_end_ns     36,624.740   57,498.740   29,400 cycles with ``in_valid`` low
+                                                                    after the block has drained, and no
+                                                                    bus transfer
+========== ============================== ============ ============ ====================================
+
+The benches of commits c46f6b6 and d53cac9 give the same windows on both layouts. Each
+window is then simulated again and dumped on its own as SAIF (``checks/power_window.sv``),
+and ``checks/saif_window.py`` trims the dump to the window and keeps the design's instance
+alone. The dump of run fx16 holds every port, cell output and SRAM input (113,632 drivers,
+all annotated), and the timer gives each load its driver's activity. The check fails if
+less than 95% of the drivers are annotated.
+
+Power is computed by the timer (OpenSTA 3.1.0) at TT, 0.7 V and 25 C, with the kit's LVT
+and SLVT libraries, the SRAMs' typical Liberty, ``constraints/func.sdc`` and propagated
+clocks. The routed parasitics (``6_final.spef``) cover every driven net. The 16 tie cells
+without loads have no wire and are the only drivers without parasitics. The check's figure
+is the timer's total less the SRAMs, and the ratio is idle over full load.
+
+Note that the switching power of a net is charged to the cell that drives it, so that a
+tree buffer's figure holds its wire and the clock pins it drives, while the internal power
+of a register's clock pin is in the registers. The nets from the ``clk`` and ``hclk`` pins
+to the first buffer have no driving cell in the block and are counted nowhere. A simulation
+without delays has no glitches, so combinational power at full load is a lower bound.
+
+Groups
+------
+
+``checks/power_groups.tcl`` (``make power-groups``) reads the netlist, parasitics and both
+SAIFs of a finished ``make check-power`` and splits the same total into groups:
+
+=============================== =============================================================
+Group                           Contents
+=============================== =============================================================
+Clock tree ahead of the gates   Cells whose every output is a clock (the timer's own clock
+                                group) and that no unit gate drives, found by walking each
+                                clock from its pin. The trunk clocks no register or SRAM
+                                directly, the leaves (``ungated`` in the tables) do.
+Gated tree                      The unit gates and every tree cell behind one
+Registers                       Flip-flops, with their clock pins
+Combinational logic             Every other standard cell, port and repair buffers included
+Leakage                         Leakage of all standard cells. The other groups hold dynamic
+                                power only (internal and switching).
+SRAMs                           The 17 macros' Liberty figures, outside the standard cells
+=============================== =============================================================
+
+The script fails if a clock cell lies on no clock's walk, if the groups do not add up to
+the sum over all cells, if that sum, added up once more in single precision and in instance
+order as the timer does it, differs from the timer's total, or if the timer's total differs
+from the check's FIGURE line in ``power.txt``. The last column of the first table divides
+each idle figure by the full-load total, so that it adds up to the ratio. The timer's single-precision sums come out
+0.01 to 0.12% below the groups (57.218 against 57.224 mW and 3.694 against 3.696 mW on run
+fx16), so the tables give the check's figures as well.
+
+Results of run fx16
+-------------------
+
+The tables below are written by ``make power-groups`` and pasted unchanged, from the first
+line after the comment that opens them to the line before the comment that closes them.
+
+.. begin generated: make power-groups GROUPS_RUN="run fx16, commit d53cac9"
+
+Standard-cell power by group, run fx16, commit d53cac9, TT. Dynamic power in every group but leakage.
+
+==================================== ======= ========== ========== ===============
+Group                                Cells   Load (mW)  Idle (mW)  Idle, % of load
+==================================== ======= ========== ========== ===============
+Clock tree ahead of the unit gates   163     1.623      1.623      2.84
+Gated tree, unit gates included      696     10.915     0.013      0.02
+Registers                            17658   28.141     1.622      2.83
+Combinational logic                  93030   16.304     0.124      0.22
+Leakage, all standard cells          111547  0.241      0.314      0.55
+Standard cells                       111547  57.224     3.696      6.46
+SRAMs, dynamic (Liberty)             17      38.118     0.000
+SRAMs, leakage (Liberty)             17      2.191      2.191
+==================================== ======= ========== ========== ===============
+
+The 24 unit gates are counted in the gated tree: 0.053 mW at full load, 0.013 mW idle.
+The power check gives 57.218 mW at full load and 3.694 mW idle, 6.5% against the limit of 15%. It adds up in single precision, the groups in double.
+
+Clock tree and registers by unit gate, run fx16, commit d53cac9, dynamic power in mW.
+
+=============== ========== ========= ========== =============== ========== ===============
+Unit            Tree cells Registers Tree, load Registers, load Tree, idle Registers, idle
+=============== ========== ========= ========== =============== ========== ===============
+clk trunk       80         0         0.809      0.000           0.809      0.000
+clk ungated     42         685       0.583      1.333           0.583      1.238
+hclk trunk      10         0         0.058      0.000           0.058      0.000
+hclk ungated    31         765       0.173      0.384           0.173      0.384
+bank 0          17         227       0.195      0.321           0.001      0.000
+bank 1          15         227       0.127      0.323           0.001      0.000
+bank 2          18         227       0.212      0.357           0.001      0.000
+bank 3          14         227       0.154      0.359           0.001      0.000
+bank 4          14         227       0.133      0.319           0.001      0.000
+bank 5          14         227       0.142      0.322           0.001      0.000
+bank 6          15         227       0.110      0.281           0.001      0.000
+bank 7          14         227       0.124      0.280           0.001      0.000
+bank 8          18         227       0.120      0.247           0.001      0.000
+bank 9          18         227       0.144      0.244           0.001      0.000
+bank 10         11         227       0.109      0.247           0.001      0.000
+bank 11         17         227       0.128      0.246           0.001      0.000
+bank 12         13         227       0.114      0.247           0.001      0.000
+bank 13         18         227       0.136      0.245           0.001      0.000
+bank 14         14         227       0.124      0.283           0.001      0.000
+bank 15         18         227       0.145      0.283           0.001      0.000
+control         71         1362      1.139      2.446           0.001      0.000
+lane 0 datapath 49         1235      0.659      2.266           0.001      0.000
+lane 0 slice    91         3658      2.575      6.281           0.001      0.000
+lane 1 datapath 70         1224      0.759      2.252           0.001      0.000
+lane 1 slice    90         3658      2.558      6.289           0.001      0.000
+output          20         497       0.417      1.136           0.001      0.000
+reference       48         877       0.543      1.087           0.001      0.000
+scale           9          65        0.048      0.061           0.001      0.000
+=============== ========== ========= ========== =============== ========== ===============
+
+.. end generated
+
+Idle power is 6.5% of full load, within the limit of 15%. Behind the gates only the gates'
+own clock pins remain (0.013 mW). Nearly all of the 3.694 mW is in the clock tree ahead of
+the gates (1.623 mW), the ungated registers (1.622 mW, of which the input stage takes 1.160
+mW and the ``hclk`` registers 0.384 mW) and leakage (0.314 mW). The idle combinational power (0.124 mW) is almost all in
+the input port buffers (0.106 mW) and the hold and repair buffers behind them, which carry
+the bench's random data on the idle inputs. The SRAMs are stopped by their gates and draw
+only their leakage.
+
+Cause of the rise from 2.6% to 6.5%
+-----------------------------------
+
+The layout of commit c46f6b6 was built again for this record (run c46-rebuild: the synth,
+floorplan, place and final targets of that commit on three threads). Its final report
+matches run ci-c46f6b6 (worst setup slack -114.09 ps, TNS -13.4 ns), and its power check
+gives exactly the figures of runs/own_checks_c46f6b6.txt (64.970 and 1.717 mW). Its
+activity was then taken twice, with its own bench and with the bench and check of commit
+d53cac9, which since commit ef0a3df puts random data on ``in_data``, ``in_tone`` and
+``in_sym`` whenever ``in_valid`` is low. The three sets of tables are the same script's
+output. Their idle figures, in mW:
+
+=================================== ============== ============== ===========
+Group                               c46-rebuild,   c46-rebuild,   fx16,
+                                    own bench      d53cac9 bench  own bench
+=================================== ============== ============== ===========
+``clk`` trunk                       0.568          0.568          0.809
+``clk`` leaves without a gate       0.052          0.052          0.583
+``hclk`` tree                       0.240          0.240          0.231
+Gated tree                          0.014          0.014          0.013
+Registers                           0.460          0.460          1.622
+Combinational logic                 0.003          0.238          0.124
+Leakage                             0.381          0.381          0.314
+Standard cells, idle                1.719          1.954          3.696
+Standard cells, full load           64.979         64.979         57.224
+Ratio in the check                  2.6%           3.0%           6.5%
+=================================== ============== ============== ===========
+
+The largest change is the input stage. On c46f6b6 its 642 registers and 43 tree cells sat
+behind the ``input`` gate and took 0.000 and 0.001 mW idle. On fx16 they run on ``clk``.
+The registers take 1.160 mW, and 41 of the 42 leaves without a gate clock them (0.580 mW).
+The registers rise by 1.162 mW and the leaves by 0.531 mW, which against c46f6b6's full
+load of 64.979 mW is 1.79 and 0.82 points. This is commit aadf848, which dropped the input
+gate because its enable could not meet the input budget (doc/spec.rst, Floorplan).
+
+The trunk ahead of the gates grew from 69 to 80 cells and from 0.568 to 0.809 mW (0.37
+points). On c46f6b6 it fed 25 gates and 7 leaves, on fx16 24 gates and 42 leaves, so most of
+the growth follows the input stage's leaves too. The tree behind the gates takes 0.014 and
+0.013 mW, so the placement of the gates does not show in the idle figure.
+
+The bench's data on the idle inputs adds 0.235 mW on c46f6b6, all in combinational logic
+(port, hold and repair buffers). On fx16 the combinational logic takes 0.124 mW idle in the
+same kind of buffers, against 0.003 mW on c46f6b6 with its own bench, which is 0.19
+points. Leakage fell by 0.067 mW, with 3,327 fewer standard cells (-0.10 points).
+
+Full load fell from 64.979 to 57.224 mW. The gated tree went from 942 to 696 cells and from
+15.755 to 10.915 mW, and combinational logic from 96,154 to 93,030 cells and from 19.778 to
+16.304 mW. The bench does not change it (64.979 mW with either bench on c46f6b6). At
+c46f6b6's full load, fx16's idle power would give 5.7%, so the smaller denominator adds the
+last 0.77 points. Which change of the flow made the gated tree smaller was not looked into.
+
+=========================================== ========
+Share of the rise, in points of the ratio   Points
+=========================================== ========
+Input-stage registers on ``clk``            1.79
+Their leaf buffers                          0.82
+Larger ``clk`` trunk                        0.37
+Bench data on the idle inputs               0.19
+Leakage, ``hclk`` and gated trees           -0.12
+Smaller full load                           0.77
+Total, 2.65% to 6.46%                       3.81
+=========================================== ========
+
+The ratios in this table are those of the groups, in double precision, and the rows are
+rounded.
+
+Tables of run c46-rebuild
+-------------------------
+
+Written by ``make power-groups`` and pasted unchanged, like those of run fx16. The SAIFs
+with c46f6b6's own bench come from that commit's simulation, which dumps every pin (463,162
+pin activities). Its ``make check-power`` stops with the present simulator and timer (see
+below), so they were trimmed by the present ``checks/saif_window.py`` and the power
+computed by the present ``checks/power.tcl``. The SAIFs with d53cac9's bench come from that
+commit's ``make check-power`` on the netlist of run c46-rebuild (``BENCH PASS``, 116,959
+drivers, all annotated).
+
+.. begin generated: make power-groups GROUPS_RUN="run c46-rebuild, commit c46f6b6 and its bench"
+
+Standard-cell power by group, run c46-rebuild, commit c46f6b6 and its bench, TT. Dynamic power in every group but leakage.
+
+==================================== ======= ========== ========== ===============
+Group                                Cells   Load (mW)  Idle (mW)  Idle, % of load
+==================================== ======= ========== ========== ===============
+Clock tree ahead of the unit gates   120     0.861      0.861      1.33
+Gated tree, unit gates included      942     15.755     0.014      0.02
+Registers                            17658   28.292     0.460      0.71
+Combinational logic                  96154   19.778     0.003      0.00
+Leakage, all standard cells          114874  0.294      0.381      0.59
+Standard cells                       114874  64.979     1.719      2.65
+SRAMs, dynamic (Liberty)             17      38.118     0.000
+SRAMs, leakage (Liberty)             17      2.191      2.191
+==================================== ======= ========== ========== ===============
+
+The 25 unit gates are counted in the gated tree: 0.055 mW at full load, 0.014 mW idle.
+The power check gives 64.970 mW at full load and 1.717 mW idle, 2.6% against the limit of 15%. It adds up in single precision, the groups in double.
+
+Clock tree and registers by unit gate, run c46-rebuild, commit c46f6b6 and its bench, dynamic power in mW.
+
+=============== ========== ========= ========== =============== ========== ===============
+Unit            Tree cells Registers Tree, load Registers, load Tree, idle Registers, idle
+=============== ========== ========= ========== =============== ========== ===============
+clk trunk       69         0         0.568      0.000           0.568      0.000
+clk ungated     7          43        0.052      0.076           0.052      0.076
+hclk trunk      10         0         0.061      0.000           0.061      0.000
+hclk ungated    34         765       0.180      0.383           0.180      0.383
+bank 0          16         227       0.234      0.324           0.001      0.000
+bank 1          14         227       0.162      0.326           0.001      0.000
+bank 2          14         227       0.255      0.370           0.001      0.000
+bank 3          13         227       0.199      0.368           0.001      0.000
+bank 4          16         227       0.263      0.334           0.001      0.000
+bank 5          12         227       0.199      0.340           0.001      0.000
+bank 6          14         227       0.218      0.294           0.001      0.000
+bank 7          12         227       0.184      0.292           0.001      0.000
+bank 8          12         227       0.159      0.257           0.001      0.000
+bank 9          12         227       0.149      0.256           0.001      0.000
+bank 10         26         227       0.272      0.253           0.001      0.000
+bank 11         19         227       0.211      0.254           0.001      0.000
+bank 12         13         227       0.142      0.254           0.001      0.000
+bank 13         18         227       0.180      0.251           0.001      0.000
+bank 14         12         227       0.145      0.290           0.001      0.000
+bank 15         20         227       0.234      0.288           0.001      0.000
+control         70         1362      1.251      2.423           0.001      0.000
+input           43         642       0.761      1.248           0.001      0.000
+lane 0 datapath 92         1235      1.294      2.259           0.001      0.000
+lane 0 slice    159        3658      3.504      6.315           0.001      0.000
+lane 1 datapath 69         1224      0.896      2.212           0.001      0.000
+lane 1 slice    177        3658      3.684      6.316           0.001      0.000
+output          31         497       0.480      1.167           0.001      0.000
+reference       51         877       0.620      1.079           0.001      0.000
+scale           7          65        0.057      0.062           0.001      0.000
+=============== ========== ========= ========== =============== ========== ===============
+
+.. end generated
+
+.. begin generated: make power-groups GROUPS_RUN="run c46-rebuild, commit c46f6b6, bench of d53cac9"
+
+Standard-cell power by group, run c46-rebuild, commit c46f6b6, bench of d53cac9, TT. Dynamic power in every group but leakage.
+
+==================================== ======= ========== ========== ===============
+Group                                Cells   Load (mW)  Idle (mW)  Idle, % of load
+==================================== ======= ========== ========== ===============
+Clock tree ahead of the unit gates   120     0.861      0.861      1.33
+Gated tree, unit gates included      942     15.755     0.014      0.02
+Registers                            17658   28.292     0.460      0.71
+Combinational logic                  96154   19.778     0.238      0.37
+Leakage, all standard cells          114874  0.294      0.381      0.59
+Standard cells                       114874  64.979     1.954      3.01
+SRAMs, dynamic (Liberty)             17      38.118     0.000
+SRAMs, leakage (Liberty)             17      2.191      2.191
+==================================== ======= ========== ========== ===============
+
+The 25 unit gates are counted in the gated tree: 0.055 mW at full load, 0.014 mW idle.
+The power check gives 64.970 mW at full load and 1.952 mW idle, 3.0% against the limit of 15%. It adds up in single precision, the groups in double.
+
+Clock tree and registers by unit gate, run c46-rebuild, commit c46f6b6, bench of d53cac9, dynamic power in mW.
+
+=============== ========== ========= ========== =============== ========== ===============
+Unit            Tree cells Registers Tree, load Registers, load Tree, idle Registers, idle
+=============== ========== ========= ========== =============== ========== ===============
+clk trunk       69         0         0.568      0.000           0.568      0.000
+clk ungated     7          43        0.052      0.076           0.052      0.076
+hclk trunk      10         0         0.061      0.000           0.061      0.000
+hclk ungated    34         765       0.180      0.383           0.180      0.383
+bank 0          16         227       0.234      0.324           0.001      0.000
+bank 1          14         227       0.162      0.326           0.001      0.000
+bank 2          14         227       0.255      0.370           0.001      0.000
+bank 3          13         227       0.199      0.368           0.001      0.000
+bank 4          16         227       0.263      0.334           0.001      0.000
+bank 5          12         227       0.199      0.340           0.001      0.000
+bank 6          14         227       0.218      0.294           0.001      0.000
+bank 7          12         227       0.184      0.292           0.001      0.000
+bank 8          12         227       0.159      0.257           0.001      0.000
+bank 9          12         227       0.149      0.256           0.001      0.000
+bank 10         26         227       0.272      0.253           0.001      0.000
+bank 11         19         227       0.211      0.254           0.001      0.000
+bank 12         13         227       0.142      0.254           0.001      0.000
+bank 13         18         227       0.180      0.251           0.001      0.000
+bank 14         12         227       0.145      0.290           0.001      0.000
+bank 15         20         227       0.234      0.288           0.001      0.000
+control         70         1362      1.251      2.423           0.001      0.000
+input           43         642       0.761      1.248           0.001      0.000
+lane 0 datapath 92         1235      1.294      2.259           0.001      0.000
+lane 0 slice    159        3658      3.504      6.315           0.001      0.000
+lane 1 datapath 69         1224      0.896      2.212           0.001      0.000
+lane 1 slice    177        3658      3.684      6.316           0.001      0.000
+output          31         497       0.480      1.167           0.001      0.000
+reference       51         877       0.620      1.079           0.001      0.000
+scale           7          65        0.057      0.062           0.001      0.000
+=============== ========== ========= ========== =============== ========== ===============
+
+.. end generated
+
+Making the tables again
+-----------------------
+
+On the final layout, after ``make check-power``::
+
+    make power-groups GROUPS_RUN="run NAME, commit SHA"
+
+The target reads ``load.saif``, ``idle.saif`` and ``power.txt`` in
+``$(BUILD)/checks/own/power`` and writes there ``groups.rst`` (the tables above),
+``groups.txt`` (its log, with FIGURE lines and PASS or FAIL) and ``groups_instances.txt``
+(one line an instance, for comparing layouts). ``POWER_OUT`` and ``POWER_GROUPS_OUT`` move
+the inputs and outputs, and ``GROUPS_RUN`` must name the run. On run fx16 it takes about
+five minutes on three threads. The tables above were made with::
+
+    make power-groups GROUPS_RUN="run fx16, commit d53cac9" STA="sta -no_splash -threads 3 -exit"
+
+and, for run c46-rebuild, with ``BUILD``, ``POWER_OUT`` and ``POWER_GROUPS_OUT`` set to its
+build and activity. For a new layout, ``groups.rst`` replaces the generated part of run
+fx16 above, and the text that quotes its figures is brought in line.
+
+The script was seen to fail on two bad inputs. Without the idle SAIF it stops at once::
+
+    $ make power-groups POWER_OUT=/var/cache/queenstown/h3/missing_saif GROUPS_RUN="run fx16, commit d53cac9, idle SAIF removed"
+    FAIL power groups: no idle activity /var/cache/queenstown/h3/missing_saif/idle.saif
+    make: *** [checks/checks.mk:120: power-groups] Error 1
+
+With run fx16's SAIFs against the power report of run c46-rebuild, the totals disagree::
+
+    FAIL power groups: the load total is 57.218 mW here and 64.970 mW in /var/cache/queenstown/h3/mismatch/power.txt
+    FAIL power groups: the idle total is 3.694 mW here and 1.717 mW in /var/cache/queenstown/h3/mismatch/power.txt
+    make: *** [checks/checks.mk:120: power-groups] Error 1
+
+Not done or not checked
+-----------------------
+
+* The ``make check-power`` of commit c46f6b6 does not run to the end with the present
+  simulator and timer. It expects ``BENCH PASS`` on the log's last line, where Verilator
+  5.046 now writes its report, and it fails on the 16 tie cells without parasitics. Its
+  simulation ran and passed, and its last two steps were replaced as described above.
+* The early sign-off, floorplan, test-case and constraint targets of c46f6b6's
+  ``ci-flow`` were not run for run c46-rebuild. They do not change the layout.
+* The SAIFs of run fx16 are those of its recorded check, not made again.
+* Which change of the flow made fx16's gated tree and combinational logic smaller was not
+  looked into.
+* The split of the input stage's register power into clock pins and data was not made.
+* Glitch power is not modelled, and the SRAMs carry their Liberty figures only.
+* The ``hclk`` registers (0.384 mW) and tree (0.231 mW) have no gate. A gate on them was
+  not tried.
