@@ -9,10 +9,10 @@ clocks and the resets are on the north edge. The supply is taken on M9 over
 the whole block. Ports, registers and stream rules are in :doc:`interface`,
 the behaviour in :doc:`spec`.
 
-The layout described here is run fx16, the layout of commit d53cac9 (RTL
-frozen at commit aadf848). Its full sign-off passes, with setup slack
-+27.5 ps at SS and hold slack +8.0 ps at worst over SS and FF
-(runs/signoff_fx16.txt). Every measured
+The layout described here is release 1.0, run rel1: ``make signoff`` on a
+clean checkout of commit eac73a7 (RTL frozen at commit aadf848). Its full
+sign-off passes, with setup slack +26.6 ps at SS and hold slack +9.3 ps at
+worst over SS and FF (runs/signoff_rel1.txt). Every measured
 figure below names the report it comes from, and the table at the end lists
 them.
 
@@ -48,7 +48,7 @@ edges and 0.024 x 0.084 um on M5 on the north edge. Buses run most
 significant bit first, from the top of a side edge downwards and from the
 centre of the north edge outwards. The south edge has no pins.
 
-The counts below are taken from the routed DEF of run fx16.
+The counts below are taken from the routed DEF of run rel1.
 
 ====== ===== ==== ================================================== ==========================
 Edge   Layer Pins Ports                                              Position (um)
@@ -95,7 +95,7 @@ The block's share of the static IR-drop budget is 3% of the supply on each
 rail. It was measured from an ideal supply on all 23 M9 straps of each net,
 with 5 mW for each bank and 3 mW for the scale memory, so the drop in the
 parent's grid up to the straps comes on top and is the parent's to budget.
-Run fx16 measured 0.77% (5.4 mV) on VDD and 0.53% (3.7 mV) on VSS, static,
+Run rel1 measured 0.78% (5.4 mV) on VDD and 0.57% (4.0 mV) on VSS, static,
 at the full-load power below (IR group of its full sign-off, reports
 ``ir/VDD.log`` and ``ir/VSS.log``). Both are estimates, because the SRAM
 power rests on their Liberty and the fixed figures above.
@@ -120,16 +120,16 @@ block should see their clock at about the block's mean insertion delay.
 Insertion delay is the mean arrival at the register clock pins from the clock
 pin, and skew the spread over every clock pin of that clock, SRAMs included.
 They come from the project's own clock check on the routed netlist of run
-fx16, with the layout's parasitics, each corner's cells and no OCV derates
+rel1, with the layout's parasitics, each corner's cells and no OCV derates
 (``build/rfi_canceller/checks/own/clocks_SS.txt``, ``clocks_TT.txt`` and
-``clocks_FF.txt``, quoted in runs/own_checks_fx16.txt).
+``clocks_FF.txt``, quoted in runs/own_checks_rel1.txt).
 
 ====== ========================= ========== ========================= ==========
 Corner clk insertion delay        clk skew   hclk insertion delay      hclk skew
 ====== ========================= ========== ========================= ==========
-SS     365.8 ps                  37.7 ps    225.4 ps                  8.0 ps
-TT     277.3 ps                  25.5 ps    171.4 ps                  5.9 ps
-FF     226.4 ps                  20.0 ps    140.5 ps                  5.6 ps
+SS     335.4 ps                  41.6 ps    190.8 ps                  5.9 ps
+TT     252.3 ps                  29.9 ps    146.3 ps                  3.9 ps
+FF     204.7 ps                  23.8 ps    121.1 ps                  4.1 ps
 ====== ========================= ========== ========================= ==========
 
 Resets
@@ -218,7 +218,7 @@ run. ``scan_en`` high selects shift. ``test_mode`` high holds the core reset
 inactive and opens every clock gate. Both are low in the functional mode. All
 flops but the three of the core reset synchronizer are on a chain.
 
-The chain lengths are those of the project's own scan check of run fx16, a
+The chain lengths are those of the project's own scan check of run rel1, a
 shift simulation of the routed netlist
 (``build/rfi_canceller/checks/own/scan.log``, read by
 ``checks/scan_chains.py``).
@@ -258,12 +258,12 @@ Full load is the workload symbol (4,096 tones, 2,048 windowed) at TT, and
 idle is a symbol's time with no input and both clocks running.
 
 =========================================== ========== ==============================
-Figure (run fx16, commit d53cac9)           Value      Report
+Figure (run rel1, commit eac73a7)           Value      Report
 =========================================== ========== ==============================
-block at full load, estimate                180.8 mW   runs/signoff_fx16.txt
-standard cells at full load                 57.2 mW    runs/own_checks_fx16.txt
-standard cells idle                         3.69 mW    runs/own_checks_fx16.txt
-idle against full load, limit 15%           6.5%       runs/own_checks_fx16.txt
+block at full load, estimate                180.7 mW   runs/signoff_rel1.txt
+standard cells at full load                 57.2 mW    runs/own_checks_rel1.txt
+standard cells idle                         3.61 mW    runs/own_checks_rel1.txt
+idle against full load, limit 15%           6.3%       runs/own_checks_rel1.txt
 =========================================== ========== ==============================
 
 The block figure is an estimate, because the SRAMs' share rests on their
@@ -278,8 +278,8 @@ Not checked
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   and vias to the cells' pins without extracting devices, and no antenna
   check was made.
-- DRC ran on 245 of the die's 1,225 windows, and markers in 14 rules that
-  the kit's stock blocks break too were not judged.
+- DRC ran on 245 of the die's 1,225 windows, and 139,104 markers in 13 rules
+  that the kit's stock blocks break too were not judged (run rel1).
 - One set of RC rules serves the slow and the fast corner.
 - Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` low
   only, and the scan outputs were not compared.
@@ -293,16 +293,16 @@ Not checked
 Figures and their reports
 -------------------------
 
-Each figure above is from run fx16 (commit d53cac9) and is read from one
+Each figure above is from run rel1 (commit eac73a7) and is read from one
 report.
 
 ================================== ==============================================================
 Figures                            Report
 ================================== ==============================================================
-setup and hold slack               runs/signoff_fx16.txt (setup_slack_ns, hold_slack_ns)
-block power at full load           runs/signoff_fx16.txt (power_mw)
-standard-cell power and idle share runs/own_checks_fx16.txt (power/power.txt)
-clock insertion delay and skew     runs/own_checks_fx16.txt (clocks_SS.txt, clocks_TT.txt,
+setup and hold slack               runs/signoff_rel1.txt (setup_slack_ns, hold_slack_ns)
+block power at full load           runs/signoff_rel1.txt (power_mw)
+standard-cell power and idle share runs/own_checks_rel1.txt (power/power.txt)
+clock insertion delay and skew     runs/own_checks_rel1.txt (clocks_SS.txt, clocks_TT.txt,
                                    clocks_FF.txt)
 scan chain lengths                 build/rfi_canceller/checks/own/scan.log, read by
                                    checks/scan_chains.py

@@ -469,10 +469,10 @@ its share of the 4:2 tree and of the carry-save result register, takes about
 600 cells, and a reciprocal (28-bit power to the 16-bit scale word) about
 2,700. The plan below is for LANES = 2. The early estimate is the plan of
 runs/first_synthesis.rst, made for four lanes, and the measured count is that
-of run fx16 (commit d53cac9, runs/cell_count.rst).
+of run rel1 (commit eac73a7, release 1.0, runs/cell_count.rst).
 
 ================================ ====== ======= ========== ==========================================
-Unit                             Early  Plan    Run fx16   Basis
+Unit                             Early  Plan    Run rel1   Basis
 ================================ ====== ======= ========== ==========================================
 Lane datapath, each of two       6,000  12,500  12,684,    14 Booth products (combine, cancel and
                                                 12,692     update four each, power two), about 850
@@ -498,15 +498,15 @@ Clock gates, reset, top level           150     147        24 unit clock gates, 
 Synthesized                      66,000 97,100  98,179
 Taps and end caps                       4,000   3,971      the outline and the 25 um tap pitch
 Port buffers and tie cells              350     339        one buffer for each signal port bit
-Clock tree                              850     835        a leaf buffer for about 25 clock pins, the
+Clock tree                              850     859        a leaf buffer for about 25 clock pins, the
                                                            levels above, a leaf for each SRAM
-Setup and design repairs, net           6,500   6,608      about 7% of the synthesized cells, less
+Setup and design repairs, net           6,500   7,441      about 7% of the synthesized cells, less
                                                            those that the repairs replace
-Hold buffers, functional paths          2,300   2,281      about 2.5% of the synthesized cells
-Hold buffers, scan shift paths          3,300   3,305      chain links between two clock gates' flops
+Hold buffers, functional paths          2,300   2,556      about 2.5% of the synthesized cells
+Hold buffers, scan shift paths          3,300   3,330      chain links between two clock gates' flops
                                                            or two leaves of one gate, with the chains
                                                            stitched by location
-Placed                           85,000 114,400 115,518
+Placed                           85,000 114,400 116,675
 ================================ ====== ======= ========== ==========================================
 
 The planned size is 114,400 placed standard cells, taps included, with a
@@ -521,10 +521,11 @@ file into more slices.
 The shift-path hold buffers are planned for the chains as they are stitched,
 by location after global placement. Such a chain changes gate wherever the
 gates' flops share a region, and a link between two gates needs a hold buffer
-once its clock paths part near the root. In run fx16 the chains changed gate
+once its clock paths part near the root. In run rel1 the chains changed gate
 on 1,809 links where about 60 changes would do, and the shift paths took
-3,305 hold buffers (runs/cell_count.rst). Chains that take each gate's flops
-together would need about 700, which is left for a later area recovery.
+3,330 hold buffers (runs/cell_count.rst). Chains that take each gate's flops
+together would need about 760 by an estimate from the links' skew, which is left
+for a later area recovery.
 
 Floorplan
 ---------
@@ -532,11 +533,11 @@ Floorplan
 The outline is a rectangle of width twice its height, sized so that cells,
 taps and macros fill 62% of the core, and fixed at RTL freeze. The RTL was
 frozen at commit aadf848, whose first layout is run fx4, and the signed-off
-layout is run fx16 (commit d53cac9). The outline comes from run fx1, before
+layout is run rel1 (commit eac73a7, release 1.0). The outline comes from run fx1, before
 the freeze (RTL of commit 280cda8, runs/index.rst): its routed area
 of 17,105 um2 of standard cells and taps and 55,596 um2 of macros at 62% gives
 the frozen outline in the table below, on the site and row grid. The routed
-DEF of run fx16 has exactly this outline. After freeze, an RTL change
+DEF of run rel1 has exactly this outline. After freeze, an RTL change
 needs a reason from a report, a review or a failing test.
 
 =============== ============================================
@@ -568,7 +569,7 @@ Die             488.268 x 245.970 um, 120,099 um2
     '#' kept free of cells
 
 The drawing is the block as built at LANES = 2, in the routed layout of run
-fx16 (commit d53cac9, runs/routed_fx16.png). The input stage, the AHB
+rel1 (commit eac73a7, runs/routed_rel1.png). The input stage, the AHB
 registers, control, the reference unit and the scale memory's logic have no
 region, and placement put them where the drawing shows. At LANES = 3 the
 row holds six banks of lane 0 and five each of lanes 1 and 2, the scale
@@ -599,7 +600,7 @@ ICG cell: one each for control, the reference unit, the scale memory and the
 output stage, two for each lane (its register-file slice and its datapath)
 and one for each bank. A gate opens while its unit is busy, and no register
 group inside a unit has a gate of its own. Synthesis infers no further gates.
-The synthesized netlist of run fx16 (commit d53cac9) holds 24 ICG cells
+The synthesized netlist of run rel1 (commit eac73a7) holds 24 ICG cells
 (``ICGx1_ASAP7_75t_L``), exactly the RTL's instances. The input stage, the
 core reset synchronizer and the core side of the configuration crossing run
 on ``clk`` without a gate, and the AHB side on ``hclk``, so an idle block
@@ -609,11 +610,11 @@ The unit gates stand next to their loads, where the tree builder puts them. In
 run lanes2-r2, before the freeze (runs/lanes2_route.rst), gates held at the
 root lost the tree's insertion delay on every enable. Each SRAM is clocked by
 a leaf buffer of its own, fed beside the leaf of the registers that read and
-write it. The input stage (642 flops in the synthesized netlist of run fx16)
+write it. The input stage (642 flops in the synthesized netlist of run rel1)
 has no gate because its gate would need in_valid at its enable in the cycle a
 beat arrives, and the 280 ps input budget counts from the mean register
 clock. In run fx1, before the freeze (RTL of commit 280cda8), that clock lay
 about 130 ps after the clock at a gate near the root, and the path missed by
 24.5 ps at sign-off (runs/repair_settings.rst). Standard-cell idle power,
-clock tree included, must be at most 15% of full load. It is 6.5% in run fx16
-(commit d53cac9, runs/own_checks_fx16.txt).
+clock tree included, must be at most 15% of full load. It is 6.3% in run rel1
+(commit eac73a7, runs/own_checks_rel1.txt).

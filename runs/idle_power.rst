@@ -11,7 +11,8 @@ reset registers. The 765 registers on ``hclk`` have no gate either. The specific
 (doc/spec.rst, Floorplan) requires standard-cell idle power, clock tree included, to be at
 most 15% of full load.
 
-Run fx16 (commit d53cac9) gives 6.5% against 2.6% on commit c46f6b6. The rise comes mostly
+Run fx16 (commit d53cac9) gave 6.5% against 2.6% on commit c46f6b6, and release 1.0
+(run rel1, commit eac73a7) gives 6.3%. The rise comes mostly
 from the ungated input stage: its registers and their 41 leaf buffers now take 1.74 mW in
 every idle cycle, 2.6 points of the 3.8. The rest is a larger trunk, the bench's new
 activity on the idle inputs, and a full-load figure that fell by 7.8 mW.
@@ -142,6 +143,70 @@ lane 1 slice    90         3658      2.558      6.289           0.001      0.000
 output          20         497       0.417      1.136           0.001      0.000
 reference       48         877       0.543      1.087           0.001      0.000
 scale           9          65        0.048      0.061           0.001      0.000
+=============== ========== ========= ========== =============== ========== ===============
+
+.. end generated
+
+Results of release 1.0
+----------------------
+
+The layout of release 1.0 (run rel1, commit eac73a7, made by ``make signoff`` on a
+clean checkout) gives 6.3%. Its tree behind the unit gates draws 0.013 mW idle, as in
+fx16, and the ungated input stage and its leaves again set most of the idle figure.
+
+.. begin generated: make power-groups GROUPS_RUN="run rel1, commit eac73a7"
+
+Standard-cell power by group, run rel1, commit eac73a7, TT. Dynamic power in every group but leakage.
+
+==================================== ======= ========== ========== ===============
+Group                                Cells   Load (mW)  Idle (mW)  Idle, % of load
+==================================== ======= ========== ========== ===============
+Clock tree ahead of the unit gates   193     1.498      1.498      2.62
+Gated tree, unit gates included      690     11.227     0.013      0.02
+Registers                            17658   27.915     1.597      2.79
+Combinational logic                  94163   16.303     0.159      0.28
+Leakage, all standard cells          112704  0.260      0.347      0.61
+Standard cells                       112704  57.203     3.615      6.32
+SRAMs, dynamic (Liberty)             17      38.118     0.000
+SRAMs, leakage (Liberty)             17      2.191      2.191
+==================================== ======= ========== ========== ===============
+
+The 24 unit gates are counted in the gated tree: 0.051 mW at full load, 0.013 mW idle.
+The power check gives 57.196 mW at full load and 3.613 mW idle, 6.3% against the limit of 15%. It adds up in single precision, the groups in double.
+
+Clock tree and registers by unit gate, run rel1, commit eac73a7, dynamic power in mW.
+
+=============== ========== ========= ========== =============== ========== ===============
+Unit            Tree cells Registers Tree, load Registers, load Tree, idle Registers, idle
+=============== ========== ========= ========== =============== ========== ===============
+clk trunk       77         0         0.723      0.000           0.723      0.000
+clk ungated     78         685       0.556      1.312           0.556      1.213
+hclk trunk      7          0         0.051      0.000           0.051      0.000
+hclk ungated    31         765       0.168      0.383           0.168      0.383
+bank 0          20         227       0.179      0.321           0.001      0.000
+bank 1          15         227       0.133      0.322           0.001      0.000
+bank 2          21         227       0.249      0.357           0.001      0.000
+bank 3          15         227       0.140      0.361           0.001      0.000
+bank 4          14         227       0.136      0.319           0.001      0.000
+bank 5          16         227       0.143      0.320           0.001      0.000
+bank 6          13         227       0.124      0.281           0.001      0.000
+bank 7          15         227       0.126      0.279           0.001      0.000
+bank 8          13         227       0.105      0.245           0.001      0.000
+bank 9          16         227       0.119      0.246           0.001      0.000
+bank 10         14         227       0.109      0.245           0.001      0.000
+bank 11         17         227       0.159      0.245           0.001      0.000
+bank 12         15         227       0.110      0.247           0.001      0.000
+bank 13         17         227       0.159      0.245           0.001      0.000
+bank 14         15         227       0.131      0.284           0.001      0.000
+bank 15         16         227       0.178      0.283           0.001      0.000
+control         49         1362      1.116      2.432           0.001      0.000
+lane 0 datapath 62         1235      0.876      2.199           0.001      0.000
+lane 0 slice    89         3658      2.563      6.267           0.001      0.000
+lane 1 datapath 66         1224      0.725      2.180           0.001      0.000
+lane 1 slice    87         3658      2.539      6.272           0.001      0.000
+output          18         497       0.377      1.132           0.001      0.000
+reference       57         877       0.686      1.074           0.001      0.000
+scale           10         65        0.045      0.061           0.001      0.000
 =============== ========== ========= ========== =============== ========== ===============
 
 .. end generated
@@ -369,14 +434,14 @@ fx16 above, and the text that quotes its figures is brought in line.
 
 The script was seen to fail on two bad inputs. Without the idle SAIF it stops at once::
 
-    $ make power-groups POWER_OUT=/var/cache/queenstown/h3/missing_saif GROUPS_RUN="run fx16, commit d53cac9, idle SAIF removed"
-    FAIL power groups: no idle activity /var/cache/queenstown/h3/missing_saif/idle.saif
+    $ make power-groups POWER_OUT=build/cases/missing_saif GROUPS_RUN="run fx16, commit d53cac9, idle SAIF removed"
+    FAIL power groups: no idle activity build/cases/missing_saif/idle.saif
     make: *** [checks/checks.mk:120: power-groups] Error 1
 
 With run fx16's SAIFs against the power report of run c46-rebuild, the totals disagree::
 
-    FAIL power groups: the load total is 57.218 mW here and 64.970 mW in /var/cache/queenstown/h3/mismatch/power.txt
-    FAIL power groups: the idle total is 3.694 mW here and 1.717 mW in /var/cache/queenstown/h3/mismatch/power.txt
+    FAIL power groups: the load total is 57.218 mW here and 64.970 mW in build/cases/mismatch/power.txt
+    FAIL power groups: the idle total is 3.694 mW here and 1.717 mW in build/cases/mismatch/power.txt
     make: *** [checks/checks.mk:120: power-groups] Error 1
 
 Not done or not checked

@@ -52,6 +52,18 @@ fx16            2     placement  -25.45    -0.25      not run  not run   not run
 fx16            2     final      +21.2     0          +8.0     none      0          16,044         closure.rst; README
 fx16 sign-off   2     sign-off   +27.5     0          +8.0     n/a       0 (DRC)    15,929         signoff_fx16.txt; README
 ci-22a2f93      2     final      +21.2     0          +8.0     none      0          16,044         README (same DEF as fx16)
+fx17            2     placement  -35.30    -0.60      not run  not run   not run    15,915         cell_list.rst
+fx17            2     final      +3.9      0          +9.7     none      0          16,673         cell_list.rst
+fx18            2     placement  -141.32   -16.43     not run  not run   not run    14,099         cell_list.rst
+fx19            2     placement  +10.22    0          not run  not run   not run    15,481         cell_list.rst
+fx19            2     final      +25.0     0          +5.3     none      0          15,899         cell_list.rst
+fx19 timing     2     sign-off   +24.0     0          +6.3     n/a       not run    15,899         cell_list.rst (slew failed)
+fx20            2     placement  +4.33     0          not run  not run   not run    15,500         cell_list.rst
+fx20            2     final      +18.4     0          +9.4     1         0          16,065         cell_list.rst
+fx20 timing     2     sign-off   +26.6     0          +9.3     n/a       not run    16,065         cell_list.rst
+rel1            2     final      +18.4     0          +9.4     1         0          16,065         release_1.0.rst; README
+rel1 sign-off   2     sign-off   +26.6     0          +9.3     n/a       0 (DRC)    15,949         signoff_rel1.txt; README
+rel1 release    2     sign-off   +26.6     0          +9.3     n/a       0 (DRC)    15,949         release_1.0.rst
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6 b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -76,3 +88,9 @@ beside each gate, set a cycle ahead) passed all 12 bench runs and was placed
 once: the enable paths met after the clock tree, but placed TNS went from
 -387 ns to -1,173 ns and the gates stayed open 11 to 33% longer on the banks
 and the scale memory, so it was not committed.
+
+Runs fx17 to fx20 try one cell list for synthesis and every layout step
+(cell_list.rst), and fx20's list is kept. Run rel1 is ``make signoff`` on a
+clean checkout of commit eac73a7, release 1.0: the flow rebuilt fx20's routed
+DEF bit for bit, and the full sign-off and the release run both end in SIGNOFF
+PASS.

@@ -69,6 +69,12 @@ rather than failing in it, which also counts as caught. Mutants 102 and 104
 survive. A release counts the design's own bench alone, which leaves 17 and
 21 survivors there.
 
+The full sign-off of release 1.0 (run rel1, ``make signoff`` on a clean checkout
+of commit eac73a7, runs/signoff_rel1.txt) drew the same mutants with the same
+result: 30 of 30 and 18 of 20, 93.3% and 90.0% by the design's own bench. Its
+release run (runs/release_1.0.rst) counts the design's own bench alone and
+passes with 17, 21, 102 and 104 as survivors.
+
 Mutants 14 and 90: commit timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

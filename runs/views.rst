@@ -258,3 +258,26 @@ without supplies equals the proved ``6_final.v``. There is no model of the scan 
 mode, whose timing at a parent needs the netlist and the written SDC. How far the
 SRAMs' typical views are off at SS and FF was not measured. The SPEF and the written SDC
 were not tried in a flat timing of a parent.
+
+Release 1.0 (run rel1)
+----------------------
+
+The views committed in ``views/`` come from the routed layout of run fx20
+(DEF SHA-256 be45183f...), which ``make signoff`` on a clean checkout of commit
+eac73a7 (run rel1) rebuilt bit for bit at eight threads. The sign-off's rebuilt
+group then passed (4 of 4 items), so the committed LEF and Liberty equal the ones
+that run built. Each corner's model agreed with the routed timing at the compared
+ports within 0.4 ps at SS, 0.3 ps at TT and 0.6 ps at FF, and every compared port met
+its budget at all three corners. The smallest routed slack was ``out_ready`` hold:
+
+====== ================== ===================== ============================
+Corner Largest difference Smallest routed slack Smallest margin on the
+                                                mean clock budget
+====== ================== ===================== ============================
+SS     0.4 ps             45.2 ps               62.3 ps
+TT     0.3 ps             30.0 ps               44.7 ps
+FF     0.6 ps             23.6 ps               34.9 ps
+====== ================== ===================== ============================
+
+The figures are read from ``build/rfi_canceller/views/rfi_canceller_{SS,TT,FF}_ports.txt``
+of run rel1. The rest of this record is the first run of the target, on run fx16.

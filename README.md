@@ -10,50 +10,81 @@ SRAMs (2048 x 39, SEC-DED), one scale SRAM (256 x 128), a register file of
 flip-flops and LANES complex multiply lanes (LANES = 2, see
 [runs/first_synthesis.rst](runs/first_synthesis.rst)).
 
-![routed layout](runs/routed_fx16.png)
+![routed layout](runs/routed_rel1.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review findings with
-the runs that cover them are in [doc/design_review.rst](doc/design_review.rst).
+are in [doc/interface.rst](doc/interface.rst), the integration notes for the
+parent are in [doc/integration.rst](doc/integration.rst), and the review
+findings with the runs that cover them are in
+[doc/design_review.rst](doc/design_review.rst).
 
-## Status
+## Release 1.0
 
-The layout of run fx16 is signed off: the full sign-off run (every check,
-both modes, SS, TT and FF) on it ends in SIGNOFF PASS with 28 groups passed
-and six not applicable ([runs/signoff_fx16.txt](runs/signoff_fx16.txt)), and
-its figures are recorded in [runs/signoff.csv](runs/signoff.csv). Run fx16 is
-the code of commit d53cac9 taken to GDS by `make ci-flow`: the RTL frozen at
-commit aadf848 on the frozen outline of 488.268 x 245.970 um (120,099 um2; core
-484.272 x 242.190 um). [runs/closure.rst](runs/closure.rst) tells how the
-placed slack, the clock slew and the last hold miss were closed. One target of
-the plan stays open: the block has 115,518 placed standard cells against about
-85,000 planned (`signoff/pending`, runs/first_synthesis.rst). In the table,
-met and frozen are closed, open is open, reported marks a figure that the
-specification asks for without a limit, and each figure names its run and
-commit (run fx16 is the layout of commit d53cac9; the later commits change only
-records, the ECO's report file and the router-report check, and a fresh clone
-of 22a2f93 rebuilt the same DEF).
+Release 1.0 is commit eac73a7. Run rel1 is `make signoff` on a clean
+checkout of that commit, with `build/` linked to an empty folder: the flow to
+GDS, the hand-off views, the full sign-off and the project's own checks. The
+sign-off ends in SIGNOFF PASS for `rfi_canceller` with 30 groups passed and
+four not applicable (every check, both modes, SS, TT and FF, the outline goal
+and the rebuilt views included), and every own check passes. The release run
+(`signoff run signoff/rfi_canceller.toml --release`) on the same build is
+recorded in [runs/release_1.0.rst](runs/release_1.0.rst). The RTL is frozen at
+commit aadf848 and the outline at 488.268 x 245.970 um. Nothing is pending
+(`signoff/pending` is gone). Every figure below is from run rel1, commit
+eac73a7, unless it says otherwise. Later commits change only records and
+documents.
+
+In the table, met and frozen are closed, reported marks a figure that the
+specification asks for without a limit, and open would mark a miss (there is
+none).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS with 5% OCV | 709 ps, setup slack >= 0 | met, worst +27.5 ps (+21.2 ps in the flow report) | run fx16, commit d53cac9, sign-off timing | met |
-| Placed setup, SS, scan flops and clock gates, 5% OCV | >= -35 ps (about 5% of the period) | -25.45 ps, TNS -0.25 ns | run fx16, commit d53cac9, flow report (3_detailed_place.rpt) | met |
-| Hold, SS to FF | >= 0 | +8.0 ps after the routed ECO | run fx16, commit d53cac9, sign-off timing | met |
-| Clock-pin slew, TT | <= 60 ps | 34.1 ps at worst, no pin over | run fx16, commit d53cac9, sign-off clocks | met |
-| Clock skew, SS | no limit given | 37.7 ps over registers and SRAMs (96.3 ps on c46f6b6) | run fx16, commit d53cac9, own check (runs/own_checks_fx16.txt) | reported |
-| Latency | <= 32 cycles | 30 cycles (31 for a tone accepted right after out_ready was low) | full sign-off bench, run fx16, commit d53cac9 (RTL of aadf848) | met |
-| Symbol, 4,096 tones, 2,048 windowed | <= 29,375 cycles | 24,576 cycles | full sign-off bench, workload, run fx16, commit d53cac9 (RTL of aadf848) | met |
-| Bench, coverage, mutants | 12 runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 pass; 99.9% and 99.1%; 27 of 30 and 17 of 20 | full sign-off, run fx16, commit d53cac9, runs/mutants.rst | met |
-| Equivalence, routed netlist | proved | equivalent (exit 0) | run fx16, commit d53cac9, `make equiv` and sign-off | met |
-| DRC, LVS | clean | 0 DRC violations, LVS passes | full sign-off, run fx16, commit d53cac9 | met |
-| Static IR drop | <= 3% per rail | 0.77% (5.4 mV) on VDD, 0.53% on VSS | full sign-off, run fx16, commit d53cac9 | met |
-| Power, workload at TT | reported | 180.8 mW, 124.0 mW of it the SRAMs' Liberty figures | full sign-off, run fx16, commit d53cac9 | reported |
-| Idle power | <= 15% of full load | 6.5% (3.69 of 57.22 mW of standard cells) | own check, run fx16, commit d53cac9 | met |
-| Outline | 2:1 at 62% | 484.272 x 242.190 um core, 61.1% routed | run fx16, commit d53cac9, flow report | closed (frozen) |
-| Placed cells | about 85,000 | 115,518 standard cells, taps included | run fx16, commit d53cac9, layout database | open, over plan (runs/first_synthesis.rst) |
-| SLVT share | <= 25% of cells | 9.9% routed (9.3% placed) | run fx16, commit d53cac9, own script | met |
-| Register file | area and read slack reported | 5,121 um2; read slack +26.5 ps placed, +42.6 ps after extraction | run fx16, commit d53cac9, `make regfile`, own check | met |
-| Scan | 16 chains shift | 16 chains, 17,655 flops, none broken | own check, run fx16, commit d53cac9 | met |
+| Core clock, SS with 5% OCV | 709 ps, setup slack >= 0 | +26.6 ps (+18.4 ps in the flow report) | sign-off timing | met |
+| Placed setup, SS, scan flops and clock gates, 5% OCV | >= -35 ps | +4.33 ps, TNS 0 | flow report (3_detailed_place.rpt) | met |
+| Hold, SS to FF | >= 0 | +9.3 ps after the routed ECO | sign-off timing | met |
+| Clock-pin slew, TT | <= 60 ps | 34.1 ps at worst | sign-off clocks | met |
+| Clock skew and insertion delay | no limit given | SS: 41.6 ps skew, 335 ps mean insertion on `clk` | own check (runs/own_checks_rel1.txt) | reported |
+| Latency | <= 32 cycles | 30 cycles (31 for a tone accepted right after out_ready was low) | sign-off bench | met |
+| Symbol, 4,096 tones, 2,048 windowed | <= 29,375 cycles | 24,576 cycles | sign-off bench, workload | met |
+| Bench, coverage, mutants | 12 runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 pass and the extra bench; 99.9% and 99.1%; 30 of 30 and 18 of 20 (28 and 18 by the design's own bench) | sign-off, runs/mutants.rst | met |
+| Equivalence, routed netlist | proved | equivalent (exit 0) | `make equiv` and sign-off | met |
+| DRC, LVS | clean | 0 DRC violations, LVS passes | sign-off | met |
+| Static IR drop | <= 3% per rail | 0.78% (5.4 mV) on VDD, 0.57% on VSS | sign-off | met |
+| Power, workload at TT | reported | 180.7 mW, 124.0 mW of it the SRAMs' Liberty figures (estimate) | sign-off | reported |
+| Idle power | <= 15% of full load | 6.3% (3.61 of 57.20 mW of standard cells) | own check, runs/idle_power.rst | met |
+| Outline | 2:1 at 62%, die <= 120,100 um2 | 488.268 x 245.970 um die (120,099 um2), 61.1% routed | sign-off goals, flow report | closed (frozen) |
+| Placed cells | 114,400 +- 7,000 (planned about 85,000 early) | 116,675 standard cells, taps included | layout database, runs/cell_count.rst | met |
+| SLVT share | <= 25% of cells | 13.6% routed (13.1% placed) | own script | met |
+| Register file | area and read slack reported | 5,110 um2; read slack +34.9 ps after extraction at SS | own check, runs/register_file.rst | reported |
+| Scan | 16 chains shift | 16 chains, 17,655 flops, none broken | own check | met |
+| Hand-off views | LEF and Liberty at SS, TT and FF, rebuilt equal | equal (sign-off rebuilt) | `make views`, runs/views.rst | met |
+
+The early plan of about 85,000 placed cells assumed 6,000-cell lanes; the
+specification now plans the size from the design itself
+([runs/cell_count.rst](runs/cell_count.rst)). The repairs' cell list was
+made one for every layout step in run fx20, which took the placed slack from
+-25.45 ps to +4.33 ps ([runs/cell_list.rst](runs/cell_list.rst)).
+
+## Hand-off
+
+`make views` builds from the routed layout, into `build/rfi_canceller/views`,
+the GDS, an abstract LEF, Liberty models at SS, TT and FF, the routed netlist
+with and without supply pins, the SPEF of each corner and the SDC of each
+mode with resolved values. The LEF and the three Liberty files are committed
+under `views/`, and every full sign-off holds them equal to a rebuild. Paths
+through the SRAMs are estimates, because their Liberty views are typical
+only. [doc/integration.rst](doc/integration.rst) gives the pins, the supply,
+the clocks, the resets, the port budgets, scan and what was not checked.
+
+## What comes next
+
+The shift-path hold buffers (about 2.9% of the cells) would fall to about
+760, by an estimate from the links' skew, with chains stitched by clock gate
+after the tree, an area recovery that
+was not tried. The input stage's 642 registers run on the free clock and
+set most of the idle power (runs/idle_power.rst). No parent has used the
+views yet, and the SRAMs are the kit's example macros with typical-only
+models.
 
 ## Using it
 
@@ -65,12 +96,15 @@ It runs the sign-off command on the sources (lock, design, bench, coverage,
 mutants), the flow at full size to GDS (the setup repairs at placement and
 the routed hold ECO included), the early sign-off on the placed layout, the floorplan, scan and constraint checks, and the equivalence proof
 of the routed netlist. Other targets: `make synth`, `make place`,
-`make early`, `make floorplan-check`, `make check-own` (the project's own
-checks of the targets that sign-off does not measure), `make regfile`,
-`make pictures`, and `make signoff` (the flow, the full sign-off and the own
-checks, from a clean checkout). A fresh clone of commit 22a2f93 passed
-`.ci/run` in about 15 minutes, and its routed DEF had the same SHA-256 as
-run fx16's.
+`make early`, `make floorplan-check`, `make views` (the hand-off views of the
+routed layout), `make check-own` (the project's own checks of the targets
+that sign-off does not measure), `make cell-count`, `make regfile-record` and
+`make power-groups` (the generated parts of runs/cell_count.rst,
+runs/register_file.rst and runs/idle_power.rst), `make pictures`, and
+`make signoff` (the flow, the views, the full sign-off and the own checks,
+from a clean checkout). Run rel1 is `make signoff` on a fresh clone of
+commit eac73a7 with `build/` linked to an empty folder, and its routed DEF
+was the same, bit for bit, as that of run fx20.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
