@@ -30,8 +30,9 @@ and the rebuilt views included), and every own check passes. The release run
 recorded in [runs/release_1.0.rst](runs/release_1.0.rst). The RTL is frozen at
 commit aadf848 and the outline at 488.268 x 245.970 um. Nothing is pending
 (`signoff/pending` is gone). Every figure below is from run rel1, commit
-eac73a7, unless it says otherwise. Later commits change only records and
-documents.
+eac73a7, unless it says otherwise. Later commits add only records,
+documents and the `power-groups` target, none of which the flow or the
+sign-off reads.
 
 In the table, met and frozen are closed, reported marks a figure that the
 specification asks for without a limit, and open would mark a miss (there is
