@@ -26,8 +26,10 @@ GDS, the hand-off views, the full sign-off and the project's own checks. The
 sign-off ends in SIGNOFF PASS for `rfi_canceller` with 30 groups passed and
 four not applicable (every check, both modes, SS, TT and FF, the outline goal
 and the rebuilt views included), and every own check passes. The release run
-(`signoff run signoff/rfi_canceller.toml --release`) on the same build is
-recorded in [runs/release_1.0.rst](runs/release_1.0.rst). The RTL is frozen at
+(`signoff run signoff/rfi_canceller.toml --release`) on the same build also
+ends in SIGNOFF PASS, with the mutants counted by the design's own bench alone
+(28 of 30 and 18 of 20), and is recorded in
+[runs/release_1.0.rst](runs/release_1.0.rst). The commit is tagged v1.0. The RTL is frozen at
 commit aadf848 and the outline at 488.268 x 245.970 um. Nothing is pending
 (`signoff/pending` is gone). Every figure below is from run rel1, commit
 eac73a7, unless it says otherwise. Later commits add only records,
