@@ -107,7 +107,8 @@ runs/register_file.rst and runs/idle_power.rst), `make pictures`, and
 `make signoff` (the flow, the views, the full sign-off and the own checks,
 from a clean checkout). Run rel1 is `make signoff` on a fresh clone of
 commit eac73a7 with `build/` linked to an empty folder, and its routed DEF
-was the same, bit for bit, as that of run fx20.
+was the same, bit for bit, as that of run fx20. A fresh clone of commit 6537be7 passed
+`.ci/run` in about 13 minutes, with the same routed DEF again.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
