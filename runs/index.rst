@@ -64,6 +64,7 @@ fx20 timing     2     sign-off   +26.6     0          +9.3     n/a       not run
 rel1            2     final      +18.4     0          +9.4     1         0          16,065         release_1.0.rst; README
 rel1 sign-off   2     sign-off   +26.6     0          +9.3     n/a       0 (DRC)    15,949         signoff_rel1.txt; README
 rel1 release    2     sign-off   +26.6     0          +9.3     n/a       0 (DRC)    15,949         release_1.0.rst
+c46-rebuild     2     final      -114      -13.4      not read not read  not read   not read       idle_power.rst
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6 b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -94,3 +95,5 @@ Runs fx17 to fx20 try one cell list for synthesis and every layout step
 clean checkout of commit eac73a7, release 1.0: the flow rebuilt fx20's routed
 DEF bit for bit, and the full sign-off and the release run both end in SIGNOFF
 PASS.
+Run c46-rebuild is the flow of commit c46f6b6 run again to compare its idle
+power with fx16's (idle_power.rst). Its final report matched run ci-c46f6b6.

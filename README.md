@@ -42,25 +42,25 @@ none).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, SS with 5% OCV | 709 ps, setup slack >= 0 | +26.6 ps (+18.4 ps in the flow report) | sign-off timing | met |
-| Placed setup, SS, scan flops and clock gates, 5% OCV | >= -35 ps | +4.33 ps, TNS 0 | flow report (3_detailed_place.rpt) | met |
-| Hold, SS to FF | >= 0 | +9.3 ps after the routed ECO | sign-off timing | met |
-| Clock-pin slew, TT | <= 60 ps | 34.1 ps at worst | sign-off clocks | met |
-| Clock skew and insertion delay | no limit given | SS: 41.6 ps skew, 335 ps mean insertion on `clk` | own check (runs/own_checks_rel1.txt) | reported |
-| Latency | <= 32 cycles | 30 cycles (31 for a tone accepted right after out_ready was low) | sign-off bench | met |
-| Symbol, 4,096 tones, 2,048 windowed | <= 29,375 cycles | 24,576 cycles | sign-off bench, workload | met |
-| Bench, coverage, mutants | 12 runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 pass and the extra bench; 99.9% and 99.1%; 30 of 30 and 18 of 20 (28 and 18 by the design's own bench) | sign-off, runs/mutants.rst | met |
-| Equivalence, routed netlist | proved | equivalent (exit 0) | `make equiv` and sign-off | met |
-| DRC, LVS | clean | 0 DRC violations, LVS passes | sign-off | met |
-| Static IR drop | <= 3% per rail | 0.78% (5.4 mV) on VDD, 0.57% on VSS | sign-off | met |
-| Power, workload at TT | reported | 180.7 mW, 124.0 mW of it the SRAMs' Liberty figures (estimate) | sign-off | reported |
-| Idle power | <= 15% of full load | 6.3% (3.61 of 57.20 mW of standard cells) | own check, runs/idle_power.rst | met |
-| Outline | 2:1 at 62%, die <= 120,100 um2 | 488.268 x 245.970 um die (120,099 um2), 61.1% routed | sign-off goals, flow report | closed (frozen) |
-| Placed cells | 114,400 +- 7,000 (planned about 85,000 early) | 116,675 standard cells, taps included | layout database, runs/cell_count.rst | met |
-| SLVT share | <= 25% of cells | 13.6% routed (13.1% placed) | own script | met |
-| Register file | area and read slack reported | 5,110 um2; read slack +34.9 ps after extraction at SS | own check, runs/register_file.rst | reported |
-| Scan | 16 chains shift | 16 chains, 17,655 flops, none broken | own check | met |
-| Hand-off views | LEF and Liberty at SS, TT and FF, rebuilt equal | equal (sign-off rebuilt) | `make views`, runs/views.rst | met |
+| Core clock, SS with 5% OCV | 709 ps, setup slack >= 0 | +26.6 ps (+18.4 ps in the flow report) | run rel1, commit eac73a7, sign-off timing | met |
+| Placed setup, SS, scan flops and clock gates, 5% OCV | >= -35 ps | +4.33 ps, TNS 0 | run rel1, commit eac73a7, flow report (3_detailed_place.rpt) | met |
+| Hold, SS to FF | >= 0 | +9.3 ps after the routed ECO | run rel1, commit eac73a7, sign-off timing | met |
+| Clock-pin slew, TT | <= 60 ps | 34.1 ps at worst | run rel1, commit eac73a7, sign-off clocks | met |
+| Clock skew and insertion delay | no limit given | SS: 41.6 ps skew, 335 ps mean insertion on `clk` | run rel1, commit eac73a7, own check (runs/own_checks_rel1.txt) | reported |
+| Latency | <= 32 cycles | 30 cycles (31 for a tone accepted right after out_ready was low) | run rel1, commit eac73a7, sign-off bench | met |
+| Symbol, 4,096 tones, 2,048 windowed | <= 29,375 cycles | 24,576 cycles | run rel1, commit eac73a7, sign-off bench, workload | met |
+| Bench, coverage, mutants | 12 runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 pass and the extra bench; 99.9% and 99.1%; 30 of 30 and 18 of 20 (28 and 18 by the design's own bench) | run rel1, commit eac73a7, sign-off, runs/mutants.rst | met |
+| Equivalence, routed netlist | proved | equivalent (exit 0) | run rel1, commit eac73a7, `make equiv` and sign-off | met |
+| DRC, LVS | clean | 0 DRC violations, LVS passes | run rel1, commit eac73a7, sign-off | met |
+| Static IR drop | <= 3% per rail | 0.78% (5.4 mV) on VDD, 0.57% on VSS | run rel1, commit eac73a7, sign-off | met |
+| Power, workload at TT | reported | 180.7 mW, 124.0 mW of it the SRAMs' Liberty figures (estimate) | run rel1, commit eac73a7, sign-off | reported |
+| Idle power | <= 15% of full load | 6.3% (3.61 of 57.20 mW of standard cells) | run rel1, commit eac73a7, own check, runs/idle_power.rst | met |
+| Outline | 2:1 at 62%, die <= 120,100 um2 | 488.268 x 245.970 um die (120,099 um2), 61.1% routed | run rel1, commit eac73a7, sign-off goals, flow report | closed (frozen) |
+| Placed cells | 114,400 +- 7,000 (planned about 85,000 early) | 116,675 standard cells, taps included | run rel1, commit eac73a7, layout database, runs/cell_count.rst | met |
+| SLVT share | <= 25% of cells | 13.6% routed (13.1% placed) | run rel1, commit eac73a7, own script | met |
+| Register file | area and read slack reported | 5,110 um2; read slack +34.9 ps after extraction at SS | run rel1, commit eac73a7, own check, runs/register_file.rst | reported |
+| Scan | 16 chains shift | 16 chains, 17,655 flops, none broken | run rel1, commit eac73a7, own check | met |
+| Hand-off views | LEF and Liberty at SS, TT and FF, rebuilt equal | equal (sign-off rebuilt) | run rel1, commit eac73a7, `make views`, runs/views.rst | met |
 
 The early plan of about 85,000 placed cells assumed 6,000-cell lanes; the
 specification now plans the size from the design itself
