@@ -6,7 +6,6 @@
 CHECKS_OUT ?= $(BUILD)/checks/own
 KIT_VERILOG ?= $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODELS = rtl/sim/fakeram7_2048x39.sv rtl/sim/fakeram_256x128.sv
-RTL_LIST = rtl/$(DESIGN).f
 
 # Inputs, by stage
 RESET_NETLIST ?= $(SYNTH_NETLIST)
@@ -37,7 +36,7 @@ $(CHECKS_OUT)/cells_two_state.v: checks/cell_models.py $(FINAL_NETLIST)
 # Control outputs known after both resets
 check-reset-rtl:
 	mkdir -p $(CHECKS_OUT)
-	$(CHECK_SIM) $$(cat $(RTL_LIST)) rtl/sim/*.sv checks/reset_x_tb.sv --top reset_x_tb \
+	$(CHECK_SIM) $(RTL_FILES) rtl/sim/*.sv checks/reset_x_tb.sv --top reset_x_tb \
 	  > $(CHECKS_OUT)/reset_rtl.log 2>&1 || { tail -5 $(CHECKS_OUT)/reset_rtl.log; exit 1; }
 	grep -E '^(FIGURE|PASS|FAIL)' $(CHECKS_OUT)/reset_rtl.log
 	grep -q '^PASS reset' $(CHECKS_OUT)/reset_rtl.log
@@ -86,6 +85,10 @@ $(POWER_SIM): $(FINAL_NETLIST) $(CHECKS_OUT)/cells_two_state.v checks/power_wind
 # Every run gets the same seed, because Verilator picks one at random otherwise.
 POWER_RUN = $(POWER_SIM) +test=workload +verilator+seed+7 +verilator+rand+reset+2
 
+# The idle window is run once more with a COMMIT written at its start, which holds take_armed
+# high in the input stage until the next in_sym tone. That run prints the span it dumped (FIGURE
+# idle_commit_start_ns and idle_commit_end_ns) only if STATUS still shows the commit pending
+# at its end. Its power is stated with no limit.
 check-power: $(POWER_SIM)
 	$(POWER_RUN) > $(POWER_OUT)/workload.log 2>&1 || { tail -5 $(POWER_OUT)/workload.log; exit 1; }
 	grep -q '^BENCH PASS' $(POWER_OUT)/workload.log || { tail -5 $(POWER_OUT)/workload.log; exit 1; }
@@ -96,15 +99,23 @@ check-power: $(POWER_SIM)
 	  > $(POWER_OUT)/load.log 2>&1 & load=$$!; \
 	$(POWER_RUN) +window_start_ns=$$3 +window_end_ns=$$4 +activity=$(POWER_OUT)/idle_raw.saif \
 	  > $(POWER_OUT)/idle.log 2>&1 & idle=$$!; \
+	$(POWER_RUN) +window_start_ns=$$3 +window_end_ns=$$4 +commit_in_idle +activity=$(POWER_OUT)/idle_commit_raw.saif \
+	  > $(POWER_OUT)/idle_commit.log 2>&1 & idle_commit=$$!; \
 	wait $$load || { tail -5 $(POWER_OUT)/load.log; exit 1; }; \
 	wait $$idle || { tail -5 $(POWER_OUT)/idle.log; exit 1; }; \
-	for window in load idle; do \
+	wait $$idle_commit || { tail -5 $(POWER_OUT)/idle_commit.log; exit 1; }; \
+	for window in load idle idle_commit; do \
 	  grep -q '^activity:' $(POWER_OUT)/$$window.log || { tail -5 $(POWER_OUT)/$$window.log; exit 1; }; \
 	done; \
 	python3 checks/saif_window.py $(POWER_OUT)/load_raw.saif $(POWER_OUT)/load.saif $$1 $$2 --keep power_window; \
-	python3 checks/saif_window.py $(POWER_OUT)/idle_raw.saif $(POWER_OUT)/idle.saif $$3 $$4 --keep power_window
+	python3 checks/saif_window.py $(POWER_OUT)/idle_raw.saif $(POWER_OUT)/idle.saif $$3 $$4 --keep power_window; \
+	pending=$$(python3 checks/figures.py $(POWER_OUT)/idle_commit.log idle_commit_start_ns idle_commit_end_ns) \
+	  || { tail -5 $(POWER_OUT)/idle_commit.log; exit 1; }; \
+	set -- $$pending; \
+	python3 checks/saif_window.py $(POWER_OUT)/idle_commit_raw.saif $(POWER_OUT)/idle_commit.saif $$1 $$2 --keep power_window
+	grep -E '^idle commit:' $(POWER_OUT)/idle_commit.log
 	$(LAYOUT_ENV) CORNER=TT SAIF_SCOPE=$(POWER_SCOPE) \
-	  SAIF_LOAD=$(POWER_OUT)/load.saif SAIF_IDLE=$(POWER_OUT)/idle.saif \
+	  SAIF_LOAD=$(POWER_OUT)/load.saif SAIF_IDLE=$(POWER_OUT)/idle.saif SAIF_IDLE_COMMIT=$(POWER_OUT)/idle_commit.saif \
 	  $(STA) checks/power.tcl > $(POWER_OUT)/power.txt 2>&1; status=$$?; \
 	grep -E '^(FIGURE|PASS|FAIL)' $(POWER_OUT)/power.txt || tail -5 $(POWER_OUT)/power.txt; exit $$status
 
@@ -129,11 +140,14 @@ check-regfile: $(FINAL_NETLIST) $(FINAL_SPEF)
 	$(LAYOUT_ENV) CORNER=SS $(STA) checks/regfile.tcl > $(CHECKS_OUT)/regfile.txt 2>&1; status=$$?; \
 	grep -E '^(FIGURE|PASS|FAIL)' $(CHECKS_OUT)/regfile.txt || tail -5 $(CHECKS_OUT)/regfile.txt; exit $$status
 
-# Insertion delay and skew of both clocks at every corner
+# Insertion delay and skew of both clocks at every corner, and of the registers behind the
+# clock gate CLOCK_BRANCH, if one is named
+CLOCK_BRANCH ?=
+
 check-clocks: $(FINAL_NETLIST) $(FINAL_SPEF)
 	mkdir -p $(CHECKS_OUT)
 	for corner in SS TT FF; do \
-	  $(LAYOUT_ENV) CORNER=$$corner $(STA) checks/clock_latency.tcl > $(CHECKS_OUT)/clocks_$$corner.txt 2>&1; status=$$?; \
+	  $(LAYOUT_ENV) CORNER=$$corner CLOCK_BRANCH=$(CLOCK_BRANCH) $(STA) checks/clock_latency.tcl > $(CHECKS_OUT)/clocks_$$corner.txt 2>&1; status=$$?; \
 	  grep -E '^(FIGURE|PASS|FAIL)' $(CHECKS_OUT)/clocks_$$corner.txt || tail -5 $(CHECKS_OUT)/clocks_$$corner.txt; \
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
@@ -151,7 +165,9 @@ check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF
 	python3 checks/scan_cut.py $(CHECKS_OUT)/scan_netlist.v $(CHECKS_OUT)/cases/scan_cut.v
 	$(call expect-failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_OUT=$(CHECKS_OUT) STITCH_LOG= scan-cut,scan,^FAIL scan shift)
 	$(call expect-failure,python3 checks/figures.py tests/cases/workload_without_idle.log load_start_ns load_end_ns idle_start_ns idle_end_ns,power_windows,idle_start_ns idle_end_ns not in)
+	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_BRANCH=u_no_such_gate $(STA) checks/clock_latency.tcl,clock_branch,^FAIL clock latency at SS: no clock gate)
 	$(call expect-failure,python3 checks/saif_window.py tests/cases/activity_without_nets.saif $(CHECKS_OUT)/cases/empty.saif 0 10,power_activity,no nets)
+	$(call expect-failure,python3 checks/figures.py tests/cases/idle_commit_taken.log idle_commit_start_ns idle_commit_end_ns,power_idle_commit,idle_commit_start_ns idle_commit_end_ns not in)
 	$(call expect-failure,$(LAYOUT_ENV) SPEF= CORNER=TT SAIF_SCOPE=$(POWER_SCOPE) SAIF_LOAD=tests/cases/activity_without_nets.saif \
 	  SAIF_IDLE=tests/cases/activity_without_nets.saif $(STA) checks/power.tcl,power,^FAIL idle power: the load activity)
 	$(call expect-failure,$(LAYOUT_ENV) SPEF=tests/cases/parasitics_without_nets.spef CORNER=SS $(STA) checks/regfile.tcl,regfile,^FAIL: the parasitics)

@@ -47,6 +47,43 @@ foreach clock {clk hclk} {
   puts [format "FIGURE clock_%s_%s_skew_ps %.1f" $clock [string tolower $corner] $skew]
 }
 
+# Registers behind a clock gate given by CLOCK_BRANCH, through the buffers of its tree
+if {[info exists ::env(CLOCK_BRANCH)] && $::env(CLOCK_BRANCH) ne ""} {
+  set gate $::env(CLOCK_BRANCH)
+  set output [get_pins -quiet $gate/GCLK]
+  if {[llength $output] != 1} {
+    puts "FAIL clock latency at $corner: no clock gate $gate"
+    exit 1
+  }
+  set values {}
+  set pending [list $output]
+  while {[llength $pending] > 0} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set cell [$load instance]
+      if {[string match {[BI][UN][FV]*} [get_property $cell ref_name]]} {
+        lappend pending [get_pins -of_objects $cell -filter "direction == output"]
+      } elseif {[get_property $load is_register_clock]} {
+        lappend values [get_property $load arrival_max_rise]
+      }
+    }
+  }
+  if {[llength $values] == 0} {
+    puts "FAIL clock latency at $corner: no register behind $gate"
+    exit 1
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "clk %s: %d register pins behind %s, latency %.1f to %.1f ps, mean %.1f ps" $corner \
+    [llength $values] $gate $low $high $mean]
+  foreach {figure value} [list registers [llength $values] min $low max $high mean $mean] {
+    puts [format "FIGURE clock_clk_%s_branch_%s %s" [string tolower $corner] $figure \
+      [expr {$figure eq "registers" ? $value : [format %.1f $value]}]]
+  }
+}
+
 # The specification sets no skew or insertion limit, so only a complete measurement passes
 if {$failed == 0} {
   puts "PASS clock latency at $corner: every clock pin measured (no limit in the specification)"

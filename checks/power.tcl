@@ -1,4 +1,5 @@
-# Standard-cell power of the workload's full-load and idle windows, clock tree included
+# Standard-cell power of the workload's full-load and idle windows, clock tree included, and
+# optionally of the idle window with a commit pending
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
@@ -15,7 +16,12 @@ set drivers [expr {[llength [get_ports *]]
                    + [llength [get_pins -hierarchical * -filter "direction == output"]]
                    + [llength [get_pins -quiet -of_objects $macros -filter "direction == input"]]}]
 
-foreach window {load idle} {
+set windows {load idle}
+if {[info exists ::env(SAIF_IDLE_COMMIT)] && $::env(SAIF_IDLE_COMMIT) ne ""} {
+  lappend windows idle_commit
+}
+
+foreach window $windows {
   set activity $::env(SAIF_[string toupper $window])
   if {[catch {read_saif -scope $::env(SAIF_SCOPE) $activity} message]} {
     puts "FAIL idle power: the $window activity $activity is unreadable: $message"
@@ -44,6 +50,10 @@ if {$power(load) <= 0} {
 }
 set ratio [expr {100.0 * $power(idle) / $power(load)}]
 puts [format "FIGURE idle_power_pct %.1f" $ratio]
+if {[info exists power(idle_commit)]} {
+  puts [format "FIGURE idle_commit_power_pct %.1f" [expr {100.0 * $power(idle_commit) / $power(load)}]]
+}
+
 if {$ratio <= 15.0} {
   puts [format "PASS idle power: %.1f%% of full load, limit 15%%" $ratio]
 } else {

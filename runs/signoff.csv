@@ -18,3 +18,23 @@ rfi_canceller,setup_slack_ns,0.026559
 rfi_canceller,synth_cells,98179
 rfi_canceller,timed_endpoints,72919
 rfi_canceller,wire_length_um,1.02243e+06
+rfi_canceller-eco1,bench_idle_end_ns,57508.7
+rfi_canceller-eco1,bench_idle_start_ns,36634.7
+rfi_canceller-eco1,bench_latency_cycles,30
+rfi_canceller-eco1,bench_load_end_ns,36523.2
+rfi_canceller-eco1,bench_load_start_ns,19074.2
+rfi_canceller-eco1,bench_symbol_cycles,24576
+rfi_canceller-eco1,cell_area_um2,15975.8
+rfi_canceller-eco1,cell_power_mw,57.1554
+rfi_canceller-eco1,core_area_um2,76098.5
+rfi_canceller-eco1,die_area_um2,120099
+rfi_canceller-eco1,excepted_endpoints,1542
+rfi_canceller-eco1,exceptions,15
+rfi_canceller-eco1,hold_slack_ns,0.009512
+rfi_canceller-eco1,max_delays_ns,0.709
+rfi_canceller-eco1,period_ns,0.709
+rfi_canceller-eco1,power_mw,181.199
+rfi_canceller-eco1,setup_slack_ns,0.017208
+rfi_canceller-eco1,synth_cells,98281
+rfi_canceller-eco1,timed_endpoints,72921
+rfi_canceller-eco1,wire_length_um,1.02399e+06
