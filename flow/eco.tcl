@@ -1,13 +1,4 @@
 # Routed ECO: hold repair on the extracted routed database, ahead of the fillers
-#
-# The fillcell stage sources this first (PRE_FILLCELL_TCL) with 5_2_route.odb loaded, so
-# the routed database from before the ECO stays as 5_2_route.odb and the result goes on
-# as 5_3_fillcell.odb. The routed wires are extracted and read for each corner. Where hold
-# misses ECO_HOLD_MARGIN (ps) at some corner, it is repaired without breaking setup. Only
-# new and resized cells are legalized, every other cell is held in place, the wires of
-# each net with a new, resized or moved cell on it are dropped, and the router routes those
-# nets again. The stage then extracts again and reports setup and hold. Where hold already
-# meets the margin, it changes nothing.
 
 # The fillcell step sets no don't-use list of its own, so the hold repair takes the one
 # that every other layout step uses

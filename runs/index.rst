@@ -67,12 +67,12 @@ rel1 release    2     sign-off   +26.6     0          +9.3     n/a       0 (DRC)
 c46-rebuild     2     final      -114      -13.4      not read not read  not read   not read       idle_power.rst
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
-Run ``ci-c46f6 b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
+Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
 last RTL timing changes and the halving fix. Its setup figure is worse than
 lanes2-r5's, and the cause has not been looked into yet. Its hold, overflow
 and area were not read.
 
-Run ``fx1 full `` is the whole sign-off with ``--record`` on fx1's layout: 26
+Run ``fx1 full`` is the whole sign-off with ``--record`` on fx1's layout: 26
 groups pass (DRC, LVS, gate simulation, mutants, coverage, equivalence, IR
 drop and power among them), slack and clock slew stay open. Run fx3 is fx1
 with the tree's sink clusters bounded to 30 um, which left the long leaf nets
@@ -81,7 +81,7 @@ the input stage on the free clock and a 60 ps clock-path limit in the SDC:
 setup is met at sign-off and the routed netlist proves equal to the RTL, but
 one hold end misses by 4.6 ps and 2,895 clock pins exceed 60 ps at TT.
 
-Run fx5 is fx4  rebuilt from the clock tree with a hold margin of 15 ps
+Run fx5 is fx4 rebuilt from the clock tree with a hold margin of 15 ps
 instead of 5 ps, against fx4's one hold miss. Hold then met by 8.4 ps in the
 flow report, but setup fell to -54.2 ps, so the margin was not kept and was
 not taken to sign-off. A trial of registered clock-gate enables (one flop
