@@ -82,3 +82,36 @@ S5    high     A clear sweep could be overwritten by updates  A requested sweep 
                of the previous symbol's last tones, or leave  admitted tone has written its coefficients
                an old scale beside new coefficients.          and scale, write buffers included.
 ===== ======== ============================================== ============================================ ==============================
+
+ECO 1 review
+------------
+
+ECO 1 (the input stage's clock gate, :doc:`spec`, Clocking) was read against
+the locked testbench and release 1.0's clock tree before the ECO was built.
+The covering runs are named in runs/eco1.rst.
+
+===== ======== ============================================== ============================================ ==============================
+ID    Severity Failing case                                   Fix                                          Covered by
+===== ======== ============================================== ============================================ ==============================
+E1    high     The bench's idle clock-gate check expects 24   ``eco/input_gate.patch`` changes that count  The bench group of both
+               gates at LANES = 2. With ``u_gate_input`` the  to 25 and nothing else in the bench. The     configurations: the locked
+               probe counts 25, so the unchanged bench could  locked bench still runs on release 1.0.      bench on release 1.0, the
+               never pass on the ECO.                                                                      patched bench on the patched
+                                                                                                           RTL and the ECO netlist
+                                                                                                           (gate simulation), and the
+                                                                                                           extra bench with the probe:
+                                                                                                           25 gates closed while idle
+E2    high     The tree clusters sinks by location, so free   The clock pins of the 434 listed registers   ``make eco-fanout`` on the
+               and gated registers share leaves. Moving a     move to the gate, under leaf buffers of      ECO netlist, and its case
+               mixed leaf behind the gate stops a tone copy   their own, and no other register changes     ``eco-fanout-case`` (a list
+               on the ``admit`` edge after an idle stretch.   clock net.                                   with one register put back on
+                                                                                                           the free clock); equivalence
+                                                                                                           with the patched RTL; gate
+                                                                                                           simulation of the ECO
+                                                                                                           netlist; the gated branch's
+                                                                                                           latency in check-clocks
+E3    medium   A commit written while the block idles sets    Accepted and stated: loading the             The idle power check, and its
+               ``take_armed`` until the next in_sym tone, so  configuration a cycle later would move the   second idle window with a
+               the gate stays open and the idle saving is     commit-carrying tone's timing at the ports.  commit pending
+               lost for that stretch.
+===== ======== ============================================== ============================================ ==============================

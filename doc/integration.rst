@@ -16,6 +16,26 @@ worst over SS and FF (runs/signoff_rel1.txt). Every measured
 figure below names the report it comes from, and the table at the end lists
 them.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which puts 434 of the input stage's
+registers behind a new unit gate (:doc:`spec`, ECO 1). Nothing changes at the
+ports: the pins, their order and shapes, the outline and the supply are those
+of release 1.0, and its LEF is the same file but for the DEF checksum in its
+header. The Liberty models change a little, because the ECO's hold buffers
+and the gated branch move some port paths. In the ECO's routed timing at SS,
+``in_valid`` has +34.3 ps setup and +62.8 ps hold slack against its budget,
+against +57.4 ps and +47.1 ps in release 1.0. The parent takes the views of
+release 1.1 from ``views/eco1/`` (``rfi_canceller.lef`` and
+``rfi_canceller_SS.lib``, ``_TT.lib`` and ``_FF.lib``), which ``make views
+BUILD=build/rfi_canceller-eco1 DESIGN_JSON=eco/design.json`` builds from the
+ECO's layout. ``views/`` keeps release 1.0's. Idle power falls from 6.3% to
+4.5% of full load, and a commit written while the block idles keeps the new
+gate open until the next in_sym tone (runs/eco1.rst). The rest of this
+document describes release 1.0, and holds for release 1.1 unless this section
+says otherwise.
+
 Views
 -----
 

@@ -601,7 +601,8 @@ output stage, two for each lane (its register-file slice and its datapath)
 and one for each bank. A gate opens while its unit is busy, and no register
 group inside a unit has a gate of its own. Synthesis infers no further gates.
 The synthesized netlist of run rel1 (commit eac73a7) holds 24 ICG cells
-(``ICGx1_ASAP7_75t_L``), exactly the RTL's instances. The input stage, the
+(``ICGx1_ASAP7_75t_L``), exactly the RTL's instances. Release 1.1 adds a 25th
+for the input stage (`ECO 1: the input stage's gate`_). The input stage, the
 core reset synchronizer and the core side of the configuration crossing run
 on ``clk`` without a gate, and the AHB side on ``hclk``, so an idle block
 still clocks them and the tree up to the gates.
@@ -618,3 +619,53 @@ about 130 ps after the clock at a gate near the root, and the path missed by
 24.5 ps at sign-off (runs/repair_settings.rst). Standard-cell idle power,
 clock tree included, must be at most 15% of full load. It is 6.3% in run rel1
 (commit eac73a7, runs/own_checks_rel1.txt).
+
+ECO 1: the input stage's gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with ECO 1, which gives the input stage a unit
+gate of its own, ``u_gate_input``, for the registers whose loads follow its
+own registers. The RTL change is ``eco/input_gate.patch``, applied by make to
+a copy of the sources, and the layout change is a scripted stage on release
+1.0's routed database (``flow/eco1.tcl``), so release 1.0 is still rebuilt
+as it was. With the gate, the RTL has 25 instances of ``rfi_clock_gate`` at
+LANES = 2.
+
+============================== ====== ================================ ===========
+Register group                 Bits   Loads on                         Clock
+============================== ====== ================================ ===========
+Port samples, beat index       98     ``in_valid`` and ``ready_q``     ``clk``
+Admitted tone and its copies   100    ``admit``                        ``clk``
+Beat, discard, ready, take     10     every cycle                      ``clk``
+Active configuration           324    ``take`` or the core reset       gated
+Match stage                    65     ``beat_first``, ``proceed``      gated
+Bank read stages, backlog      45     ``proceed``, a backlog left      gated
+============================== ====== ================================ ===========
+
+The gate's enable is an OR of register outputs alone: ``take_now``,
+``take_armed``, ``beat_first``, ``match_valid`` (which covers ``proceed``), a
+bank read stage in use, a backlog left, and the core reset, as for every unit
+gate. Its test enable is ``test_mode``. The gate is therefore open in every
+cycle in which one of its 434 registers could load, and its enable meets
+setup wherever the gate stands in the tree. The port samples and the admitted
+tone stay on ``clk``, because their loads need ``in_valid`` in the cycle a
+beat arrives. A gate for them at leaf level was not tried. In the ECO's
+layout the 208 free registers of the stage hang on 54 leaves, so such gating
+would take a gate at each of many leaves, where the bench's count allows the
+one new gate. Each would also need ``in_valid`` at its enable ahead of the
+leaf's clock, and the worst ``in_valid`` path has 34.3 ps of setup slack at
+SS (runs/eco1.rst). The saving would be at most the 0.45 mW idle of the
+stage's free registers and part of their leaves' 0.31 mW (runs/idle_power.rst).
+
+A commit written while the block idles sets ``take_armed`` in every cycle
+until the next in_sym tone, so the gate then stays open. Loading the
+configuration one cycle later would move the commit-carrying tone's timing at
+the ports, so this is accepted. Nothing changes at the ports.
+
+The gate is the kit's ICG cell at x3 in the layout (the RTL's wrapper names
+x1): it drives the root of its own tree of 39 buffers, and at x1 the branch
+came 25 ps late at SS even from the best tap. The 434 registers keep their
+scan chains. In run eco1-d the ECO saves 1.02 mW idle: standard-cell idle
+power falls from 6.3% to 4.5% of full load, and full load rises from 57.20
+to 57.65 mW. With a commit pending through an idle stretch the block idles
+at 7.0% (runs/eco1.rst).

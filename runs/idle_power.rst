@@ -9,7 +9,8 @@ The SRAMs are clocked behind the bank and scale gates. The input stage (642 regi
 had no gate since commit aadf848 and runs on ``clk``, together with 43 configuration and
 reset registers. The 765 registers on ``hclk`` have no gate either. The specification
 (doc/spec.rst, Floorplan) requires standard-cell idle power, clock tree included, to be at
-most 15% of full load.
+most 15% of full load. This is release 1.0. Release 1.1 adds a 25th gate for 434 of the input
+stage's registers (ECO 1, `Results of ECO 1`_).
 
 Run fx16 (commit d53cac9) gave 6.5% against 2.6% on commit c46f6b6, and release 1.0
 (run rel1, commit eac73a7) gives 6.3%. The rise comes mostly
@@ -202,6 +203,88 @@ bank 15         16         227       0.178      0.283           0.001      0.000
 control         49         1362      1.116      2.432           0.001      0.000
 lane 0 datapath 62         1235      0.876      2.199           0.001      0.000
 lane 0 slice    89         3658      2.563      6.267           0.001      0.000
+lane 1 datapath 66         1224      0.725      2.180           0.001      0.000
+lane 1 slice    87         3658      2.539      6.272           0.001      0.000
+output          18         497       0.377      1.132           0.001      0.000
+reference       57         877       0.686      1.074           0.001      0.000
+scale           10         65        0.045      0.061           0.001      0.000
+=============== ========== ========= ========== =============== ========== ===============
+
+.. end generated
+
+Results of ECO 1
+----------------
+
+ECO 1 (runs/eco1.rst) puts 434 of the input stage's registers behind the new gate
+``u_gate_input``. In run eco1-d, on the ECO's layout and with the patched bench, the check
+gives 2.594 mW idle against 57.650 mW at full load, 4.5% (from 6.3%). The input gate's
+tree (40 cells, the gate included) and its 434 registers draw 0.001 mW idle. The free
+``clk`` leaves now serve 208 input-stage registers and the 43 configuration and reset
+registers.
+
+``make check-power`` also measures a second idle window with a commit pending. The
+workload's idle stretch is run again with a COMMIT written through the bench's bus task at
+its start (``+commit_in_idle`` in ``checks/power_window.sv``). The dump starts at the first
+``clk`` edge after the request has reached the core, and a STATUS read at the end of the
+window, whose few bus cycles are counted in it, must still show the commit pending. Beats
+have come since the reset, so the core would take the commit only with an in_sym tone, and
+the check also fails if ``in_valid`` rises in the window. ``take_armed`` then holds the
+input gate open on every edge. Run eco1-d gives 4.044 mW, 7.0% of full load, which is
+above release 1.0's idle (3.61 mW), because the gate's own tree of 39 buffers toggles on
+top of the free leaves that still serve the stage's other registers. On release 1.0's
+routed netlist the same window gives 3.613 mW, equal to its idle, since nothing there
+follows ``take_armed``. The figure has no limit. The window has no in_sym tone, so it
+shows the loss of a commit written in a long pause.
+
+.. begin generated: make power-groups GROUPS_RUN="run eco1-d"
+
+Standard-cell power by group, run eco1-d, TT. Dynamic power in every group but leakage.
+
+==================================== ======= ========== ========== ===============
+Group                                Cells   Load (mW)  Idle (mW)  Idle, % of load
+==================================== ======= ========== ========== ===============
+Clock tree ahead of the unit gates   175     1.244      1.244      2.16
+Gated tree, unit gates included      730     11.911     0.013      0.02
+Registers                            17658   27.917     0.829      1.44
+Combinational logic                  94372   16.323     0.161      0.28
+Leakage, all standard cells          112935  0.261      0.348      0.60
+Standard cells                       112935  57.656     2.596      4.50
+SRAMs, dynamic (Liberty)             17      38.118     0.000
+SRAMs, leakage (Liberty)             17      2.191      2.191
+==================================== ======= ========== ========== ===============
+
+The 25 unit gates are counted in the gated tree: 0.056 mW at full load, 0.013 mW idle.
+The power check gives 57.650 mW at full load and 2.594 mW idle, 4.5% against the limit of 15%. It adds up in single precision, the groups in double.
+
+Clock tree and registers by unit gate, run eco1-d, dynamic power in mW.
+
+=============== ========== ========= ========== =============== ========== ===============
+Unit            Tree cells Registers Tree, load Registers, load Tree, idle Registers, idle
+=============== ========== ========= ========== =============== ========== ===============
+clk trunk       77         0         0.711      0.000           0.711      0.000
+clk ungated     60         251       0.314      0.534           0.314      0.445
+hclk trunk      7          0         0.051      0.000           0.051      0.000
+hclk ungated    31         765       0.168      0.383           0.168      0.383
+bank 0          20         227       0.179      0.321           0.001      0.000
+bank 1          15         227       0.133      0.322           0.001      0.000
+bank 2          21         227       0.249      0.357           0.001      0.000
+bank 3          15         227       0.140      0.361           0.001      0.000
+bank 4          14         227       0.136      0.319           0.001      0.000
+bank 5          16         227       0.143      0.320           0.001      0.000
+bank 6          13         227       0.124      0.281           0.001      0.000
+bank 7          15         227       0.126      0.279           0.001      0.000
+bank 8          13         227       0.105      0.245           0.001      0.000
+bank 9          16         227       0.119      0.246           0.001      0.000
+bank 10         14         227       0.109      0.245           0.001      0.000
+bank 11         17         227       0.159      0.245           0.001      0.000
+bank 12         15         227       0.110      0.247           0.001      0.000
+bank 13         17         227       0.159      0.245           0.001      0.000
+bank 14         15         227       0.131      0.284           0.001      0.000
+bank 15         16         227       0.178      0.283           0.001      0.000
+control         49         1362      1.116      2.432           0.001      0.000
+input           40         434       0.684      0.781           0.001      0.000
+lane 0 datapath 62         1235      0.876      2.199           0.001      0.000
+lane 0 slice    89         3658      2.564      6.267           0.001      0.000
 lane 1 datapath 66         1224      0.725      2.180           0.001      0.000
 lane 1 slice    87         3658      2.539      6.272           0.001      0.000
 output          18         497       0.377      1.132           0.001      0.000

@@ -65,6 +65,12 @@ rel1            2     final      +18.4     0          +9.4     1         0      
 rel1 sign-off   2     sign-off   +26.6     0          +9.3     n/a       0 (DRC)    15,949         signoff_rel1.txt; README
 rel1 release    2     sign-off   +26.6     0          +9.3     n/a       0 (DRC)    15,949         release_1.0.rst
 c46-rebuild     2     final      -114      -13.4      not read not read  not read   not read       idle_power.rst
+eco1-a          2     ECO        +0.8      0          +9.5     n/a       0          not read       eco1.rst
+eco1-b          2     ECO        +4.3      0          +9.5     n/a       0          not read       eco1.rst
+eco1-b sign-off 2     sign-off   +17.3     0          +9.5     n/a       0 (DRC)    15,983         eco1.rst
+eco1-c          2     ECO        +4.5      0          +9.5     n/a       0          not read       eco1.rst
+eco1-d          2     ECO        +3.4      0          +9.5     n/a       0          not read       eco1.rst; README
+eco1-d sign-off 2     sign-off   +17.2     0          +9.5     n/a       0 (DRC)    15,976         eco1.rst; README
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -97,3 +103,9 @@ DEF bit for bit, and the full sign-off and the release run both end in SIGNOFF
 PASS.
 Run c46-rebuild is the flow of commit c46f6b6 run again to compare its idle
 power with fx16's (idle_power.rst). Its final report matched run ci-c46f6b6.
+
+Runs eco1-a to eco1-d are ECO 1 on release 1.0's routed database, each with the
+stage's own report after its repair (runs/eco1.rst); eco1-d is kept. Run eco1-d
+sign-off is the full sign-off of the ECO configuration with ``--record``, in
+the working tree of commit cbbe295. Runs eco-mut and eco-mut2 are the ECO's
+mutant draws without and with the new extra bench (mutants.rst, ECO 1 draw).

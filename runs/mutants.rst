@@ -246,3 +246,122 @@ fx16 (DEF 058f8487...), as an earlier full sign-off flattened it for gatesim,
 rebuilt with this bench, passes all 12 runs from a random start (seed 2) and
 from all ones. The synthesized netlist was not rerun. tb/run.sh passes all 12
 runs on the RTL.
+
+ECO 1 draw
+----------
+
+ECO 1 (eco/input_gate.patch) adds ``u_gate_input``, the input stage's clock gate,
+with the enable ``!core_rst_n || input_gate_enable``; ``gate_enable`` in
+rtl/rfi_input.sv ORs take_now, take_armed, beat_first, match_valid, front_valid
+and backlog. The active configuration, the match stage, the bank read stages
+and the backlog now run on the gated clock. The draw ran with ``signoff run
+signoff/rfi_canceller_eco1.toml --only bench,coverage,mutants`` on the patched
+copy in build/rfi_canceller-eco1/src: run eco-mut on the configuration as
+written, and run eco-mut2 with the new extra bench described below. The full
+sign-off of run eco1-d drew the same mutants with the same verdicts. In both
+runs all 12 bench runs pass, with bench_symbol_cycles 24,576 and
+bench_latency_cycles 30. Coverage stays at 99.9% of lines (1,122 of 1,123) and
+99.1% of branches (579 of 584). The extra bench with the idle clock-gate probe
+prints ``idle clock gates: all 25 closed on every clk edge of the idle
+stretch``.
+
+The control draw is the one of run rel1, mutant for mutant (90 to 112). The
+draw over all modules has lost rel1's mutant 1 (``window_last[80]`` stuck at
+0, a register whose always_ff line the patch rewrote) and gained a caught
+mutant 32 in rfi_booth_pp. Some mutants are numbered anew. The output tone
+count's mutant is now 20 (21 in rel1), and the bank gate's clock pin is now 21.
+No mutant of either run falls in ``gate_enable``, ``enable_input`` or
+``u_gate_input``.
+
+================================= ================ ================
+Draw                              All modules      Control logic
+================================= ================ ================
+rel1 (runs/signoff_rel1.txt)      30 of 30         18 of 20 (90%)
+eco-mut, with the extra bench     30 of 30         17 of 20 (85%)
+eco-mut, the design's bench       28 of 30 (93%)   17 of 20 (85%)
+eco-mut2, with the extra benches  30 of 30         18 of 20 (90%)
+eco-mut2, the design's bench      28 of 30 (93%)   17 of 20 (85%)
+================================= ================ ================
+
+Mutants 17 and 20 are caught in the gate-probe bench's workload run, as
+in rel1. The survivors of eco-mut, each run against all 12 runs and the extra
+bench:
+
+=== ================================================= ===========================================
+#   Mutant                                            Why no test caught it
+=== ================================================= ===========================================
+102 front_windowed stuck at 1 (rtl/rfi_input.sv:262)  As in rel1. The patch changed only the
+                                                      block's clock. It loads on proceed, which
+                                                      needs match_valid, so the gate is open on
+                                                      every load. Passed tones write unused
+                                                      coefficients that the next windowed tone
+                                                      overwrites before use.
+104 a slice's beat write stuck at 1                   As in rel1, and not in code the patch
+    (rtl/rfi_regfile.sv:93)                           touched: stray sample writes are
+                                                      overwritten before any read.
+109 take stuck at 1 in the load of active_init        New with ECO 1 (caught in test=registers
+    (rtl/rfi_input.sv:145)                            in rel1). active_init then loads cfg_init
+                                                      on every gated edge. No bench run reads an
+                                                      uncorrectable word while a commit waits
+                                                      for its in_sym tone.
+=== ================================================= ===========================================
+
+Mutant 109 was caught in rel1 because the input stage ran on clk. There,
+active_init took the held copy, which has no reset, on the first edge after
+the core reset, so the reset sweep wrote a wrong initial coefficient. This was
+checked by hand on a copy of rtl/: the new bench below then fails from its
+first symbol on. With ECO 1 the gate stays closed through the reset sweep, so
+the sweep uses 0x2000. Later the gate opens only for a commit, which loads
+cfg_init anyway, or for a tone. What the mutant still changes is the initial coefficient of
+tones admitted while a commit waits for its in_sym tone, because take_armed
+holds the gate open. That value is used only when a bank word is
+uncorrectable (doc/spec.rst). test=commit commits a new initial coefficient
+against traffic, but the banks then hold no uncorrectable word. test=ecc
+commits only between symbols.
+
+tests/units/rfi_commit_traffic_tb.sv builds exactly that case. It is the
+``[[extra_bench]]`` entry rfi_commit_traffic_tb in signoff/rfi_canceller_eco1.toml,
+with one run, ``+seed=1``, 2 us of simulated time and 0.03 s of wall time. The
+bench commits A with initial coefficient I1 and a two-bit injection into bank
+0, and takes it at once. It then sends tone 5, which writes an uncorrectable
+word at address 5. In the middle of the same symbol it commits B, with I2, a
+new step and a new window, and checks that STATUS[0] stays set. It then sends
+tone 5 again, which must take I1, and tone 100, which must still pass.
+Finally an in_sym tone takes B. It passes on the patched copy and on rtl/ of
+release 1.0. On a scratch copy of the patched RTL with mutant 109 applied by
+hand, it fails with 32 errors:
+
+.. code-block:: text
+
+   ERROR 1693.095 ns: tone 5 line 0: got 64b1fb expected 5f519b
+   9 tones checked, 32 errors
+   BENCH FAIL
+
+In eco-mut2, mutant 109 is caught in ``rfi_commit_traffic_tb.seed=1``, and
+with no mutant on every run passes. Nothing else changes. Like the
+gate-probe bench, the new bench counts for mutants and coverage but not at a
+release. By the design's own bench the ECO therefore stays at 28 of 30 and 17
+of 20 (93.3% and 85.0%), above the bars of 26 and 14, with survivors 17, 20,
+102, 104 and 109.
+
+The enable itself was not in the draw, so each term was mutated by hand in
+scratch copies of the patched RTL. Each copy ran the new bench and tb/run.sh
+(the 12 runs of tb/runs.txt, with the gate probe):
+
+======================================== =========================================================
+Hand mutant                              Result
+======================================== =========================================================
+take_armed, beat_first, match_valid,     Caught: 9, 12, 12, 12 and 10 of the 12 runs fail
+backlog or ``!core_rst_n`` term stuck 0  (wrong coefficients, or streams that never drain); the
+                                         new bench fails on each
+``enable_input`` stuck at 1              Caught in the workload run: ``1 of 25 clock gates open
+                                         in the idle stretch ... u_gate_input``
+take_now term stuck at 0                 All pass. Redundant: take_now rises only while no beat
+                                         has come since the reset, and take_armed then rises
+                                         with it (no slot busy, no match, no backlog)
+front_valid term stuck at 0              All pass. Redundant: a proceed sets backlog to at least
+                                         8, so backlog is at least 5 while front_valid is not 0
+======================================== =========================================================
+
+The two redundant terms change no output, so no test can catch a mutant in
+them. A drawn one should be proved equivalent and replaced.

@@ -18,6 +18,38 @@ parent are in [doc/integration.rst](doc/integration.rst), and the review
 findings with the runs that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.1
+
+Release 1.1 is release 1.0 plus ECO 1, a clock gate for the input stage
+([runs/eco1.rst](runs/eco1.rst)). The RTL change is the patch
+`eco/input_gate.patch`, which make applies to a copy of the sources, and the
+layout change is a scripted stage on release 1.0's routed database
+(`flow/eco1.tcl`), so `make final` still builds release 1.0 as it was.
+434 of the input stage's registers move behind the new gate `u_gate_input`;
+nothing changes at the ports. `signoff/rfi_canceller_eco1.toml` signs it off
+with the block's limits, a `[frozen]` table that starts from release 1.0's
+routed DEF, and the ECO's own goals.
+
+The figures below are from run eco1-d at commit cbbe295: the ECO stage on
+release 1.0's database in the working tree, its full sign-off with
+`--record` (SIGNOFF PASS, 30 groups passed, four not applicable) and the own
+checks run on it by hand. The clean-checkout `make signoff` of both
+configurations and the ECO's `--release` run are the next record
+(runs/eco1.rst). The hand-off views of release 1.1 are in `views/eco1/`.
+
+| Target | Required | Measured | Source | State |
+|---|---|---|---|---|
+| Idle standard-cell power | at most 5.0% of full load | 4.5% (2.59 of 57.65 mW) | run eco1-d, commit cbbe295, own check | met |
+| Idle with a commit pending | measured and stated | 7.0% (4.04 mW) | run eco1-d, own check | reported |
+| Full-load standard-cell power | at most 57.8 mW (own check), 57.27 mW (sign-off, its rel1 56.70 plus 1%) | 57.65 mW; 57.16 mW | run eco1-d, own check; eco1-d sign-off goals | met |
+| Setup and hold, both modes, SS, TT, FF | met | setup +17.2 ps (SS), hold +9.5 ps (FF) | run eco1-d sign-off, slack | met |
+| Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30 and 31, 24,576 | run eco1-d sign-off, bench and goals | met |
+| Equivalence with the patched RTL; frozen | proved; passes | equivalent (exit 0); ports, pins, pin order, outline and placement kept, 18 leaf buffers removed under `except` | run eco1-d sign-off, `make eco-equiv` | met |
+| Gate fan-out | exactly the 434 listed registers | 434, and every other register on its release 1.0 clock net | run eco1-d, `make eco-fanout` | met |
+| Own checks on the ECO's database | pass | resets, scan flush of 16 chains (17,655 flops), idle power, register file (+33.7 ps), clock latency with the gated branch (SS 323.8 to 333.4 ps), all pass | run eco1-d, own checks | met |
+| Mutants | 26 of 30 and 14 of 20 by the design's own bench | 28 of 30, 17 of 20 (30 and 18 with the extra benches) | run eco1-d sign-off, runs/mutants.rst | met |
+| DRC, LVS, IR drop | clean; at most 3% | clean; 0.82% on VDD | run eco1-d sign-off | met |
+
 ## Release 1.0
 
 Release 1.0 is commit eac73a7. Run rel1 is `make signoff` on a clean
@@ -32,9 +64,10 @@ ends in SIGNOFF PASS, with the mutants counted by the design's own bench alone
 [runs/release_1.0.rst](runs/release_1.0.rst). The commit is tagged v1.0. The RTL is frozen at
 commit aadf848 and the outline at 488.268 x 245.970 um. Nothing is pending
 (`signoff/pending` is gone). Every figure below is from run rel1, commit
-eac73a7, unless it says otherwise. Later commits add only records,
-documents and the `power-groups` target, none of which the flow or the
-sign-off reads.
+eac73a7, unless it says otherwise. Later commits add records, documents,
+the `power-groups` target and ECO 1, and shorten the opening comment of
+`flow/eco.tcl`. None of them changes what release 1.0's flow builds, which
+the next clean-checkout run checks by the routed DEF's SHA-256.
 
 In the table, met and frozen are closed, reported marks a figure that the
 specification asks for without a limit, and open would mark a miss (there is
@@ -84,10 +117,10 @@ the clocks, the resets, the port budgets, scan and what was not checked.
 The shift-path hold buffers (about 2.9% of the cells) would fall to about
 760, by an estimate from the links' skew, with chains stitched by clock gate
 after the tree, an area recovery that
-was not tried. The input stage's 642 registers run on the free clock and
-set most of the idle power (runs/idle_power.rst). No parent has used the
-views yet, and the SRAMs are the kit's example macros with typical-only
-models.
+was not tried. In release 1.1 the input stage's port samples and admitted tone
+(208 registers) still run on the free clock (doc/spec.rst, ECO 1). No parent
+has used the views yet, and the SRAMs are the kit's example macros with
+typical-only models.
 
 ## Using it
 
@@ -105,7 +138,14 @@ that sign-off does not measure), `make cell-count`, `make regfile-record` and
 `make power-groups` (the generated parts of runs/cell_count.rst,
 runs/register_file.rst and runs/idle_power.rst), `make pictures`, and
 `make signoff` (the flow, the views, the full sign-off and the own checks,
-from a clean checkout). Run rel1 is `make signoff` on a fresh clone of
+from a clean checkout, for release 1.0 and then for ECO 1). The ECO's own
+targets are `make eco` (the patched copy, its synthesis, the ECO stage, the
+final report and GDS, and the equivalence proof), `make eco-fanout`,
+`make eco-picture`, and every check above with
+`BUILD=build/rfi_canceller-eco1 DESIGN_JSON=eco/design.json`. `make ci` runs
+the ECO's bench, stage, equivalence proof and fan-out check after the flow.
+Release 1.0 alone is rebuilt by `make final` at any later commit, or by
+`make signoff` at commit eac73a7. Run rel1 is `make signoff` on a fresh clone of
 commit eac73a7 with `build/` linked to an empty folder, and its routed DEF
 was the same, bit for bit, as that of run fx20. A fresh clone of commit 6537be7 passed
 `.ci/run` in about 13 minutes, with the same routed DEF again.
