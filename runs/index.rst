@@ -71,6 +71,9 @@ eco1-b sign-off 2     sign-off   +17.3     0          +9.5     n/a       0 (DRC)
 eco1-c          2     ECO        +4.5      0          +9.5     n/a       0          not read       eco1.rst
 eco1-d          2     ECO        +3.4      0          +9.5     n/a       0          not read       eco1.rst; README
 eco1-d sign-off 2     sign-off   +17.2     0          +9.5     n/a       0 (DRC)    15,976         eco1.rst; README
+rel11 sign-off  2     sign-off   +26.6     0          +9.3     n/a       0 (DRC)    15,949         release_1.1.rst
+rel11 ECO       2     sign-off   +17.2     0          +9.5     n/a       0 (DRC)    15,976         release_1.1.rst; README
+rel11 release   2     sign-off   +17.2     0          +9.5     n/a       0 (DRC)    15,976         release_1.1.rst
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -109,3 +112,6 @@ stage's own report after its repair (runs/eco1.rst); eco1-d is kept. Run eco1-d
 sign-off is the full sign-off of the ECO configuration with ``--record``, in
 the working tree of commit cbbe295. Runs eco-mut and eco-mut2 are the ECO's
 mutant draws without and with the new extra bench (mutants.rst, ECO 1 draw).
+Run rel11 is ``make signoff`` on a clean checkout of commit 6084ce2: release
+1.0 rebuilt bit for bit and signed off, then ECO 1 built, signed off and
+released (release_1.1.rst).

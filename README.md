@@ -30,25 +30,29 @@ nothing changes at the ports. `signoff/rfi_canceller_eco1.toml` signs it off
 with the block's limits, a `[frozen]` table that starts from release 1.0's
 routed DEF, and the ECO's own goals.
 
-The figures below are from run eco1-d at commit cbbe295: the ECO stage on
-release 1.0's database in the working tree, its full sign-off with
-`--record` (SIGNOFF PASS, 30 groups passed, four not applicable) and the own
-checks run on it by hand. The clean-checkout `make signoff` of both
-configurations and the ECO's `--release` run are the next record
-(runs/eco1.rst). The hand-off views of release 1.1 are in `views/eco1/`.
+Run rel11 is `make signoff` on a clean checkout of commit 6084ce2, with
+`build/` linked to an empty folder. It rebuilt release 1.0's routed DEF bit
+for bit (SHA-256 be45183f...) and signed it off again (SIGNOFF PASS, own
+checks passing), and then built ECO 1 (routed DEF b594b2f9..., the same as
+run eco1-d's) and signed it off: SIGNOFF PASS, 31 groups passed, record
+included. The disk filled in the run's last step, the ECO's idle power check,
+which was then run again on the same build; the ECO's `--release` run on that
+build is in [runs/release_1.1.rst](runs/release_1.1.rst). The figures below
+are from run rel11 and its run eco1-d layout, unless they say otherwise. The
+hand-off views of release 1.1 are in `views/eco1/`.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Idle standard-cell power | at most 5.0% of full load | 4.5% (2.59 of 57.65 mW) | run eco1-d, commit cbbe295, own check | met |
-| Idle with a commit pending | measured and stated | 7.0% (4.04 mW) | run eco1-d, own check | reported |
-| Full-load standard-cell power | at most 57.8 mW (own check), 57.27 mW (sign-off, its rel1 56.70 plus 1%) | 57.65 mW; 57.16 mW | run eco1-d, own check; eco1-d sign-off goals | met |
-| Setup and hold, both modes, SS, TT, FF | met | setup +17.2 ps (SS), hold +9.5 ps (FF) | run eco1-d sign-off, slack | met |
-| Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30 and 31, 24,576 | run eco1-d sign-off, bench and goals | met |
-| Equivalence with the patched RTL; frozen | proved; passes | equivalent (exit 0); ports, pins, pin order, outline and placement kept, 18 leaf buffers removed under `except` | run eco1-d sign-off, `make eco-equiv` | met |
-| Gate fan-out | exactly the 434 listed registers | 434, and every other register on its release 1.0 clock net | run eco1-d, `make eco-fanout` | met |
-| Own checks on the ECO's database | pass | resets, scan flush of 16 chains (17,655 flops), idle power, register file (+33.7 ps), clock latency with the gated branch (SS 323.8 to 333.4 ps), all pass | run eco1-d, own checks | met |
-| Mutants | 26 of 30 and 14 of 20 by the design's own bench | 28 of 30, 17 of 20 (30 and 18 with the extra benches) | run eco1-d sign-off, runs/mutants.rst | met |
-| DRC, LVS, IR drop | clean; at most 3% | clean; 0.82% on VDD | run eco1-d sign-off | met |
+| Idle standard-cell power | at most 5.0% of full load | 4.5% (2.59 of 57.65 mW) | run rel11, commit 6084ce2, own check | met |
+| Idle with a commit pending | measured and stated | 7.0% (4.04 mW) | run rel11, own check | reported |
+| Full-load standard-cell power | at most 57.8 mW (own check), 57.27 mW (sign-off, its rel1 56.70 plus 1%) | 57.65 mW; 57.16 mW | run rel11, own check; sign-off goals | met |
+| Setup and hold, both modes, SS, TT, FF | met | setup +17.2 ps (SS), hold +9.5 ps (FF) | run rel11, ECO sign-off, slack | met |
+| Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30 and 31, 24,576 | run rel11, ECO sign-off, bench and goals | met |
+| Equivalence with the patched RTL; frozen | proved; passes | equivalent (exit 0); ports, pins, pin order, outline and placement kept, 18 leaf buffers removed under `except` | run rel11, ECO sign-off, `make eco-equiv` | met |
+| Gate fan-out | exactly the 434 listed registers | 434, and every other register on its release 1.0 clock net | run rel11, `make eco-fanout` | met |
+| Own checks on the ECO's database | pass | resets, scan flush of 16 chains (17,655 flops), idle power, register file (+33.7 ps), clock latency with the gated branch (SS 323.8 to 333.4 ps), all pass | run rel11, own checks | met |
+| Mutants | 26 of 30 and 14 of 20 by the design's own bench | 28 of 30, 17 of 20 (30 and 18 with the extra benches) | run rel11, ECO sign-off, runs/mutants.rst | met |
+| DRC, LVS, IR drop | clean; at most 3% | clean; 0.82% on VDD | run rel11, ECO sign-off | met |
 
 ## Release 1.0
 
@@ -66,8 +70,8 @@ commit aadf848 and the outline at 488.268 x 245.970 um. Nothing is pending
 (`signoff/pending` is gone). Every figure below is from run rel1, commit
 eac73a7, unless it says otherwise. Later commits add records, documents,
 the `power-groups` target and ECO 1, and shorten the opening comment of
-`flow/eco.tcl`. None of them changes what release 1.0's flow builds, which
-the next clean-checkout run checks by the routed DEF's SHA-256.
+`flow/eco.tcl`. None of them changes what release 1.0's flow builds: run rel11
+rebuilt its routed DEF bit for bit at commit 6084ce2.
 
 In the table, met and frozen are closed, reported marks a figure that the
 specification asks for without a limit, and open would mark a miss (there is
