@@ -73,6 +73,8 @@ eco1-d          2     ECO        +3.4      0          +9.5     n/a       0      
 eco1-d sign-off 2     sign-off   +17.2     0          +9.5     n/a       0 (DRC)    15,976         eco1.rst; README
 rel11 sign-off  2     sign-off   +26.6     0          +9.3     n/a       0 (DRC)    15,949         release_1.1.rst
 rel11 ECO       2     sign-off   +17.2     0          +9.5     n/a       0 (DRC)    15,976         release_1.1.rst; README
+eco1-d release  2     sign-off   not read  not read   not read n/a       not run    not read       release_1.1.rst (no verdict)
+rel11 release-1 2     sign-off   not read  not read   not read n/a       not read   not read       release_1.1.rst (disk full)
 rel11 release   2     sign-off   +17.2     0          +9.5     n/a       0 (DRC)    15,976         release_1.1.rst
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 

@@ -45,6 +45,15 @@ ECO 1, --release           SIGNOFF PASS: 31 passed; not applicable:          abo
                            antenna, levels, faults
 ========================== ================================================= ===========
 
+Two release runs before that one gave no verdict. A ``--release`` run of
+run eco1-d in the working tree (eco1-d release) was stopped after its gate
+simulation, when the machine ran out of memory with rel11's sign-off beside
+it. The first ``--release`` run on rel11's build (rel11 release-1) ended in
+SIGNOFF FAIL with ERROR on ir, power, parasitics, slack, clocks, electrical,
+sdc, constrained, exceptions, corners, frozen, mutants and gatesim, each one
+"No space left on device". None of its failures came from the design, and
+the run above repeats it in full.
+
 The release run counts the design's own bench alone. Coverage stays at 99.9%
 of lines and 99.1% of branches, and the mutants are caught 28 of 30 and 17 of
 20, against 26 and 14 required. The survivors are 17 and 20 (caught only by

@@ -43,16 +43,23 @@ hand-off views of release 1.1 are in `views/eco1/`.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Idle standard-cell power | at most 5.0% of full load | 4.5% (2.59 of 57.65 mW) | run rel11, commit 6084ce2, own check | met |
-| Idle with a commit pending | measured and stated | 7.0% (4.04 mW) | run rel11, own check | reported |
-| Full-load standard-cell power | at most 57.8 mW (own check), 57.27 mW (sign-off, its rel1 56.70 plus 1%) | 57.65 mW; 57.16 mW | run rel11, own check; sign-off goals | met |
-| Setup and hold, both modes, SS, TT, FF | met | setup +17.2 ps (SS), hold +9.5 ps (FF) | run rel11, ECO sign-off, slack | met |
-| Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30 and 31, 24,576 | run rel11, ECO sign-off, bench and goals | met |
-| Equivalence with the patched RTL; frozen | proved; passes | equivalent (exit 0); ports, pins, pin order, outline and placement kept, 18 leaf buffers removed under `except` | run rel11, ECO sign-off, `make eco-equiv` | met |
-| Gate fan-out | exactly the 434 listed registers | 434, and every other register on its release 1.0 clock net | run rel11, `make eco-fanout` | met |
-| Own checks on the ECO's database | pass | resets, scan flush of 16 chains (17,655 flops), idle power, register file (+33.7 ps), clock latency with the gated branch (SS 323.8 to 333.4 ps), all pass | run rel11, own checks | met |
-| Mutants | 26 of 30 and 14 of 20 by the design's own bench | 28 of 30, 17 of 20 (30 and 18 with the extra benches) | run rel11, ECO sign-off, runs/mutants.rst | met |
-| DRC, LVS, IR drop | clean; at most 3% | clean; 0.82% on VDD | run rel11, ECO sign-off | met |
+| Idle standard-cell power | at most 5.0% of full load | 4.5% (2.59 of 57.65 mW) | run rel11, commit 6084ce2, own check (run again on the same build) | met |
+| Idle with a commit pending | measured and stated | 7.0% (4.04 mW) | run rel11, commit 6084ce2, own check | reported |
+| Full-load standard-cell power | at most 57.8 mW (own check), 57.27 mW (sign-off, its rel1 56.70 plus 1%) | 57.65 mW; 57.16 mW | run rel11, commit 6084ce2, own check; sign-off goals | met |
+| Setup and hold, both modes, SS, TT, FF | met | setup +17.2 ps (SS), hold +9.5 ps (FF) | run rel11, commit 6084ce2, ECO sign-off, slack | met |
+| Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30 and 31, 24,576 | run rel11, commit 6084ce2, ECO sign-off, bench and goals | met |
+| Equivalence with the patched RTL; frozen | proved; passes | equivalent (exit 0); ports, pins, pin order, outline and placement kept, 18 leaf buffers removed under `except` | run rel11, commit 6084ce2, ECO sign-off, `make eco-equiv` | met |
+| Gate fan-out | exactly the 434 listed registers | 434, and every other register on its release 1.0 clock net | run rel11, commit 6084ce2, `make eco-fanout` | met |
+| Own checks on the ECO's database | pass | resets, scan flush of 16 chains (17,655 flops), idle power, register file (+33.7 ps), clock latency with the gated branch (SS 323.8 to 333.4 ps), all pass | run rel11, commit 6084ce2, own checks (power and register file run again on the same build) | met |
+| Mutants | 26 of 30 and 14 of 20 by the design's own bench | 28 of 30, 17 of 20 (30 and 18 with the extra benches) | run rel11, commit 6084ce2, ECO sign-off, runs/mutants.rst | met |
+| DRC, LVS, IR drop | clean; at most 3% | clean; 0.82% on VDD | run rel11, commit 6084ce2, ECO sign-off | met |
+| Release run | SIGNOFF PASS with nothing open | SIGNOFF PASS, 31 passed | run rel11, commit 6084ce2, `--release` on the ECO | met |
+
+Every row is closed: met, or reported where only a figure is asked for.
+Nothing is open, and there is no `signoff/pending` or `tb/pending`, because
+no check misses. The weaknesses found along the way (two redundant enable
+terms, three early registers, the lower `in_valid` setup slack) are listed in
+[runs/eco1.rst](runs/eco1.rst).
 
 ## Release 1.0
 
