@@ -231,6 +231,7 @@ module rfi_canceller #(
   logic        tone_windowed;
 
   logic        input_busy;
+  logic        input_gate_enable;
   logic        control_busy;
   logic        back_busy;
   logic        datapath_busy;
@@ -258,23 +259,34 @@ module rfi_canceller #(
 
   // ---------------------------------------------------------------------------------------
   // Unit clock gates, open while a unit has work and throughout the core reset
-  // The input stage has none and runs on clk. in_valid would have to reach its gate's enable
-  // in the cycle a beat arrives, and the port budget, counted from the mean register clock,
-  // leaves no room for that at a gate near the clock root.
+  // The input stage's gate serves only the registers whose loads follow its own registers.
+  // Its port samples and admitted tone stay on clk: in_valid would have to reach a gate's
+  // enable in the cycle a beat arrives, and the port budget, counted from the mean register
+  // clock, leaves no room for that at a gate near the clock root.
+  logic clk_input;
   logic clk_control;
   logic clk_reference;
   logic clk_scale;
   logic clk_output;
+  logic enable_input;
   logic enable_control;
   logic enable_datapath;
   logic enable_scale;
   logic enable_output;
 
+  assign enable_input = !core_rst_n || input_gate_enable;
   assign enable_control = !core_rst_n || input_busy || control_busy;
   assign enable_datapath = !core_rst_n || datapath_busy;
   assign enable_scale = !core_rst_n || scale_busy || bank_read || sweep_scale_write
                      || (scale_valid && !hold);
   assign enable_output = !core_rst_n || output_busy || back_busy || datapath_busy || tone_push;
+
+  rfi_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (enable_input),
+    .test_enable (test_mode),
+    .gated_clock (clk_input)
+  );
 
   rfi_clock_gate u_gate_control (
     .clk         (clk),
@@ -310,6 +322,7 @@ module rfi_canceller #(
     .LANES (LANES)
   ) u_input (
     .clk            (clk),
+    .clk_gated      (clk_input),
     .rst_n          (core_rst_n),
     .in_valid       (in_valid),
     .in_data        (in_data),
@@ -343,7 +356,8 @@ module rfi_canceller #(
     .front_windowed (front_windowed),
     .front_slot     (front_slot),
     .front_init     (front_init),
-    .busy           (input_busy)
+    .busy           (input_busy),
+    .gate_enable    (input_gate_enable)
   );
 
   // ---------------------------------------------------------------------------------------

@@ -3,11 +3,15 @@
 // so in_ready falls only between tones. After a core reset, beats are discarded until one
 // with in_sym. A tone's window match, coefficient address, step and initial coefficient
 // are registered in the match stage, where the tone waits for a hazard or a sweep, and
-// then travel with it through the bank read to the register file write.
+// then travel with it through the bank read to the register file write. The active
+// configuration, the match stage, the bank read stages and the backlog run on a gated clock,
+// which is open whenever one of them may load; the port samples, the admitted tone and the
+// control registers run on clk, since their loads follow in_valid in the same cycle.
 module rfi_input #(
   parameter int LANES = 4
 ) (
   input  logic             clk,
+  input  logic             clk_gated,
   input  logic             rst_n,
 
   // Input stream
@@ -54,7 +58,8 @@ module rfi_input #(
   output logic [2:0]       front_slot,
   output logic [31:0]      front_init,
 
-  output logic             busy
+  output logic             busy,
+  output logic             gate_enable
 );
 
   localparam int ROWS = (16 + LANES - 1) / LANES;
@@ -129,7 +134,7 @@ module rfi_input #(
 
   assign cfg_take = take_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
       window_enable <= '0;
       window_offset <= '0;
@@ -230,7 +235,7 @@ module rfi_input #(
   // Match stage, where the tone waits until it may read its bank
   logic [31:0] match_init;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated) begin
     if (beat_first) begin
       match_hit <= hit;
       match_address <= address;
@@ -242,7 +247,7 @@ module rfi_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
       match_valid <= 1'b0;
     end else if (beat_first) begin
@@ -253,7 +258,7 @@ module rfi_input #(
   end
 
   // Bank read stages
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated) begin
     if (proceed) begin
       front_windowed <= match_hit;
       front_slot <= match_slot;
@@ -261,7 +266,7 @@ module rfi_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
       front_valid <= '0;
     end else begin
@@ -278,7 +283,7 @@ module rfi_input #(
   assign backlog_left = (backlog != 5'd0 && !hold) ? backlog - 5'd1 : backlog;
   assign duration = match_hit ? 5'(ROWS) : 5'd4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
       backlog <= '0;
     end else if (proceed) begin
@@ -329,5 +334,15 @@ module rfi_input #(
              || (cfg_avail && !beat_seen)
              || (cfg_avail != take_armed)
              || (!ready_q && admission_ok);
+
+  // The gated clock's enable, from registers alone: a commit to take at once or armed for the
+  // next in_sym tone, a tone entering or in the match stage (which covers proceed), a tone in
+  // the bank read stages, or a backlog to count down
+  assign gate_enable = take_now
+                    || take_armed
+                    || beat_first
+                    || match_valid
+                    || (front_valid != '0)
+                    || (backlog != 5'd0);
 
 endmodule

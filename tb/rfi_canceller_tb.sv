@@ -1601,12 +1601,12 @@ module rfi_canceller_tb;
     check_idle_gates();
   endtask
 
-  // Every unit clock gate closed on every clk edge of the idle stretch: control, reference,
+  // Every unit clock gate closed on every clk edge of the idle stretch: input, control, reference,
   // scale, output, each lane's slice and datapath gate, and each bank's gate. RTL only: the
   // probes come from tb/rfi_gate_probe.sv, which only tb/run.sh builds with the bench.
   function automatic void check_idle_gates();
     int expected;
-    expected = 4 + 2 * lanes + 16;
+    expected = 5 + 2 * lanes + 16;
     if (rfi_tb_pkg::gate_probes == 0) begin
       $display("idle clock-gate check not run: this build has no gate probe (tb/rfi_gate_probe.sv, RTL runs of tb/run.sh only)");
       return;
