@@ -223,131 +223,13 @@ bench-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)
 
 # The README's test command: what CI runs on every landing
-ci: bench-signoff ci-flow ci-eco
+ci: bench-signoff ci-flow
 
 # Full sign-off from a clean checkout: the layout to GDS, the hand-off views, the command,
-# and the own checks, for release 1.0 and then for ECO 1
+# and the own checks
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-own
-	$(MAKE) --no-print-directory eco-signoff
-
-# ECO 1 on release 1.0: a clock gate for the input stage
-# The patched copy of the sources is synthesized as the equivalence reference and as the
-# source of the gate's enable, and the ECO stage works on a copy of release 1.0's routed
-# database in a layout folder of its own, so that every check above runs on it with
-# BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON).
-ECO_BUILD = build/$(DESIGN)-eco1
-ECO_JSON = eco/design.json
-ECO_PATCHES = eco/input_gate.patch
-ECO_SOURCE = $(ECO_BUILD)/src
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON)
-
-.PHONY: eco-source eco-synth eco-layout eco-final eco-equiv eco
-
-# Files whose content is unchanged keep their times, so that synthesis runs again only
-# after a real change
-eco-source:
-	rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new
-	cp -r rtl tb model $(ECO_SOURCE).new/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE).new < $$patch || exit 1; done
-	mkdir -p $(ECO_SOURCE) && rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
-	rm -rf $(ECO_SOURCE).new
-
-eco-synth: eco-source
-	$(ECO_MAKE) synth
-
-eco-layout: eco-synth
-	$(ECO_MAKE) eco-stage
-
-eco-final: eco-layout
-	$(ECO_MAKE) eco-finish
-
-eco-equiv:
-	$(ECO_MAKE) equiv
-
-eco: eco-final eco-equiv
-
-# The ECO stage and its finish, run with BUILD=$(ECO_BUILD). The stage is redone when release
-# 1.0's routed database, the patched netlist or the scripts change.
-RELEASE_RESULTS = $(abspath build/$(DESIGN))/orfs/results/asap7/$(DESIGN)/base
-ECO_STAGE_INPUTS = $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(SYNTH_NETLIST) \
-	flow/eco1.tcl flow/eco1_patch.py
-
-.PHONY: eco-stage eco-finish
-eco-stage:
-	@test -f $(RELEASE_RESULTS)/6_final.odb || { echo "eco: release 1.0's routed database is missing (make final)"; exit 1; }
-	$(call stamp,eco1,sha256sum $(ECO_STAGE_INPUTS); $(common_settings); $(eco_settings),$(ORFS_RESULTS)/6_1_fill.odb)
-	if [ ! -f $(ORFS_RESULTS)/6_1_fill.odb ]; then \
-	  rm -f $(ORFS_LOGS)/6_report.log; mkdir -p $(ORFS_RESULTS); \
-	  cp $(RELEASE_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_0_start.odb; \
-	  cp $(RELEASE_RESULTS)/6_final.sdc $(ORFS_RESULTS)/6_0_start.sdc; \
-	  python3 flow/eco1_patch.py $(SYNTH_NETLIST) $(ORFS_RESULTS)/6_0_patch.tcl || exit 1; \
-	  $(ORFS) ECO_PATCH=$(ORFS_RESULTS)/6_0_patch.tcl run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco1 \
-	    > /dev/null || exit 1; \
-	  test -f $(ORFS_RESULTS)/6_1_fill.odb || { grep -m3 -i error $(ORFS_LOGS)/6_0_eco1.log; exit 1; }; \
-	fi
-	grep 'ECO 1' $(ORFS_LOGS)/6_0_eco1.log
-
-# Final report, netlist, parasitics and GDS, as for release 1.0
-eco-finish:
-	if [ ! -f $(ORFS_LOGS)/6_report.log ]; then $(ORFS) do-6_final.sdc do-6_report do-gds; fi
-	$(call router_clean,$(ORFS_REPORTS)/6_0_eco1_drc.rpt) || { echo "router violations left in the ECO, or no report"; exit 1; }
-	mkdir -p $(FINAL)
-	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
-	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
-
-# The gate's fan-out against the patched netlist, and the check on a list with one register
-# put back on the free clock
-ECO_RESULTS = $(abspath $(ECO_BUILD))/orfs/results/asap7/$(DESIGN)/base
-ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN).v
-ECO_CHECKS = $(ECO_BUILD)/checks
-gate-fanout = python3 checks/gate_fanout.py --netlist $(ECO_RESULTS)/6_final.v --reference $(1) \
-	--release $(RELEASE_RESULTS)/6_final.v
-
-.PHONY: eco-fanout eco-fanout-case
-eco-fanout:
-	mkdir -p $(ECO_CHECKS)
-	$(call gate-fanout,$(ECO_NETLIST)) | tee $(ECO_CHECKS)/gate_fanout.txt
-
-eco-fanout-case:
-	mkdir -p $(ECO_CHECKS)/cases $(CHECKS_OUT)/cases
-	gated=$$(grep -A5 'u_gate_input.u_cell ' $(ECO_NETLIST) | sed -n 's/.*\.GCLK(\([^)]*\)).*/\1/p'); \
-	test -n "$$gated" && sed "0,/\.CLK($$gated)/s//.CLK(clk)/" $(ECO_NETLIST) > $(ECO_CHECKS)/cases/one_register_free.v
-	$(call expect-failure,$(call gate-fanout,$(ECO_CHECKS)/cases/one_register_free.v),gate_fanout,^FAIL gate fan-out: 1 registers behind the gate are not listed)
-
-# CI: the ECO's sources against the locked bench, its stage, equivalence and fan-out check
-.PHONY: ci-eco eco-signoff
-ci-eco: eco-source
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO_BUILD)/signoff-bench
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco-fanout eco-fanout-case
-
-# Sign-off of ECO 1: its views, the command and the own checks on the ECO's database
-eco-signoff: ci-eco
-	$(ECO_MAKE) views
-	signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO_BUILD)/signoff
-	$(ECO_MAKE) check-own CLOCK_BRANCH=u_gate_input.u_cell
-
-# Picture of the input stage's clock after the ECO: the gate's registers and tree in red,
-# the stage's free registers and their leaves in blue
-ECO_PICTURE ?= runs/eco1_gate.png
-
-.PHONY: eco-picture
-eco-picture:
-	mkdir -p $(ECO_CHECKS)/picture
-	for side in gated free; do \
-	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ECO_BUILD)/final/$(DESIGN).def \
-	    PICTURE=$(ECO_CHECKS)/picture/$$side.png PICTURE_RESOLUTION=0.15 PICTURE_SIDE=$$side \
-	    $(PICTURE_EXE) -no_init -exit -threads $(THREADS) checks/gate_picture.tcl > $(ECO_CHECKS)/picture/$$side.log 2>&1 \
-	    || { tail -5 $(ECO_CHECKS)/picture/$$side.log; exit 1; }; \
-	done
-	convert $(ECO_CHECKS)/picture/gated.png -colorspace gray -colorspace sRGB -level 0,60% \
-	  \( +clone -fill "rgb(255,80,50)" -colorize 100% \) -compose multiply -composite $(ECO_CHECKS)/picture/gated_red.png
-	convert $(ECO_CHECKS)/picture/free.png -colorspace gray -colorspace sRGB -level 0,60% \
-	  \( +clone -fill "rgb(60,200,255)" -colorize 100% \) -compose multiply -composite $(ECO_CHECKS)/picture/free_blue.png
-	convert $(ECO_CHECKS)/picture/gated_red.png $(ECO_CHECKS)/picture/free_blue.png -compose lighten -composite \
-	  -resize 1200x -colors 32 $(ECO_PICTURE)

@@ -25,12 +25,12 @@ model = ["rtl/sim/fakeram7_2048x39.sv"]
 name = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.sv"]
 
-# Scan chains are stitched after placement
+# Scan chains are stitched after placement and again after the clock tree
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and stitched again in clock-tree order once the tree is built"
 
 [power]
 mode = "func"
@@ -82,3 +82,32 @@ built = "build/rfi_canceller/views/rfi_canceller_*.lib"
 top = "rfi_canceller_tb"
 files = ["model/rfi_model_pkg.sv", "tb/rfi_tb_pkg.sv", "tb/rfi_canceller_tb.sv", "tb/rfi_gate_probe.sv"]
 plusargs = ["+test=workload +seed=1"]
+
+# A commit written in mid-symbol while the input gate is open for its take, against a tone
+# that reads an uncorrectable word
+[[extra_bench]]
+top = "rfi_commit_traffic_tb"
+files = ["model/rfi_model_pkg.sv", "tests/units/rfi_commit_traffic_tb.sv"]
+plusargs = ["+seed=1"]
+
+# Latency and symbol time unchanged, and full-load standard-cell power at most release 1.1's
+# 57.65 mW (power_mw less macro_power_mw)
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 30
+max = 30
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+min = 31
+max = 31
+
+[[goal]]
+figure = "bench_symbol_cycles"
+min = 24576
+max = 24576
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 57.65

@@ -1,10 +1,9 @@
-// Commit against traffic with an uncorrectable word, at the ports of the patched RTL of ECO 1
+// Commit against traffic with an uncorrectable word, at the block's ports
 //
 // A commit written in mid-symbol holds the input stage's gate open until its in_sym tone, but
 // the active configuration must load only on the take: tone 5 reads an uncorrectable word in
-// bank 0 and must still get the old initial coefficient. Seen failing on mutant 109 of the
-// ECO 1 draw (take stuck at 1 in the load of active_init): "tone 5 line 0: got 64b1fb
-// expected 5f519b", BENCH FAIL. Run as an extra bench of signoff/rfi_canceller_eco1.toml.
+// bank 0 and must still get the old initial coefficient. Seen failing with the take stuck at 1
+// in the load of active_init: "tone 5 line 0: got 64b1fb expected 5f519b", BENCH FAIL.
 `timescale 1ns/1ps
 
 module rfi_commit_traffic_tb;
