@@ -1,4 +1,4 @@
-# After the clock tree: SRAMs onto the register tree, port budgets from the tree, timing repair
+# After the clock tree: SRAMs onto the register tree, scan chains reordered, port budgets from the tree, timing repair
 
 # SRAM clock pins onto the register tree
 # Each SRAM set aside before the tree gets a leaf of its own: a buffer of the same cell as
@@ -96,6 +96,11 @@ foreach entry $::memory_clocks {
   utl::report [format "Clock tree: %s clocked by %s (%s) from %s, beside %s" $name $leaf_name \
     [[$driver getMaster] getName] [$feed getName] [$driver getName]]
 }
+
+# Scan chains in the tree's order, before any hold repair
+source $::env(SCAN_REORDER_TCL)
+estimate_parasitics -placement
+repair_design
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

@@ -57,6 +57,7 @@ export SKIP_LAST_GASP = 0
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
+export SCAN_REORDER_TCL = $(FLOW_DIR)/scan_reorder.tcl
 export CLOCK_GATES_AT_ROOT = 0
 export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
