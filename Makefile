@@ -121,7 +121,7 @@ $(PICTURES)/routed.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/early
 
-# Floorplan and scan targets, SLVT share and utilization of the placed design
+# Floorplan targets, SLVT share and utilization of the placed design
 floorplan-check: $(PLACED_ODB)
 	mkdir -p $(BUILD)/checks
 	LAYOUT_DB=$(PLACED_ODB) FLOW_CONFIG=$(FLOW_CONFIG) \
@@ -167,6 +167,21 @@ check-cases: $(PLACED_ODB)
 	  if $(call router_clean,$$report); then echo "the router check passed $$report"; exit 1; \
 	  else echo "the router check failed on $$report, as expected"; fi; done
 
+# Scan chains of the clock-tree database against the order that the clock-tree stage wrote,
+# and the same check on chains 0 and 15 with their last flops swapped, which must fail
+CTS_ODB = $(ORFS_RESULTS)/4_cts.odb
+scan-chain-check = LAYOUT_DB=$(CTS_ODB) FLOW_CONFIG=$(FLOW_CONFIG) SCAN_ORDER=$(ORFS_RESULTS)/4_1_scan_order.txt \
+	$(1) $(call run-layout-check,flow/checks/scan_chains.tcl)
+
+.PHONY: chain-check chain-check-case
+chain-check: $(CTS_ODB)
+	mkdir -p $(BUILD)/checks
+	$(call scan-chain-check) | tee $(BUILD)/checks/scan_chains.txt
+
+chain-check-case: $(CTS_ODB)
+	mkdir -p $(CHECKS_OUT)/cases
+	$(call expect-failure,$(call scan-chain-check,SCAN_DAMAGE=mix),scan_mix,^scan_chains  *FAIL .*chain 0 holds .* of hclk)
+
 # Continuous integration: the flow at full size through detailed routing, and its checks
 ci-flow:
 	$(MAKE) --no-print-directory synth
@@ -174,6 +189,7 @@ ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory early floorplan-check check-cases constraints
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory chain-check chain-check-case
 	$(MAKE) --no-print-directory equiv
 
 # Content stamps

@@ -12,7 +12,7 @@ RESET_NETLIST ?= $(SYNTH_NETLIST)
 FINAL_NETLIST ?= $(ORFS_RESULTS)/6_final.v
 FINAL_SPEF ?= $(ORFS_RESULTS)/6_final.spef
 SCAN_DB ?= $(ORFS_RESULTS)/6_final.odb
-STITCH_LOG ?= $(ORFS_LOGS)/3_1_place_gp_skip_io.log
+ORDER_REPORT ?= $(ORFS_LOGS)/4_1_cts.log
 FUNC_SDC = constraints/func.sdc
 
 STA ?= sta -no_splash -threads 4 -exit
@@ -48,18 +48,20 @@ check-reset-netlist: $(CHECKS_OUT)/cells.v
 	grep -E '^(FIGURE|PASS|FAIL)' $(CHECKS_OUT)/reset_netlist.log
 	grep -q '^PASS reset' $(CHECKS_OUT)/reset_netlist.log
 
-# Scan shift through every chain of the stitched layout
+# Scan shift through every chain of the layout, against the chain lengths that the reorder
+# reported. An empty ORDER_REPORT leaves the lengths out.
 $(CHECKS_OUT)/scan_netlist.v: $(SCAN_DB) checks/write_netlist.tcl
 	mkdir -p $(@D)
 	LAYOUT_DB=$(SCAN_DB) LAYOUT_NETLIST=$@ $(CHECK_LAYOUT) checks/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 
 define scan-shift
+	$(if $(ORDER_REPORT),test -f $(ORDER_REPORT) || { echo "FAIL scan shift: no reorder report $(ORDER_REPORT)"; exit 1; })
 	python3 checks/cell_models.py $(KIT_VERILOG) $(CHECKS_OUT)/cells.v --netlist $(1)
-	cycles=$$(python3 checks/scan_chains.py --cycles --netlist $(1) $(if $(wildcard $(STITCH_LOG)),--stitch-log $(STITCH_LOG))) && \
+	cycles=$$(python3 checks/scan_chains.py --cycles --netlist $(1) $(if $(ORDER_REPORT),--order-report $(ORDER_REPORT))) || exit 1; \
 	$(CHECK_SIM) $(CHECKS_OUT)/cells.v $(SRAM_MODELS) $(1) checks/scan_shift_tb.sv --top scan_shift_tb +cycles=$$cycles \
 	  > $(2) 2>&1 || { tail -5 $(2); exit 1; }
-	python3 checks/scan_chains.py $(2) --netlist $(1) $(if $(wildcard $(STITCH_LOG)),--stitch-log $(STITCH_LOG))
+	python3 checks/scan_chains.py $(2) --netlist $(1) $(if $(ORDER_REPORT),--order-report $(ORDER_REPORT))
 endef
 
 check-scan: $(CHECKS_OUT)/scan_netlist.v $(CHECKS_OUT)/cells.v
@@ -141,8 +143,8 @@ check-regfile: $(FINAL_NETLIST) $(FINAL_SPEF)
 	grep -E '^(FIGURE|PASS|FAIL)' $(CHECKS_OUT)/regfile.txt || tail -5 $(CHECKS_OUT)/regfile.txt; exit $$status
 
 # Insertion delay and skew of both clocks at every corner, and of the registers behind the
-# clock gate CLOCK_BRANCH, if one is named
-CLOCK_BRANCH ?=
+# clock gate CLOCK_BRANCH, by default the input stage's
+CLOCK_BRANCH ?= u_gate_input.u_cell
 
 check-clocks: $(FINAL_NETLIST) $(FINAL_SPEF)
 	mkdir -p $(CHECKS_OUT)
@@ -163,9 +165,10 @@ check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF
 	mkdir -p $(CHECKS_OUT)/cases
 	$(call expect-failure,$(CHECK_SIM) $(CHECKS_OUT)/cells.v tests/cases/reset_unknown_ready.v checks/reset_x_tb.sv --top reset_x_tb,reset,FAIL reset)
 	python3 checks/scan_cut.py $(CHECKS_OUT)/scan_netlist.v $(CHECKS_OUT)/cases/scan_cut.v
-	$(call expect-failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_OUT=$(CHECKS_OUT) STITCH_LOG= scan-cut,scan,^FAIL scan shift)
+	$(call expect-failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_OUT=$(CHECKS_OUT) ORDER_REPORT= scan-cut,scan,^FAIL scan shift)
 	$(call expect-failure,python3 checks/figures.py tests/cases/workload_without_idle.log load_start_ns load_end_ns idle_start_ns idle_end_ns,power_windows,idle_start_ns idle_end_ns not in)
 	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_BRANCH=u_no_such_gate $(STA) checks/clock_latency.tcl,clock_branch,^FAIL clock latency at SS: no clock gate)
+	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_SKEW_LIMIT=1 $(STA) checks/clock_latency.tcl,clock_skew,register skew .* over the limit of 1.0 ps)
 	$(call expect-failure,python3 checks/saif_window.py tests/cases/activity_without_nets.saif $(CHECKS_OUT)/cases/empty.saif 0 10,power_activity,no nets)
 	$(call expect-failure,python3 checks/figures.py tests/cases/idle_commit_taken.log idle_commit_start_ns idle_commit_end_ns,power_idle_commit,idle_commit_start_ns idle_commit_end_ns not in)
 	$(call expect-failure,$(LAYOUT_ENV) SPEF= CORNER=TT SAIF_SCOPE=$(POWER_SCOPE) SAIF_LOAD=tests/cases/activity_without_nets.saif \

@@ -5,6 +5,12 @@ source [file join [file dirname [info script]] load_layout.tcl]
 # Tree delays alone, without the derates for on-chip variation
 unset_timing_derate
 
+# Register skew of clk at SS and FF, release 1.2's limit
+set skew_limit 20.0
+if {[info exists ::env(CLOCK_SKEW_LIMIT)] && $::env(CLOCK_SKEW_LIMIT) ne ""} {
+  set skew_limit $::env(CLOCK_SKEW_LIMIT)
+}
+
 set failed 0
 foreach clock {clk hclk} {
   set latency(register) {}
@@ -45,6 +51,13 @@ foreach clock {clk hclk} {
   }
   set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
   puts [format "FIGURE clock_%s_%s_skew_ps %.1f" $clock [string tolower $corner] $skew]
+
+  set register_skew [expr {[tcl::mathfunc::max {*}$latency(register)] - [tcl::mathfunc::min {*}$latency(register)]}]
+  puts [format "FIGURE clock_%s_%s_register_skew_ps %.1f" $clock [string tolower $corner] $register_skew]
+  if {$clock eq "clk" && $corner in {SS FF} && $register_skew > $skew_limit} {
+    puts [format "clk %s: register skew %.1f ps over the limit of %.1f ps" $corner $register_skew $skew_limit]
+    incr failed
+  }
 }
 
 # Registers behind a clock gate given by CLOCK_BRANCH, through the buffers of its tree
@@ -82,12 +95,27 @@ if {[info exists ::env(CLOCK_BRANCH)] && $::env(CLOCK_BRANCH) ne ""} {
     puts [format "FIGURE clock_clk_%s_branch_%s %s" [string tolower $corner] $figure \
       [expr {$figure eq "registers" ? $value : [format %.1f $value]}]]
   }
+
+  # The gate's own clock and its enable, with the 5% derates of sign-off
+  set gate_arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
+  puts [format "clk %s: %s clocked at %.1f ps, %.1f ps ahead of its registers' mean" $corner $gate \
+    $gate_arrival [expr {$mean - $gate_arrival}]]
+  puts [format "FIGURE clock_clk_%s_branch_gate_ps %.1f" [string tolower $corner] $gate_arrival]
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set enable [report_text report_checks -to [get_pins $gate/ENA] -path_delay max -format full_clock_expanded -digits 1]
+  puts $enable
+  if {![regexp {(-?[0-9.]+)\s+slack} $enable -> enable_slack]} {
+    puts "FAIL clock latency at $corner: no setup check at $gate/ENA"
+    exit 1
+  }
+  puts [format "FIGURE clock_clk_%s_branch_enable_slack_ps %.1f" [string tolower $corner] $enable_slack]
+  unset_timing_derate
 }
 
-# The specification sets no skew or insertion limit, so only a complete measurement passes
 if {$failed == 0} {
-  puts "PASS clock latency at $corner: every clock pin measured (no limit in the specification)"
+  puts "PASS clock latency at $corner: every clock pin measured, clk register skew within [format %.1f $skew_limit] ps at SS and FF"
 } else {
-  puts "FAIL clock latency at $corner: $failed clocks or pins not measured"
+  puts "FAIL clock latency at $corner: $failed clocks or pins not measured, or clk register skew over the limit"
   exit 1
 }

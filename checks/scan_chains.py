@@ -59,7 +59,7 @@ def main():
     parser.add_argument("log", nargs="?")
     parser.add_argument("--cycles", action="store_true", help="print the shift length that the check needs")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stitch-log", help="the layout's report of chain lengths, if kept")
+    parser.add_argument("--order-report", help="the clock-tree log with the reorder's chain lengths")
     arguments = parser.parse_args()
 
     netlist = open(arguments.netlist).read()
@@ -67,18 +67,20 @@ def main():
     if scan_flops == 0:
         sys.exit(f"scan chains: no scan flops in {arguments.netlist}")
 
-    stitched = {}
-    if arguments.stitch_log:
-        for line in open(arguments.stitch_log, errors="replace"):
-            match = re.search(r"Scan chain (\d+): (\d+) flops", line)
-            if match:
-                stitched[int(match.group(1))] = int(match.group(2))
-        if len(stitched) != CHAINS:
-            sys.exit(f"scan chains: {len(stitched)} chains in {arguments.stitch_log}, expected {CHAINS}")
+    reported = {}
+    if arguments.order_report:
+        try:
+            report = open(arguments.order_report, errors="replace").read()
+        except OSError as error:
+            sys.exit(f"scan chains: cannot read the reorder report: {error}")
+        for match in re.finditer(r"Scan reorder: chain (\d+): (\d+) flops", report):
+            reported[int(match.group(1))] = int(match.group(2))
+        if sorted(reported) != list(range(CHAINS)):
+            sys.exit(f"scan chains: {len(reported)} chains in {arguments.order_report}, expected {CHAINS}")
 
     # The longest chain and enough cycles to compare its output with its input
     if arguments.cycles:
-        print((max(stitched.values()) if stitched else scan_flops) + 2 * MARGIN)
+        print((max(reported.values()) if reported else scan_flops) + 2 * MARGIN)
         return
 
     applied, observed = read_shift(arguments.log)
@@ -93,9 +95,9 @@ def main():
         length, inversion = found
         total += length
         note = ""
-        if stitched and stitched[chain] != length:
+        if reported and reported[chain] != length:
             broken += 1
-            note = f", but the layout stitched {stitched[chain]}"
+            note = f", but the reorder reported {reported[chain]}"
         print(f"chain {chain:2}: {length} flops, {'inverting' if inversion else 'not inverting'}{note}")
         print(f"FIGURE scan_chain{chain}_flops {length}")
 

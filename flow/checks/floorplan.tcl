@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed rfi_canceller
+# Floorplan targets of a placed rfi_canceller
 #
 # Reads LAYOUT_DB and the flow settings in FLOW_CONFIG, prints one line a check and
 # ends with an error if any check fails or an input can't be read.
@@ -12,7 +12,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach name {TARGET_UTILIZATION MACRO_CHANNEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_EXCLUDE} {
+foreach name {TARGET_UTILIZATION MACRO_CHANNEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     error "$::env(FLOW_CONFIG) sets no $name"
   }
@@ -209,133 +209,6 @@ foreach bterm [$block getBTerms] {
 }
 verdict layers [expr {$top_layer eq "M7" && [llength $high] == 0}] \
   "signals on [dict get $settings MIN_ROUTING_LAYER] to $top_layer, [llength $high] pins above M7"
-
-# Scan chains
-# Each chain runs from scan_in[k] through SI and QN, buffers and inverters aside, to
-# scan_out[k]. Chains 0 to 14 hold clk flops in near-equal numbers and chain 15 the hclk
-# flops; no chain ends on a synchronizer; only the reset synchronizer stays plain.
-proc clock_port {net} {
-  global clock_of_net
-  set name [$net getName]
-  if {[info exists clock_of_net($name)]} {
-    return $clock_of_net($name)
-  }
-  set port ""
-  foreach bterm [$net getBTerms] {
-    set port [$bterm getName]
-  }
-  if {$port eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set driver [$iterm getInst]
-      set inputs {}
-      foreach term [$driver getITerms] {
-        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-          lappend inputs $term
-        }
-      }
-      set clock_input [$driver findITerm CLK]
-      if {$clock_input ne "NULL" && [$clock_input getNet] ne "NULL"} {
-        set port [clock_port [$clock_input getNet]]
-      } elseif {[llength $inputs] == 1} {
-        set port [clock_port [[lindex $inputs 0] getNet]]
-      }
-    }
-  }
-  set clock_of_net($name) $port
-  return $port
-}
-
-# The next scan flop or port along a chain net, through buffers and inverters
-proc next_on_chain {net} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [list flop $inst]
-    }
-    if {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} $master]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          set found [next_on_chain [$out getNet]]
-          if {$found ne ""} {
-            return $found
-          }
-        }
-      }
-    }
-  }
-  return ""
-}
-
-set plain {}
-set scan_flops 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
-    incr scan_flops
-  } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master] && ![string match [dict get $settings SCAN_EXCLUDE] [$inst getName]]} {
-    lappend plain [$inst getName]
-  }
-}
-verdict scan_swap [expr {[llength $plain] == 0 && $scan_flops > 0}] \
-  [expr {[llength $plain] ? "[llength $plain] plain flops outside the reset synchronizer, such as [lindex $plain 0]" : "$scan_flops scan flops"}]
-
-set faults {}
-set lengths {}
-set chained 0
-for {set chain 0} {$chain < 16} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set expected [expr {$chain == 15 ? "hclk" : "clk"}]
-  set step [next_on_chain [$port getNet]]
-  set length 0
-  set last ""
-  set seen {}
-  while {[lindex $step 0] eq "flop"} {
-    set flop [lindex $step 1]
-    if {[dict exists $seen [$flop getName]]} {
-      lappend faults "chain $chain loops at [$flop getName]"
-      break
-    }
-    dict set seen [$flop getName] 1
-    set clock [clock_port [[$flop findITerm CLK] getNet]]
-    if {$clock ne $expected} {
-      lappend faults "chain $chain holds [$flop getName] of '$clock'"
-    }
-    incr length
-    set last $flop
-    set step [next_on_chain [[$flop findITerm QN] getNet]]
-  }
-  if {$step ne [list port "scan_out\[$chain\]"]} {
-    lappend faults "chain $chain does not reach scan_out\[$chain\]"
-  }
-  if {$last ne "" && [string match *u_sync* [$last getName]]} {
-    lappend faults "chain $chain ends on the synchronizer flop [$last getName]"
-  }
-  if {$chain < 15} {
-    lappend lengths $length
-  }
-  incr chained $length
-}
-if {$chained != $scan_flops} {
-  lappend faults "[expr {$scan_flops - $chained}] scan flops on no chain"
-}
-set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
-if {$spread > 1} {
-  lappend faults "clk chains range over $spread flops"
-}
-verdict scan_chains [expr {[llength $faults] == 0}] \
-  [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "16 chains, clk chains of [lindex $lengths 0] flops, hclk chain of [expr {$chained - [tcl::mathop::+ {*}$lengths]}]"}]
 
 if {$failures} {
   error "$failures floorplan checks failed"
