@@ -254,6 +254,7 @@ foreach leaf [dict keys $::scan_leaves] {
 }
 foreach pin $end_pins {
   trace_back [$pin getNet]
+  [$pin getInst] setDoNotTouch 0
   $pin disconnect
 }
 
@@ -298,6 +299,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
   }
   [lindex $end_pins $chain] connect $net
+  [[lindex $end_pins $chain] getInst] setDoNotTouch 1
   incr total_gate_changes $gate_changes
   incr total_leaf_changes $leaf_changes
   utl::report "Scan reorder: chain $chain: [llength [lindex $chains $chain]] flops, $gate_changes gate changes, $leaf_changes leaf changes"
