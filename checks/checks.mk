@@ -20,9 +20,9 @@ VERILATOR ?= verilator
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FINAL_NETLIST) SDC=$(FUNC_SDC) SPEF=$(FINAL_SPEF)
 
-.PHONY: check-own check-reset-rtl check-reset-netlist check-scan check-power check-regfile check-clocks check-cases-own
+.PHONY: check-own check-reset-rtl check-reset-netlist check-scan check-power check-regfile check-clocks check-pins check-cases-own
 
-check-own: check-reset-rtl check-reset-netlist check-scan check-clocks check-power check-regfile
+check-own: check-reset-rtl check-reset-netlist check-scan check-clocks check-power check-regfile check-pins
 
 # Cell models, four-state and two-state
 $(CHECKS_OUT)/cells.v: checks/cell_models.py
@@ -154,6 +154,14 @@ check-clocks: $(FINAL_NETLIST) $(FINAL_SPEF)
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
 
+# The built abstract's outline and pins against release 1.1's LEF, which release 1.2 must keep
+PINS_REFERENCE = 6084ce2:views/eco1/rfi_canceller.lef
+
+check-pins: $(VIEWS)/$(DESIGN).lef
+	mkdir -p $(CHECKS_OUT)
+	git show $(PINS_REFERENCE) > $(CHECKS_OUT)/pins_reference.lef
+	python3 checks/lef_pins.py $(VIEWS)/$(DESIGN).lef $(CHECKS_OUT)/pins_reference.lef | tee $(CHECKS_OUT)/pins.txt
+
 # Each check must fail on its bad input, and with its own message
 expect-failure = if $(1) > $(CHECKS_OUT)/cases/$(2).log 2>&1; then \
 	  echo "$(2): passed a bad input"; exit 1; \
@@ -161,7 +169,7 @@ expect-failure = if $(1) > $(CHECKS_OUT)/cases/$(2).log 2>&1; then \
 	  tail -5 $(CHECKS_OUT)/cases/$(2).log; echo "$(2): failed on its bad input without '$(3)'"; exit 1; \
 	else echo "$(2): failed on its bad input, as expected"; fi
 
-check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF)
+check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF) check-pins
 	mkdir -p $(CHECKS_OUT)/cases
 	$(call expect-failure,$(CHECK_SIM) $(CHECKS_OUT)/cells.v tests/cases/reset_unknown_ready.v checks/reset_x_tb.sv --top reset_x_tb,reset,FAIL reset)
 	python3 checks/scan_cut.py $(CHECKS_OUT)/scan_netlist.v $(CHECKS_OUT)/cases/scan_cut.v
@@ -169,6 +177,8 @@ check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF
 	$(call expect-failure,python3 checks/figures.py tests/cases/workload_without_idle.log load_start_ns load_end_ns idle_start_ns idle_end_ns,power_windows,idle_start_ns idle_end_ns not in)
 	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_BRANCH=u_no_such_gate $(STA) checks/clock_latency.tcl,clock_branch,^FAIL clock latency at SS: no clock gate)
 	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_SKEW_LIMIT=1 $(STA) checks/clock_latency.tcl,clock_skew,register skew .* over the limit of 1.0 ps)
+	sed '0,/^\( *\)RECT \([0-9.]*\) \([0-9.]*\) /s//\1RECT \2 1\3 /' $(CHECKS_OUT)/pins_reference.lef > $(CHECKS_OUT)/cases/pin_moved.lef
+	$(call expect-failure,python3 checks/lef_pins.py $(VIEWS)/$(DESIGN).lef $(CHECKS_OUT)/cases/pin_moved.lef,pins,^FAIL LEF pins: 1 differences)
 	$(call expect-failure,python3 checks/saif_window.py tests/cases/activity_without_nets.saif $(CHECKS_OUT)/cases/empty.saif 0 10,power_activity,no nets)
 	$(call expect-failure,python3 checks/figures.py tests/cases/idle_commit_taken.log idle_commit_start_ns idle_commit_end_ns,power_idle_commit,idle_commit_start_ns idle_commit_end_ns not in)
 	$(call expect-failure,$(LAYOUT_ENV) SPEF= CORNER=TT SAIF_SCOPE=$(POWER_SCOPE) SAIF_LOAD=tests/cases/activity_without_nets.saif \
