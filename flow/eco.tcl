@@ -39,20 +39,114 @@ eco_report "before"
 set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 close [open $drc_report w]
 
-set margin $::env(ECO_HOLD_MARGIN)
-if {[eco_slack min] >= $margin} {
-  utl::report "Routed ECO: hold meets the $margin ps margin, nothing to repair"
-  return
-}
-
 # Each cell's master and place before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Register skew trim
+# After routing, whole branches of clk land apart from the rest: in the first routed layout
+# of release 1.2 the control gate's branch came about 9 ps early and bank 9's about 9 ps
+# late against the mean arrival, for a register skew of 21.3 ps at SS where 20 is the
+# limit. The highest tree buffer whose registers all sit past the window on one side is
+# tried at every size of its cell, and keeps the size that gives the least skew over all
+# registers at the slow corner with its edge within 50 ps. A size's effect on the delay
+# is not monotonic, because a smaller cell also loads its driver less.
+proc tree_registers {net} {
+  set arrivals {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKBUF|CKINV|ICG)} $master]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend children $output
+        lappend arrivals {*}[tree_registers $output]
+      }
+    } elseif {[$iterm isClocked] && ![string match fakeram* $master]} {
+      lappend ::tree_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend arrivals [get_property [lindex $::tree_pins end] arrival_max_rise]
+    }
+  }
+  set ::tree_children([$net getName]) $children
+  set ::tree_arrivals([$net getName]) $arrivals
+  return $arrivals
+}
+
+proc register_skew {} {
+  set arrivals [lmap pin $::tree_pins { get_property $pin arrival_max_rise }]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+proc branches_off {net mean window} {
+  set arrivals $::tree_arrivals([$net getName])
+  set output [$net getFirstOutput]
+  if {[llength $arrivals] > 0 && $output ne "NULL" && [regexp {^BUF} [[[$output getInst] getMaster] getName]]} {
+    set low [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+    set high [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+    if {($high < 0 && $low < -$window) || ($low > 0 && $high > $window)} {
+      return [list [list [$output getInst] [llength $arrivals] $low $high]]
+    }
+  }
+  set found {}
+  foreach child $::tree_children([$net getName]) {
+    lappend found {*}[branches_off $child $mean $window]
+  }
+  return $found
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+for {set round 0} {$round < 3} {incr round} {
+  set ::tree_pins {}
+  set all [tree_registers $clock_net]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set skew [register_skew]
+  utl::report [format "Routed ECO: clk registers %.1f to %.1f ps at the slow corner, skew %.1f ps" \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $skew]
+  set resized 0
+  foreach branch [branches_off $clock_net $mean 9.0] {
+    lassign $branch driver count low high
+    set original [$driver getMaster]
+    set best $original
+    set best_skew $skew
+    regexp {^([A-Z]+)x[0-9p]+f?_(.*)$} [$original getName] -> function suffix
+    foreach library [[ord::get_db] getLibs] {
+      foreach candidate [$library getMasters] {
+        if {$candidate eq $original || ![regexp "^${function}x\[0-9\]+f?_${suffix}\$" [$candidate getName]]} {
+          continue
+        }
+        $driver swapMaster $candidate
+        set edge [get_property [get_pins [$driver getName]/Y] slew_max]
+        set trial [register_skew]
+        if {$edge <= 50 && $trial < $best_skew - 0.2} {
+          set best $candidate
+          set best_skew $trial
+        }
+      }
+    }
+    $driver swapMaster $best
+    if {$best ne $original} {
+      utl::report [format "Routed ECO: %s clocks %d registers at %+.1f to %+.1f ps about the mean, %s for %s: skew %.1f ps" \
+        [$driver getName] $count $low $high [$best getName] [$original getName] $best_skew]
+      set skew $best_skew
+      incr resized
+    }
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -verbose
+set margin $::env(ECO_HOLD_MARGIN)
+if {[eco_slack min] < $margin} {
+  repair_timing -hold -hold_margin $margin -verbose
+}
 
 # Cells that the repair left as they were are locked while the new and resized ones are
 # legalized, and placed again after it
@@ -68,6 +162,11 @@ foreach inst [$block getInsts] {
   } else {
     lappend changed $inst
   }
+}
+if {[llength $changed] == 0} {
+  global_route -end_incremental
+  utl::report "Routed ECO: skew and hold within their margins, nothing to repair"
+  return
 }
 detailed_placement
 foreach inst $locked {
