@@ -115,3 +115,42 @@ E3    medium   A commit written while the block idles sets    Accepted and state
                the gate stays open and the idle saving is     commit-carrying tone's timing at the ports.  commit pending
                lost for that stretch.
 ===== ======== ============================================== ============================================ ==============================
+
+Release 1.2 review
+------------------
+
+Release 1.2 (ECO 1 in the RTL, and the scan chains stitched again in
+clock-tree order, :doc:`spec`, Clocking and Test) was read against release
+1.1's layout and the locked testbench before the work began. The covering
+runs are named in runs/scan_order.rst and runs/release_1.2.rst.
+
+===== ======== ============================================== ============================================ ==============================
+ID    Severity Failing case                                   Fix                                          Covered by
+===== ======== ============================================== ============================================ ==============================
+T1    high     Sending ``u_gate_input`` to the root with the  The tree builder places ``u_gate_input``     The own clock check on the
+               other gates moves all 25, and gates held at    beside its registers like the other 24       routed netlist: the gate's
+               the root lost about 350 ps on every enable in  (``CLOCK_GATES_AT_ROOT`` stays 0). Its       clock arrival against its
+               run lanes2-r2.                                 enable is read at SS with OCV after the      registers' and its enable
+                                                              tree.                                        path at SS with 5% OCV; setup
+                                                                                                           in both modes in the sign-off
+T2    medium   Reconnecting the chains at the ports leaves    Each chain starts at its ``scan_in``         Sign-off electrical
+               the 32 scan port buffers without a load, so    buffer's output and ends at its ``scan_out`` (port_buffers), and the cell
+               the cleanup removes them and the electrical    buffer's input. The ports are never          count by layout step on the
+               check fails on the ports.                      touched.                                     new layout, with every port
+                                                                                                           buffer made at placement
+T3    medium   The chain check ran on the placed database     The chain check runs on the tree database,   ``make chain-check`` in CI,
+               and the scan shift check compared lengths      counts gate changes and compares the chains  its case ``chain-check-case``
+               with the placement stitch's log, so a bad      flop by flop with the reorder's order file.  (two chain ends swapped,
+               reorder would land green, and a change to the  The shift check compares with the reorder's  mixing clocks), and the scan
+               reorder would not rebuild the tree stage.      report. The reorder script is in the tree    shift check through all 16
+                                                              stage's content stamp.                       chains
+T4    medium   A lockup latch at a gate change fails the      No lockup latches. Gate changes take hold    Sign-off structure, and the
+               structure check, and the chain checks follow   buffers only.                                chain check's ``scan_paths``
+               only buffers and inverters.                                                                 verdict (seen failing on a
+                                                                                                           database with one latch put
+                                                                                                           before an SI pin)
+T5    low      With the lock holding the 25-gate bench, a     The RTL and bench fold is the first commit   The lock, design and bench
+               sign-off of release 1.0 or 1.1 fails the lock  (5183ad0). Releases 1.0 and 1.1 are rebuilt  groups on the folded RTL, and
+               group, and the lock fails on every landing     at their commits, and runs rel1 and rel11    CI of the landing that
+               until the fold lands.                          stand as their evidence.                     carries the fold
+===== ======== ============================================== ============================================ ==============================
