@@ -9,41 +9,48 @@ clocks and the resets are on the north edge. The supply is taken on M9 over
 the whole block. Ports, registers and stream rules are in :doc:`interface`,
 the behaviour in :doc:`spec`.
 
-The layout described here is release 1.0, run rel1: ``make signoff`` on a
-clean checkout of commit eac73a7 (RTL frozen at commit aadf848). Its full
-sign-off passes, with setup slack +26.6 ps at SS and hold slack +9.3 ps at
-worst over SS and FF (runs/signoff_rel1.txt). Every measured
+The layout described here is release 1.2, run rel12 at commit a38e115. It
+implements the block again from the RTL, with two changes against release 1.1.
+The input stage's clock gate, which release 1.1 added as ECO 1, is now part of
+the RTL, and the scan chains are stitched again in clock-tree order after the
+tree (:doc:`spec`, Clocking and Test). Function, ports, pin positions, the
+outline and the macro placement are those of releases 1.1 and 1.0. The parent
+takes a new netlist, new Liberty models and a LEF whose pins equal those of
+release 1.1, and nothing else changes. Its full sign-off gives setup slack
++14.9 ps at SS and hold slack +5.6 ps at worst over SS and FF. Every measured
 figure below names the report it comes from, and the table at the end lists
 them.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 is release 1.0 with ECO 1, which puts 434 of the input stage's
-registers behind a new unit gate (:doc:`spec`, ECO 1). Nothing changes at the
-ports: the pins, their order and shapes, the outline and the supply are those
-of release 1.0, and its LEF is the same file but for the DEF checksum in its
-header. The Liberty models change a little, because the ECO's hold buffers
-and the gated branch move some port paths. In the ECO's routed timing at SS,
-``in_valid`` has +34.3 ps setup and +62.8 ps hold slack against its budget,
-against +57.4 ps and +47.1 ps in release 1.0. The parent takes the views of
-release 1.1 from ``views/eco1/`` (``rfi_canceller.lef`` and
-``rfi_canceller_SS.lib``, ``_TT.lib`` and ``_FF.lib``), which ``make views
-BUILD=build/rfi_canceller-eco1 DESIGN_JSON=eco/design.json`` builds from the
-ECO's layout. ``views/`` keeps release 1.0's. Idle power falls from 6.3% to
-4.5% of full load, and a commit written while the block idles keeps the new
-gate open until the next in_sym tone (runs/eco1.rst). The rest of this
-document describes release 1.0, and holds for release 1.1 unless this section
-says otherwise.
+======= ======= ========= ===============================================
+Release Commit  Evidence  Contents
+======= ======= ========= ===============================================
+1.0     eac73a7 run rel1  RTL frozen at commit aadf848, 24 unit gates
+1.1     6084ce2 run rel11 release 1.0 with ECO 1 applied to its routed
+                          database, views in ``views/eco1/`` there
+======= ======= ========= ===============================================
+
+Release 1.1 kept the pins, their order and shapes, the outline and the supply
+of release 1.0, and its LEF differed only in the DEF checksum of its header.
+Both releases are rebuilt at their own commits, because the ECO's patch,
+stage and views are no longer in the repository. Check out the commit, link
+``build/`` to an empty folder so that nothing is taken from an earlier build,
+and run ``make signoff``. At either commit the lock group of that sign-off now
+finds one line of the bench that differs from the present locked bench, the
+idle gate count (24 there, 25 now). Runs rel1 and rel11 therefore stand as the
+evidence of the two releases (runs/signoff_rel1.txt, runs/release_1.0.rst,
+runs/signoff_rel11.txt and runs/release_1.1.rst).
 
 Views
 -----
 
 ``make views`` builds the views of the routed layout into
-``build/rfi_canceller/views``. The LEF and the Liberty are committed under
-``views/`` for the parent: ``views/rfi_canceller.lef`` and
+``build/rfi_canceller/views``. The LEF and the Liberty of release 1.2 are
+committed under ``views/`` for the parent: ``views/rfi_canceller.lef`` and
 ``views/rfi_canceller_SS.lib``, ``views/rfi_canceller_TT.lib`` and
-``views/rfi_canceller_FF.lib``.
+``views/rfi_canceller_FF.lib``. The LEF's pins are those of release 1.1.
 
 ==================== ========================================================
 View                 Contents
@@ -68,7 +75,8 @@ edges and 0.024 x 0.084 um on M5 on the north edge. Buses run most
 significant bit first, from the top of a side edge downwards and from the
 centre of the north edge outwards. The south edge has no pins.
 
-The counts below are taken from the routed DEF of run rel1.
+The pins are those of releases 1.0 and 1.1, and the counts below are taken
+from the routed DEF of run rel1.
 
 ====== ===== ==== ================================================== ==========================
 Edge   Layer Pins Ports                                              Position (um)
@@ -115,10 +123,11 @@ The block's share of the static IR-drop budget is 3% of the supply on each
 rail. It was measured from an ideal supply on all 23 M9 straps of each net,
 with 5 mW for each bank and 3 mW for the scale memory, so the drop in the
 parent's grid up to the straps comes on top and is the parent's to budget.
-Run rel1 measured 0.78% (5.4 mV) on VDD and 0.57% (4.0 mV) on VSS, static,
-at the full-load power below (IR group of its full sign-off, reports
-``ir/VDD.log`` and ``ir/VSS.log``). Both are estimates, because the SRAM
-power rests on their Liberty and the fixed figures above.
+Run rel12 measured 0.75% (5.28 mV) on VDD and
+0.54% (3.79 mV) on VSS, static, at the full-load power below (IR
+group of its full sign-off, reports ``ir/VDD.log`` and ``ir/VSS.log``). Both
+are estimates, because the SRAM power rests on their Liberty and the fixed
+figures above.
 
 Clocks
 ------
@@ -126,7 +135,8 @@ Clocks
 ============ ====== ========= ===============================================
 Clock        Port   Period    Gated inside
 ============ ====== ========= ===============================================
-core         clk    0.709 ns  by unit (24 gates), the input stage runs free
+core         clk    0.709 ns  by unit (25 gates), 208 registers of the input
+                                stage run free
 AHB          hclk   2.5 ns    not gated
 ============ ====== ========= ===============================================
 
@@ -140,17 +150,17 @@ block should see their clock at about the block's mean insertion delay.
 Insertion delay is the mean arrival at the register clock pins from the clock
 pin, and skew the spread over every clock pin of that clock, SRAMs included.
 They come from the project's own clock check on the routed netlist of run
-rel1, with the layout's parasitics, each corner's cells and no OCV derates
-(``build/rfi_canceller/checks/own/clocks_SS.txt``, ``clocks_TT.txt`` and
-``clocks_FF.txt``, quoted in runs/own_checks_rel1.txt).
+rel12, with the layout's parasitics, each corner's cells and
+no OCV derates (``build/rfi_canceller/checks/own/clocks_SS.txt``,
+``clocks_TT.txt`` and ``clocks_FF.txt``).
 
-====== ========================= ========== ========================= ==========
-Corner clk insertion delay        clk skew   hclk insertion delay      hclk skew
-====== ========================= ========== ========================= ==========
-SS     335.4 ps                  41.6 ps    190.8 ps                  5.9 ps
-TT     252.3 ps                  29.9 ps    146.3 ps                  3.9 ps
-FF     204.7 ps                  23.8 ps    121.1 ps                  4.1 ps
-====== ========================= ========== ========================= ==========
+====== =================== ======== ==================== =========
+Corner clk insertion delay clk skew hclk insertion delay hclk skew
+====== =================== ======== ==================== =========
+SS     328.8 ps            41.4 ps  232.7 ps             4.1 ps
+TT     245.5 ps            28.3 ps  174.2 ps             4.6 ps
+FF     198.3 ps            23.1 ps  140.8 ps             5.8 ps
+====== =================== ======== ==================== =========
 
 Resets
 ------
@@ -211,6 +221,10 @@ and inside the block it is bounded to one core period from the pin to its
 synchronizer. In the scan shift mode both clocks run at 10 ns and every port
 has a budget of 2 ns.
 
+Every signal port bit has a buffer of its own beside its pin. The layout keeps
+these buffers and the port nets from placement on, so that no later repair
+rebuilds logic onto a pin.
+
 Streams
 -------
 
@@ -232,16 +246,19 @@ holds for contiguous beats with ``out_ready`` high, under the conditions that
 Scan
 ----
 
-There are 16 chains, stitched by location after placement, so their order
-changes with every layout and the tester's patterns must come from the same
-run. ``scan_en`` high selects shift. ``test_mode`` high holds the core reset
+There are 16 chains on the same scan ports as in releases 1.0 and 1.1. They
+are stitched by location after placement and stitched again in clock-tree
+order once the tree is built (:doc:`spec`, Test), so their order changes with
+every layout and the tester's patterns must come from the same run. The flow
+writes each chain's flops in order to ``4_1_scan_order.txt`` among its
+results. ``scan_en`` high selects shift. ``test_mode`` high holds the core reset
 inactive and opens every clock gate. Both are low in the functional mode. All
 flops but the three of the core reset synchronizer are on a chain.
 
-The chain lengths are those of the project's own scan check of run rel1, a
+The chain lengths are set by the reorder. The project's own scan check, a
 shift simulation of the routed netlist
 (``build/rfi_canceller/checks/own/scan.log``, read by
-``checks/scan_chains.py``).
+``checks/scan_chains.py``), compares them with the reorder's report.
 
 ======== ===== ========================== ============ ===============
 Chains   Clock Ports                      Flops        Inverting
@@ -277,14 +294,14 @@ Power
 Full load is the workload symbol (4,096 tones, 2,048 windowed) at TT, and
 idle is a symbol's time with no input and both clocks running.
 
-=========================================== ========== ==============================
-Figure (run rel1, commit eac73a7)           Value      Report
-=========================================== ========== ==============================
-block at full load, estimate                180.7 mW   runs/signoff_rel1.txt
-standard cells at full load                 57.2 mW    runs/own_checks_rel1.txt
-standard cells idle                         3.61 mW    runs/own_checks_rel1.txt
-idle against full load, limit 15%           6.3%       runs/own_checks_rel1.txt
-=========================================== ========== ==============================
+=========================================== ========= ============================
+Figure (run rel12)                          Value     Report
+=========================================== ========= ============================
+block at full load, estimate                180.48 mW sign-off record (power_mw)
+standard cells at full load, limit 57.65 mW 56.925 mW own checks (power/power.txt)
+standard cells idle                         2.416 mW  own checks (power/power.txt)
+idle against full load, limit 15%           4.2%      own checks (power/power.txt)
+=========================================== ========= ============================
 
 The block figure is an estimate, because the SRAMs' share rests on their
 Liberty. The activity comes from a simulation without cell delays, so glitch
@@ -298,8 +315,9 @@ Not checked
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   and vias to the cells' pins without extracting devices, and no antenna
   check was made.
-- DRC ran on 245 of the die's 1,225 windows, and 139,104 markers in 13 rules
-  that the kit's stock blocks break too were not judged (run rel1).
+- DRC ran on 245 of the die's 1,225 windows, and
+  145,414 markers in rules that the kit's stock blocks
+  break too were not judged.
 - One set of RC rules serves the slow and the fast corner.
 - Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` low
   only, and the scan outputs were not compared.
@@ -313,20 +331,23 @@ Not checked
 Figures and their reports
 -------------------------
 
-Each figure above is from run rel1 (commit eac73a7) and is read from one
-report.
+Each figure above is from run rel12 (commit
+a38e115) and is read from one report, except the pin counts,
+which are those of run rel1.
 
 ================================== ==============================================================
 Figures                            Report
 ================================== ==============================================================
-setup and hold slack               runs/signoff_rel1.txt (setup_slack_ns, hold_slack_ns)
-block power at full load           runs/signoff_rel1.txt (power_mw)
-standard-cell power and idle share runs/own_checks_rel1.txt (power/power.txt)
-clock insertion delay and skew     runs/own_checks_rel1.txt (clocks_SS.txt, clocks_TT.txt,
-                                   clocks_FF.txt)
+setup and hold slack               runs/signoff_rel12.txt (setup_slack_ns,
+                                   hold_slack_ns)
+block power at full load           runs/signoff_rel12.txt (power_mw)
+standard-cell power and idle share runs/own_checks_rel12.txt (power/power.txt)
+clock insertion delay and skew     runs/own_checks_rel12.txt (clocks_SS.txt,
+                                   clocks_TT.txt, clocks_FF.txt)
 scan chain lengths                 build/rfi_canceller/checks/own/scan.log, read by
                                    checks/scan_chains.py
+scan chain order                   ``4_1_scan_order.txt`` in the flow's results
 IR drop                            ir/VDD.log and ir/VSS.log of the full sign-off's output
-pin counts and positions           routed DEF (build/rfi_canceller/final/rfi_canceller.def)
+pin counts and positions           routed DEF of run rel1 (build/rfi_canceller/final/rfi_canceller.def)
 supply strap positions             routed DEF, from ``flow/pdn.tcl``
 ================================== ==============================================================

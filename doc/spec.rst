@@ -455,8 +455,54 @@ There are 16 scan chains, 15 on ``clk`` and one on ``hclk``, with
 ``scan_in[15:0]`` and ``scan_out[15:0]`` on the west edge. ``scan_en``
 selects shift and ``test_mode`` holds the core reset inactive and enables every
 clock gate. The scan shift mode runs both clocks at 10 ns. All flops but the
-core reset synchronizer's are scan flops. Flops are swapped after the
-floorplan and stitched by location after global placement.
+core reset synchronizer's are scan flops. The chains hold no lockup latches,
+and the shift paths meet hold with hold buffers only.
+
+Flops are swapped after the floorplan and stitched by location after global
+placement (``flow/scan_stitch.tcl``), so that placement and the early
+sign-off see a complete netlist. Chains in that order change clock gate
+wherever two gates' flops share a region, and a link between two gates needs
+a hold buffer once its clock paths part near the root. In run rel1 (release
+1.0) 1,809 links changed gate, and 3,330 hold buffers served shift paths only
+(runs/cell_count.rst). The chains are therefore stitched again in clock-tree
+order once the tree is built (``flow/scan_reorder.tcl``). This runs in the
+clock-tree stage after the SRAM clock leaves are hung and before the first
+hold repair. The 16,890 ``clk`` flops are put in one sequence:
+
+- unit gate by unit gate, in 26 groups (the 25 gates, and the free ``clk``
+  flops as one group), the groups ordered by nearest neighbour and then by
+  2-opt on their centres;
+- inside a gate, leaf buffer by leaf buffer in nearest-neighbour order;
+- inside a leaf, the nearest flop next.
+
+======== ===== ========== ====================================================
+Chains   Clock Flops      Order
+======== ===== ========== ====================================================
+0 to 14  clk   1,126 each the ``clk`` sequence, cut into 15 equal parts
+15       hclk  765        the ``hclk`` flops, leaf by leaf
+======== ===== ========== ====================================================
+
+No chain ends on a synchronizer flop. Where a cut would, the last plain flop
+of that part takes the end. Each chain starts at the output of its
+``scan_in`` port buffer and ends at the input of its ``scan_out`` port
+buffer, and the 32 port buffers and the ports are kept. Buffers and inverters
+that served only the old links are removed. The reorder writes the chains flop
+by flop to ``4_1_scan_order.txt`` in the flow's results, and the chain lengths
+to the clock-tree stage's log. In run rel12 (release 1.2) the chains change
+gate on 25 links and pass between two leaves of one gate on 636, 459 old link
+cells were removed, and 90 hold buffers serve shift paths only
+(runs/scan_order.rst).
+
+Two checks cover the chains:
+
+- The scan chain check (``make chain-check``) traces every chain on the
+  clock-tree database and classes each link as on one leaf, on one gate or a
+  gate change. It fails above 50 gate changes, on a latch in a chain path, and
+  where a chain differs flop by flop from the reorder's order file. Its case
+  (``make chain-check-case``) swaps two chain ends in memory and must fail.
+- The scan shift check (``make check-scan``) shifts through the chains of the
+  routed netlist and compares their lengths with the reorder's report in the
+  clock-tree stage's log.
 
 Size
 ----
@@ -518,14 +564,14 @@ the tree's skew and on the chain order, so they are given 35% (5,000 cells).
 Each further lane adds a datapath of about 12,500 cells and splits the same
 file into more slices.
 
-The shift-path hold buffers are planned for the chains as they are stitched,
-by location after global placement. Such a chain changes gate wherever the
-gates' flops share a region, and a link between two gates needs a hold buffer
-once its clock paths part near the root. In run rel1 the chains changed gate
-on 1,809 links where about 60 changes would do, and the shift paths took
-3,330 hold buffers (runs/cell_count.rst). Chains that take each gate's flops
-together would need about 760 by an estimate from the links' skew, which is left
-for a later area recovery.
+The plan and the measured counts are those of release 1.0, with 24 unit
+gates. Its shift-path hold buffers were planned for chains stitched by
+location after global placement. In run rel1 those chains changed gate on
+1,809 links where about 60 changes would do, and the shift paths took 3,330
+hold buffers (runs/cell_count.rst). Chains that take each gate's flops
+together would need about 760 by an estimate from the links' skew. Release 1.2
+builds such chains (`Test`_) and adds one clock gate, for the input stage
+(`Clocking`_).
 
 Floorplan
 ---------
@@ -594,42 +640,33 @@ Signals use M1 to M7. The supply has rails on M1 and M2, straps on M5 to M7
 and top straps on M8 and M9. The static IR drop is at most 3% on each rail,
 with 5 mW for each bank and 3 mW for the scale memory.
 
+Clocking
+~~~~~~~~
+
 The clock pin is at the north centre. Clock gating is by unit only. At
-LANES = 2 the RTL has 24 instances of ``rfi_clock_gate``, each the kit's
-ICG cell: one each for control, the reference unit, the scale memory and the
-output stage, two for each lane (its register-file slice and its datapath)
-and one for each bank. A gate opens while its unit is busy, and no register
-group inside a unit has a gate of its own. Synthesis infers no further gates.
-The synthesized netlist of run rel1 (commit eac73a7) holds 24 ICG cells
-(``ICGx1_ASAP7_75t_L``), exactly the RTL's instances. Release 1.1 adds a 25th
-for the input stage (`ECO 1: the input stage's gate`_). The input stage, the
-core reset synchronizer and the core side of the configuration crossing run
-on ``clk`` without a gate, and the AHB side on ``hclk``, so an idle block
-still clocks them and the tree up to the gates.
+LANES = 2 the RTL has 25 instances of ``rfi_clock_gate``, each the kit's ICG
+cell. A gate opens while its unit may load a register and throughout the core
+reset, and ``test_mode`` opens every gate. No register group inside a unit
+has a gate of its own, and synthesis infers no further gates.
 
-The unit gates stand next to their loads, where the tree builder puts them. In
-run lanes2-r2, before the freeze (runs/lanes2_route.rst), gates held at the
-root lost the tree's insertion delay on every enable. Each SRAM is clocked by
-a leaf buffer of its own, fed beside the leaf of the registers that read and
-write it. The input stage (642 flops in the synthesized netlist of run rel1)
-has no gate because its gate would need in_valid at its enable in the cycle a
-beat arrives, and the 280 ps input budget counts from the mean register
-clock. In run fx1, before the freeze (RTL of commit 280cda8), that clock lay
-about 130 ps after the clock at a gate near the root, and the path missed by
-24.5 ps at sign-off (runs/repair_settings.rst). Standard-cell idle power,
-clock tree included, must be at most 15% of full load. It is 6.3% in run rel1
-(commit eac73a7, runs/own_checks_rel1.txt).
+=================================== ===== =========================================
+Instance                            Count Registers
+=================================== ===== =========================================
+``u_gate_input``                    1     input stage: active configuration, match
+                                          stage, bank read stages and backlog (434)
+``u_gate_control``                  1     control
+``u_gate_reference``                1     reference unit
+``u_gate_scale``                    1     scale memory wrapper
+``u_gate_output``                   1     output stage
+``g_lane_clock[i].u_gate_slice``    2     register-file slice of lane ``i``
+``g_lane_clock[i].u_gate_datapath`` 2     datapath of lane ``i``
+``g_bank_clock[l].u_gate``          16    logic of bank ``l``
+=================================== ===== =========================================
 
-ECO 1: the input stage's gate
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 is release 1.0 with ECO 1, which gives the input stage a unit
-gate of its own, ``u_gate_input``, for the registers whose loads follow its
-own registers. The RTL change is ``eco/input_gate.patch``, applied by make to
-a copy of the sources, and the layout change is a scripted stage on release
-1.0's routed database (``flow/eco1.tcl``), so release 1.0 is still rebuilt
-as it was. With the gate, the RTL has 25 instances of ``rfi_clock_gate`` at
-LANES = 2.
+The rest of the input stage, the core reset synchronizer and the core side of
+the configuration crossing run on ``clk`` without a gate, and the AHB side on
+``hclk``, so an idle block still clocks them and the tree up to the gates.
+The input stage's 642 registers split as follows.
 
 ============================== ====== ================================ ===========
 Register group                 Bits   Loads on                         Clock
@@ -642,30 +679,60 @@ Match stage                    65     ``beat_first``, ``proceed``      gated
 Bank read stages, backlog      45     ``proceed``, a backlog left      gated
 ============================== ====== ================================ ===========
 
-The gate's enable is an OR of register outputs alone: ``take_now``,
+The input gate's enable is an OR of register outputs alone: ``take_now``,
 ``take_armed``, ``beat_first``, ``match_valid`` (which covers ``proceed``), a
-bank read stage in use, a backlog left, and the core reset, as for every unit
-gate. Its test enable is ``test_mode``. The gate is therefore open in every
-cycle in which one of its 434 registers could load, and its enable meets
-setup wherever the gate stands in the tree. The port samples and the admitted
-tone stay on ``clk``, because their loads need ``in_valid`` in the cycle a
-beat arrives. A gate for them at leaf level was not tried. In the ECO's
-layout the 208 free registers of the stage hang on 54 leaves, so such gating
-would take a gate at each of many leaves, where the bench's count allows the
-one new gate. Each would also need ``in_valid`` at its enable ahead of the
-leaf's clock, and the worst ``in_valid`` path has 34.3 ps of setup slack at
-SS (runs/eco1.rst). The saving would be at most the 0.45 mW idle of the
-stage's free registers and part of their leaves' 0.31 mW (runs/idle_power.rst).
+bank read stage in use, a backlog left, and the core reset. The gate is
+therefore open in every cycle in which one of its 434 registers could load. A
+commit written while the block idles sets ``take_armed`` in every cycle until
+the next in_sym tone, so the gate then stays open. Loading the configuration
+one cycle later would move the commit-carrying tone's timing at the ports, so
+this is accepted.
 
-A commit written while the block idles sets ``take_armed`` in every cycle
-until the next in_sym tone, so the gate then stays open. Loading the
-configuration one cycle later would move the commit-carrying tone's timing at
-the ports, so this is accepted. Nothing changes at the ports.
+The unit gates stand next to their loads, where the tree builder puts them,
+and the input gate is placed like the other 24 (``CLOCK_GATES_AT_ROOT`` is 0).
+A gate's enable comes from registers, so the time by which the gate is
+clocked ahead of them is lost from the enable path. In run lanes2-r2, before
+the freeze (runs/lanes2_route.rst), gates held at the root lost about 350 ps
+on every enable. In run signoff-c46f6b6, also before the freeze, an input-stage
+gate clocked about 195 ps ahead of the registers that drive its enable missed
+by 120 ps on ``match_valid`` (runs/first_signoff.rst), while ECO 1's gate,
+168 ps ahead of its registers, met it (runs/eco1.rst). Each SRAM is clocked
+by a leaf buffer of its own, fed beside the leaf of the registers that read
+and write it.
 
-The gate is the kit's ICG cell at x3 in the layout (the RTL's wrapper names
-x1): it drives the root of its own tree of 39 buffers, and at x1 the branch
-came 25 ps late at SS even from the best tap. The 434 registers keep their
-scan chains. In run eco1-d the ECO saves 1.02 mW idle: standard-cell idle
-power falls from 6.3% to 4.5% of full load, and full load rises from 57.20
-to 57.65 mW. With a commit pending through an idle stretch the block idles
-at 7.0% (runs/eco1.rst).
+The project's own clock check reads the input gate's enable path at SS with
+5% OCV on the routed netlist (``CLOCK_BRANCH`` in ``checks/checks.mk``,
+``u_gate_input.u_cell`` by default). It fails when the ``clk`` register skew,
+measured without OCV, exceeds 20 ps at SS or FF.
+
+The port samples and the admitted tone stay on ``clk``, because their loads
+need ``in_valid`` in the cycle a beat arrives, and the 280 ps input budget
+counts from the mean register clock. In run fx1, before the freeze (RTL of
+commit 280cda8), that clock lay about 130 ps after the clock at a gate near
+the root, and the path missed by 24.5 ps at sign-off
+(runs/repair_settings.rst). A gate for them at leaf level was not tried. In
+ECO 1's layout the stage's 208 free registers hang on 54 leaves, so such
+gating would take a gate at each of many leaves, where the bench's idle gate
+count of 25 allows no further gate. Each would also need ``in_valid`` at its
+enable ahead of the leaf's clock, and the worst ``in_valid`` path there has
+34.3 ps of setup slack at SS (runs/eco1.rst). The saving would be at most the
+0.45 mW idle of the stage's free registers and part of their leaves' 0.31 mW
+(runs/idle_power.rst).
+
+Standard-cell idle power, clock tree included, must be at most 15% of full
+load. It is 6.3% in run rel1 (release 1.0, runs/own_checks_rel1.txt) and 4.5%
+in run eco1-d (release 1.1, runs/eco1.rst).
+
+ECO 1
+~~~~~
+
+Release 1.0 had 24 unit gates, and the whole input stage ran on ``clk``.
+Release 1.1 added ``u_gate_input`` as ECO 1 on release 1.0's routed database.
+A patch to a copy of the RTL and the testbench gave the gate and the bench's
+idle gate count of 25, and a scripted layout stage hung the 434 registers on
+leaf buffers of their own behind an x3 gate and a tree of 39 buffers. In run
+eco1-d the ECO saved 1.02 mW idle, and full load rose from 57.20 to 57.65 mW
+(runs/eco1.rst). Release 1.2 builds the same gate from the RTL (commit
+5183ad0), and the layout flow treats it like every other unit gate. The ECO's
+patch and stage are no longer in the repository, and releases 1.0 and 1.1 are
+rebuilt at their own commits (:doc:`integration`).
