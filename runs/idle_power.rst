@@ -294,6 +294,75 @@ scale           10         65        0.045      0.061           0.001      0.000
 
 .. end generated
 
+Results of release 1.2
+----------------------
+
+Release 1.2 (run rel12, commit a38e115, ``make signoff`` on a clean checkout) builds the
+input gate from the RTL, and the tree builder gives its 434 registers a branch of 37
+buffers beside them. The check gives 2.416 mW idle against 56.925 mW at full load, 4.2%,
+and 3.689 mW (6.5%) with a commit pending. The registers idle at 0.829 mW, as in run eco1-d, and the
+saving against eco1-d (2.596 mW) is in the clock tree ahead of the gates, 1.067 mW against
+1.244 mW: the free ``clk`` leaves that hang the same 251 registers are 19 cells, against
+60 in eco1-d, where the ECO had left release 1.0's leaves in place.
+
+.. begin generated: make power-groups GROUPS_RUN="run rel12, commit a38e115"
+
+Standard-cell power by group, run rel12, commit a38e115, TT. Dynamic power in every group but leakage.
+
+==================================== ======= ========== ========== ===============
+Group                                Cells   Load (mW)  Idle (mW)  Idle, % of load
+==================================== ======= ========== ========== ===============
+Clock tree ahead of the unit gates   142     1.067      1.067      1.87
+Gated tree, unit gates included      773     11.738     0.013      0.02
+Registers                            17658   27.951     0.829      1.46
+Combinational logic                  90072   15.903     0.146      0.26
+Leakage, all standard cells          108645  0.272      0.363      0.64
+Standard cells                       108645  56.930     2.418      4.25
+SRAMs, dynamic (Liberty)             17      38.118     0.000
+SRAMs, leakage (Liberty)             17      2.191      2.191
+==================================== ======= ========== ========== ===============
+
+The 25 unit gates are counted in the gated tree: 0.055 mW at full load, 0.013 mW idle.
+The power check gives 56.925 mW at full load and 2.416 mW idle, 4.2% against the limit of 15%. It adds up in single precision, the groups in double.
+
+Clock tree and registers by unit gate, run rel12, commit a38e115, dynamic power in mW.
+
+=============== ========== ========= ========== =============== ========== ===============
+Unit            Tree cells Registers Tree, load Registers, load Tree, idle Registers, idle
+=============== ========== ========= ========== =============== ========== ===============
+clk trunk       65         0         0.568      0.000           0.568      0.000
+clk ungated     19         251       0.207      0.540           0.207      0.445
+hclk trunk      16         0         0.079      0.000           0.079      0.000
+hclk ungated    42         765       0.213      0.384           0.213      0.384
+bank 0          19         227       0.181      0.324           0.001      0.000
+bank 1          13         227       0.133      0.322           0.001      0.000
+bank 2          15         227       0.195      0.358           0.001      0.000
+bank 3          15         227       0.149      0.362           0.001      0.000
+bank 4          17         227       0.170      0.320           0.001      0.000
+bank 5          15         227       0.143      0.323           0.001      0.000
+bank 6          17         227       0.168      0.280           0.001      0.000
+bank 7          15         227       0.127      0.279           0.001      0.000
+bank 8          15         227       0.115      0.246           0.001      0.000
+bank 9          18         227       0.122      0.245           0.001      0.000
+bank 10         13         227       0.102      0.247           0.001      0.000
+bank 11         16         227       0.141      0.246           0.001      0.000
+bank 12         13         227       0.104      0.247           0.001      0.000
+bank 13         17         227       0.154      0.246           0.001      0.000
+bank 14         14         227       0.125      0.284           0.001      0.000
+bank 15         17         227       0.174      0.283           0.001      0.000
+control         86         1362      1.167      2.432           0.001      0.000
+input           38         434       0.506      0.777           0.001      0.000
+lane 0 datapath 70         1235      0.742      2.212           0.001      0.000
+lane 0 slice    98         3658      2.843      6.240           0.001      0.000
+lane 1 datapath 56         1224      0.678      2.198           0.001      0.000
+lane 1 slice    88         3658      2.568      6.269           0.001      0.000
+output          17         497       0.366      1.142           0.001      0.000
+reference       59         877       0.517      1.082           0.001      0.000
+scale           12         65        0.047      0.061           0.001      0.000
+=============== ========== ========= ========== =============== ========== ===============
+
+.. end generated
+
 Idle power is 6.5% of full load, within the limit of 15%. Behind the gates only the gates'
 own clock pins remain (0.013 mW). Nearly all of the 3.694 mW is in the clock tree ahead of
 the gates (1.623 mW), the ungated registers (1.622 mW, of which the input stage takes 1.160

@@ -76,6 +76,12 @@ rel11 ECO       2     sign-off   +17.2     0          +9.5     n/a       0 (DRC)
 eco1-d release  2     sign-off   not read  not read   not read n/a       not run    not read       release_1.1.rst (no verdict)
 rel11 release-1 2     sign-off   not read  not read   not read n/a       not read   not read       release_1.1.rst (disk full)
 rel11 release   2     sign-off   +17.2     0          +9.5     n/a       0 (DRC)    15,976         release_1.1.rst
+rel12-a         2     final      not read  not read   not read not read  0          not read       scan_order.rst (port buffers)
+rel12-b         2     final      not read  not read   not read not read  0          not read       scan_order.rst
+rel12-c         2     sign-off   +14.9     0          +5.0     n/a       0 (DRC)    15,658         scan_order.rst (skew 21.3 ps)
+rel12-d         2     sign-off   +14.9     0          +5.6     n/a       0 (DRC)    15,658         scan_order.rst
+rel12 sign-off  2     sign-off   +14.9     0          +5.6     n/a       0 (DRC)    15,658         signoff_rel12.txt; README
+rel12 release   2     sign-off   +14.9     0          +5.6     n/a       0 (DRC)    15,658         release_1.2.rst; README
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -117,3 +123,10 @@ mutant draws without and with the new extra bench (mutants.rst, ECO 1 draw).
 Run rel11 is ``make signoff`` on a clean checkout of commit 6084ce2: release
 1.0 rebuilt bit for bit and signed off, then ECO 1 built, signed off and
 released (release_1.1.rst).
+
+Runs rel12-a to rel12-d are release 1.2's trial layouts in the working tree,
+after the RTL fold (scan_order.rst): the reorder alone, then the stream
+cones' sizing, the port buffers and the skew trim. Run rel12 is ``make
+signoff`` on a clean checkout of commit a38e115; it rebuilt rel12-d's routed
+DEF bit for bit (7e58dab1...), and the full sign-off and the release run end
+in SIGNOFF PASS (release_1.2.rst).

@@ -365,3 +365,22 @@ front_valid term stuck at 0              All pass. Redundant: a proceed sets bac
 
 The two redundant terms change no output, so no test can catch a mutant in
 them. A drawn one should be proved equivalent and replaced.
+
+Release 1.2 draw
+----------------
+
+Release 1.2 has ECO 1's patch in rtl/ and tb/ (commit 5183ad0), and the
+block's configuration runs the commit-traffic bench as an extra bench. The
+full sign-offs of runs rel12-c and rel12-d (trial layouts of release 1.2, on
+the release's RTL) drew the same 56 mutants. Over all modules 30 of 30 are
+detected: 29 fail a run and mutant 22 hangs in rel12-c, and in rel12-d
+mutant 2 (``beat_count[1]`` stuck at 0) hangs in ``test=backpressure``
+instead of failing it. In control logic 18 of 20 are caught. By the design's
+own bench alone it is 28 of 30 and 17 of 20 (93.3% and 85.0%), above the bars
+of 26 and 14. Mutants 17 and 20 are caught by the gate-probe bench's workload
+run and 109 by ``rfi_commit_traffic_tb``. The survivors are 102 and 104,
+which change no output (see the first table). Two mutants over all modules
+and three in control logic were proved equivalent, and one was set aside by
+the command's rule (a RAM's idle pin). Coverage stays at 99.9% of lines and
+99.1% of branches by the design's own bench. The release run's draw is in
+runs/release_1.2.rst.

@@ -10,7 +10,7 @@ SRAMs (2048 x 39, SEC-DED), one scale SRAM (256 x 128), a register file of
 flip-flops and LANES complex multiply lanes (LANES = 2, see
 [runs/first_synthesis.rst](runs/first_synthesis.rst)).
 
-![routed layout](runs/routed_rel1.png)
+![routed layout](runs/routed_rel12.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes for the
@@ -18,99 +18,73 @@ parent are in [doc/integration.rst](doc/integration.rst), and the review
 findings with the runs that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is release 1.0 plus ECO 1, a clock gate for the input stage
-([runs/eco1.rst](runs/eco1.rst)). The RTL change is the patch
-`eco/input_gate.patch`, which make applies to a copy of the sources, and the
-layout change is a scripted stage on release 1.0's routed database
-(`flow/eco1.tcl`), so `make final` still builds release 1.0 as it was.
-434 of the input stage's registers move behind the new gate `u_gate_input`;
-nothing changes at the ports. `signoff/rfi_canceller_eco1.toml` signs it off
-with the block's limits, a `[frozen]` table that starts from release 1.0's
-routed DEF, and the ECO's own goals.
+Release 1.2 implements the block again from the RTL, with two changes against
+release 1.1. ECO 1, the input stage's clock gate `u_gate_input`, is now part
+of rtl/ and tb/ (commit 5183ad0), so the tree builder places it beside its 434
+registers like the other 24 unit gates. The scan chains are stitched again
+after the clock tree in the tree's order (`flow/scan_reorder.tcl`), gate by
+gate and leaf by leaf, which removes almost all of the hold buffers that the
+location-stitched chains needed on their shift paths
+([runs/scan_order.rst](runs/scan_order.rst)). Function, ports, pin positions,
+outline and macro placement are those of release 1.1; the parent gets a new
+netlist and new Liberty models with the same pins
+([doc/integration.rst](doc/integration.rst)).
 
-Run rel11 is `make signoff` on a clean checkout of commit 6084ce2, with
-`build/` linked to an empty folder. It rebuilt release 1.0's routed DEF bit
-for bit (SHA-256 be45183f...) and signed it off again (SIGNOFF PASS, own
-checks passing), and then built ECO 1 (routed DEF b594b2f9..., the same as
-run eco1-d's) and signed it off: SIGNOFF PASS, 31 groups passed, record
-included. The disk filled in the run's last step, the ECO's idle power check,
-which was then run again on the same build; the ECO's `--release` run on that
-build is in [runs/release_1.1.rst](runs/release_1.1.rst). The figures below
-are from run rel11 and its run eco1-d layout, unless they say otherwise. The
-hand-off views of release 1.1 are in `views/eco1/`.
+Run rel12 is `make signoff` on a clean checkout of commit a38e115, with
+`build/` linked to an empty folder, followed by
+`signoff run signoff/rfi_canceller.toml --release` on the same build
+([runs/release_1.2.rst](runs/release_1.2.rst)). The sign-off ends in SIGNOFF
+PASS with 30 groups passed (record included) and frozen, antenna, levels and faults not applicable, every own check
+passes, and the release run also ends in SIGNOFF PASS. The routed DEF is
+that of the last trial layout, bit for bit. Every figure
+below is from run rel12, commit a38e115.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Idle standard-cell power | at most 5.0% of full load | 4.5% (2.59 of 57.65 mW) | run rel11, commit 6084ce2, own check (run again on the same build) | met |
-| Idle with a commit pending | measured and stated | 7.0% (4.04 mW) | run rel11, commit 6084ce2, own check | reported |
-| Full-load standard-cell power | at most 57.8 mW (own check), 57.27 mW (sign-off, its rel1 56.70 plus 1%) | 57.65 mW; 57.16 mW | run rel11, commit 6084ce2, own check; sign-off goals | met |
-| Setup and hold, both modes, SS, TT, FF | met | setup +17.2 ps (SS), hold +9.5 ps (FF) | run rel11, commit 6084ce2, ECO sign-off, slack | met |
-| Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30 and 31, 24,576 | run rel11, commit 6084ce2, ECO sign-off, bench and goals | met |
-| Equivalence with the patched RTL; frozen | proved; passes | equivalent (exit 0); ports, pins, pin order, outline and placement kept, 18 leaf buffers removed under `except` | run rel11, commit 6084ce2, ECO sign-off, `make eco-equiv` | met |
-| Gate fan-out | exactly the 434 listed registers | 434, and every other register on its release 1.0 clock net | run rel11, commit 6084ce2, `make eco-fanout` | met |
-| Own checks on the ECO's database | pass | resets, scan flush of 16 chains (17,655 flops), idle power, register file (+33.7 ps), clock latency with the gated branch (SS 323.8 to 333.4 ps), all pass | run rel11, commit 6084ce2, own checks (power and register file run again on the same build) | met |
-| Mutants | 26 of 30 and 14 of 20 by the design's own bench | 28 of 30, 17 of 20 (30 and 18 with the extra benches) | run rel11, commit 6084ce2, ECO sign-off, runs/mutants.rst | met |
-| DRC, LVS, IR drop | clean; at most 3% | clean; 0.82% on VDD | run rel11, commit 6084ce2, ECO sign-off | met |
-| Release run | SIGNOFF PASS with nothing open | SIGNOFF PASS, 31 passed | run rel11, commit 6084ce2, `--release` on the ECO | met |
+| Shift-path hold buffers | at most 1,000 | 90 (2,130 on functional paths, none on both) | `make cell-count`, [runs/cell_count.rst](runs/cell_count.rst) | met |
+| Chain links that change unit gate | at most 50 | 25 (636 between two leaves of one gate) | `make chain-check` on the tree database | met |
+| Chains | 16, chains 0 to 14 within one flop, shift through all | 15 of 1,126 `clk` flops and one of 765 `hclk` flops; all 16 shift, with the reorder's lengths | own scan check | met |
+| Placed standard cells, taps included | at least 2,000 fewer than release 1.1's 116,906 | 112,616 (4,290 fewer) | `make cell-count` | met |
+| `clk` register skew, SS and FF | at most 20 ps | 17.8 and 16.5 ps (15.5 ps at TT) | own clock check | met |
+| `in_valid` and `in_sym` at their budgets | met and reported | setup +61.4 and +60.0 ps at SS; hold +28.9 and +19.0 ps at FF | routed timing in `make views` | met |
+| Input gate's enable, SS with 5% OCV | met | gate clocked at 166.6 ps, 158.6 ps ahead of its 434 registers; slack +161.9 ps | own clock check | met |
+| Full-load standard-cell power | at most 57.65 mW | 56.93 mW (own check); 56.40 mW (sign-off goal) | own power check; sign-off goals | met |
+| Idle standard-cell power | at most 5.0% of full load; with a commit pending, stated | 4.2% (2.42 mW); 6.5% (3.69 mW) with a commit pending | own power check | met |
+| Setup and hold, both modes, SS, TT, FF | met with the locked limits | setup +14.9 ps, hold +5.6 ps | sign-off slack and corners | met |
+| Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30 and 31, 24,576 | sign-off bench and goals | met |
+| Outline, pins, macros | release 1.0's outline and macros, LEF pins equal to release 1.1's | 488.268 x 245.970 um; 348 pins equal (`make check-pins`); macros pass | own pin check; sign-off macros | met |
+| Register file | area and read slack at SS reported | 5,117.8 um2, +38.6 ps | own check, [runs/register_file.rst](runs/register_file.rst) | reported |
+| Hand-off views | rebuilt and equal; models agree with the routed timing | equal; `in_valid` and `in_sym` within 0.0 ps, every checked port within 0.5 ps, at SS, TT and FF | sign-off rebuilt; `make views` | met |
+| Equivalence, DRC, LVS, IR drop | proved; clean; at most 3% | no difference; clean; 0.75% on VDD | sign-off | met |
+| Mutants by the design's own bench | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 (30 and 18 with the extra benches); survivors 102 and 104 change no output | release run, [runs/mutants.rst](runs/mutants.rst) | met |
+| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 passed | `--release` on run rel12's build | met |
 
 Every row is closed: met, or reported where only a figure is asked for.
-Nothing is open, and there is no `signoff/pending` or `tb/pending`, because
-no check misses. The weaknesses found along the way (two redundant enable
-terms, three early registers, the lower `in_valid` setup slack) are listed in
-[runs/eco1.rst](runs/eco1.rst).
+Nothing is open, and there is no `signoff/pending` or `tb/pending`. What
+failed on the way to this layout (missing port buffers, a timing model 2.2 ps off at `in_sym`,
+a register skew of 21.3 ps) and what went unchecked are in
+[runs/scan_order.rst](runs/scan_order.rst) and
+[runs/release_1.2.rst](runs/release_1.2.rst).
 
-## Release 1.0
+## Releases 1.0 and 1.1
 
-Release 1.0 is commit eac73a7. Run rel1 is `make signoff` on a clean
-checkout of that commit, with `build/` linked to an empty folder: the flow to
-GDS, the hand-off views, the full sign-off and the project's own checks. The
-sign-off ends in SIGNOFF PASS for `rfi_canceller` with 30 groups passed and
-four not applicable (every check, both modes, SS, TT and FF, the outline goal
-and the rebuilt views included), and every own check passes. The release run
-(`signoff run signoff/rfi_canceller.toml --release`) on the same build also
-ends in SIGNOFF PASS, with the mutants counted by the design's own bench alone
-(28 of 30 and 18 of 20), and is recorded in
-[runs/release_1.0.rst](runs/release_1.0.rst). The commit is tagged v1.0. The RTL is frozen at
-commit aadf848 and the outline at 488.268 x 245.970 um. Nothing is pending
-(`signoff/pending` is gone). Every figure below is from run rel1, commit
-eac73a7, unless it says otherwise. Later commits add records, documents,
-the `power-groups` target and ECO 1, and shorten the opening comment of
-`flow/eco.tcl`. None of them changes what release 1.0's flow builds: run rel11
-rebuilt its routed DEF bit for bit at commit 6084ce2.
+Release 1.0 is commit eac73a7 (tag v1.0), the block with 24 unit gates and
+location-stitched scan chains. Run rel1, `make signoff` on a clean checkout of
+that commit, ended in SIGNOFF PASS with every own check passing, and its
+`--release` run passed ([runs/release_1.0.rst](runs/release_1.0.rst)).
+Release 1.1 is commit 6084ce2 (tag v1.1): release 1.0 with ECO 1 as a patch
+and a scripted stage on release 1.0's routed database. Run rel11 at that
+commit signed off both (SIGNOFF PASS, 30 and 31 groups), with idle power at
+4.5% of full load ([runs/release_1.1.rst](runs/release_1.1.rst),
+[runs/eco1.rst](runs/eco1.rst)).
 
-In the table, met and frozen are closed, reported marks a figure that the
-specification asks for without a limit, and open would mark a miss (there is
-none).
-
-| Target | Specification | Measured | Source | State |
-|---|---|---|---|---|
-| Core clock, SS with 5% OCV | 709 ps, setup slack >= 0 | +26.6 ps (+18.4 ps in the flow report) | run rel1, commit eac73a7, sign-off timing | met |
-| Placed setup, SS, scan flops and clock gates, 5% OCV | >= -35 ps | +4.33 ps, TNS 0 | run rel1, commit eac73a7, flow report (3_detailed_place.rpt) | met |
-| Hold, SS to FF | >= 0 | +9.3 ps after the routed ECO | run rel1, commit eac73a7, sign-off timing | met |
-| Clock-pin slew, TT | <= 60 ps | 34.1 ps at worst | run rel1, commit eac73a7, sign-off clocks | met |
-| Clock skew and insertion delay | no limit given | SS: 41.6 ps skew, 335 ps mean insertion on `clk` | run rel1, commit eac73a7, own check (runs/own_checks_rel1.txt) | reported |
-| Latency | <= 32 cycles | 30 cycles (31 for a tone accepted right after out_ready was low) | run rel1, commit eac73a7, sign-off bench | met |
-| Symbol, 4,096 tones, 2,048 windowed | <= 29,375 cycles | 24,576 cycles | run rel1, commit eac73a7, sign-off bench, workload | met |
-| Bench, coverage, mutants | 12 runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 pass and the extra bench; 99.9% and 99.1%; 30 of 30 and 18 of 20 (28 and 18 by the design's own bench) | run rel1, commit eac73a7, sign-off, runs/mutants.rst | met |
-| Equivalence, routed netlist | proved | equivalent (exit 0) | run rel1, commit eac73a7, `make equiv` and sign-off | met |
-| DRC, LVS | clean | 0 DRC violations, LVS passes | run rel1, commit eac73a7, sign-off | met |
-| Static IR drop | <= 3% per rail | 0.78% (5.4 mV) on VDD, 0.57% on VSS | run rel1, commit eac73a7, sign-off | met |
-| Power, workload at TT | reported | 180.7 mW, 124.0 mW of it the SRAMs' Liberty figures (estimate) | run rel1, commit eac73a7, sign-off | reported |
-| Idle power | <= 15% of full load | 6.3% (3.61 of 57.20 mW of standard cells) | run rel1, commit eac73a7, own check, runs/idle_power.rst | met |
-| Outline | 2:1 at 62%, die <= 120,100 um2 | 488.268 x 245.970 um die (120,099 um2), 61.1% routed | run rel1, commit eac73a7, sign-off goals, flow report | closed (frozen) |
-| Placed cells | 114,400 +- 7,000 (planned about 85,000 early) | 116,675 standard cells, taps included | run rel1, commit eac73a7, layout database, runs/cell_count.rst | met |
-| SLVT share | <= 25% of cells | 13.6% routed (13.1% placed) | run rel1, commit eac73a7, own script | met |
-| Register file | area and read slack reported | 5,110 um2; read slack +34.9 ps after extraction at SS | run rel1, commit eac73a7, own check, runs/register_file.rst | reported |
-| Scan | 16 chains shift | 16 chains, 17,655 flops, none broken | run rel1, commit eac73a7, own check | met |
-| Hand-off views | LEF and Liberty at SS, TT and FF, rebuilt equal | equal (sign-off rebuilt) | run rel1, commit eac73a7, `make views`, runs/views.rst | met |
-
-The early plan of about 85,000 placed cells assumed 6,000-cell lanes; the
-specification now plans the size from the design itself
-([runs/cell_count.rst](runs/cell_count.rst)). The repairs' cell list was
-made one for every layout step in run fx20, which took the placed slack from
--25.45 ps to +4.33 ps ([runs/cell_list.rst](runs/cell_list.rst)).
+Both are rebuilt at their own commits: clone the repository, check out the
+commit, link `build/` to an empty folder and run `make signoff`. The lock now
+holds the 25-gate bench, so a sign-off at either commit differs from it in
+the lock group on the bench's one line of the idle gate count (24 there).
+Runs rel1 and rel11 stand as those releases' evidence.
 
 ## Hand-off
 
@@ -125,13 +99,11 @@ the clocks, the resets, the port budgets, scan and what was not checked.
 
 ## What comes next
 
-The shift-path hold buffers (about 2.9% of the cells) would fall to about
-760, by an estimate from the links' skew, with chains stitched by clock gate
-after the tree, an area recovery that
-was not tried. In release 1.1 the input stage's port samples and admitted tone
-(208 registers) still run on the free clock (doc/spec.rst, ECO 1). No parent
-has used the views yet, and the SRAMs are the kit's example macros with
-typical-only models.
+The input stage's port samples and admitted tone (208 registers) still run on
+the free clock (doc/spec.rst, Clocking). The order of the 26 gate groups in
+the scan chains is a nearest-neighbour tour, and the chains are not matched to
+the nearest scan port pair. No parent has used the views yet, and the SRAMs
+are the kit's example macros with typical-only models.
 
 ## Using it
 
@@ -140,26 +112,19 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command on the sources (lock, design, bench, coverage,
-mutants), the flow at full size to GDS (the setup repairs at placement and
-the routed hold ECO included), the early sign-off on the placed layout, the floorplan, scan and constraint checks, and the equivalence proof
-of the routed netlist. Other targets: `make synth`, `make place`,
-`make early`, `make floorplan-check`, `make views` (the hand-off views of the
-routed layout), `make check-own` (the project's own checks of the targets
-that sign-off does not measure), `make cell-count`, `make regfile-record` and
-`make power-groups` (the generated parts of runs/cell_count.rst,
+mutants), the flow at full size to GDS (the setup repairs at placement, the
+scan reorder after the tree and the routed ECO included), the early sign-off
+on the placed layout, the floorplan and constraint checks, the scan chain
+check on the tree database and its bad case, and the equivalence proof of the
+routed netlist. Other targets: `make synth`, `make place`, `make cts`,
+`make early`, `make floorplan-check`, `make chain-check`, `make views` (the
+hand-off views of the routed layout), `make check-own` (the project's own
+checks of the targets that sign-off does not measure), `make check-cases-own`
+(each own check on its bad input), `make cell-count`, `make regfile-record`
+and `make power-groups` (the generated parts of runs/cell_count.rst,
 runs/register_file.rst and runs/idle_power.rst), `make pictures`, and
 `make signoff` (the flow, the views, the full sign-off and the own checks,
-from a clean checkout, for release 1.0 and then for ECO 1). The ECO's own
-targets are `make eco` (the patched copy, its synthesis, the ECO stage, the
-final report and GDS, and the equivalence proof), `make eco-fanout`,
-`make eco-picture`, and every check above with
-`BUILD=build/rfi_canceller-eco1 DESIGN_JSON=eco/design.json`. `make ci` runs
-the ECO's bench, stage, equivalence proof and fan-out check after the flow.
-Release 1.0 alone is rebuilt by `make final` at any later commit, or by
-`make signoff` at commit eac73a7. Run rel1 is `make signoff` on a fresh clone of
-commit eac73a7 with `build/` linked to an empty folder, and its routed DEF
-was the same, bit for bit, as that of run fx20. A fresh clone of commit 6537be7 passed
-`.ci/run` in about 13 minutes, with the same routed DEF again.
+from a clean checkout).
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
