@@ -106,6 +106,14 @@ leaf:
    FIGURE lef_pin_faults 0
    PASS LEF pins: outline 488.268 x 245.970 um and 348 pins (layer, shapes, direction, use) equal to .../pins_reference.lef
 
+CI
+--
+
+A fresh clone of commit 069b57f (release 1.2 with its records) ran
+``.ci/run`` with an empty HOME: the sign-off of the sources, the flow to GDS
+with its checks, the scan chain check and its case, and the equivalence proof
+passed in 797 seconds, with the routed DEF of run rel12 (7e58dab1...).
+
 What went unchecked
 -------------------
 

@@ -125,6 +125,8 @@ and `make power-groups` (the generated parts of runs/cell_count.rst,
 runs/register_file.rst and runs/idle_power.rst), `make pictures`, and
 `make signoff` (the flow, the views, the full sign-off and the own checks,
 from a clean checkout).
+A fresh clone of commit 069b57f passed `.ci/run` with an empty HOME in 797
+seconds, and its routed DEF was run rel12's, bit for bit.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
