@@ -79,9 +79,12 @@ rel11 release   2     sign-off   +17.2     0          +9.5     n/a       0 (DRC)
 rel12-a         2     final      not read  not read   not read not read  0          not read       scan_order.rst (port buffers)
 rel12-b         2     final      not read  not read   not read not read  0          not read       scan_order.rst
 rel12-c         2     sign-off   +14.9     0          +5.0     n/a       0 (DRC)    15,658         scan_order.rst (skew 21.3 ps)
+rel12-c s15     2     final      +8.7      not read   +5.9     not read  0          not read       scan_order.rst (same tree)
+rel12-c s20     2     final      +8.7      not read   +5.9     not read  0          not read       scan_order.rst (same tree)
 rel12-d         2     sign-off   +14.9     0          +5.6     n/a       0 (DRC)    15,658         scan_order.rst
 rel12 sign-off  2     sign-off   +14.9     0          +5.6     n/a       0 (DRC)    15,658         signoff_rel12.txt; README
 rel12 release   2     sign-off   +14.9     0          +5.6     n/a       0 (DRC)    15,658         release_1.2.rst; README
+ci-069b57f      2     final      not read  not read   not read not read  0          not read       release_1.2.rst (same DEF)
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -126,7 +129,11 @@ released (release_1.1.rst).
 
 Runs rel12-a to rel12-d are release 1.2's trial layouts in the working tree,
 after the RTL fold (scan_order.rst): the reorder alone, then the stream
-cones' sizing, the port buffers and the skew trim. Run rel12 is ``make
+cones' sizing, the port buffers and the skew trim. Runs rel12-c s15 and s20
+are rel12-c's flow from the clock tree with ``-max_skew`` 15 and 20 ps; the
+figures are the routed ECO's report before its repair (flow timing, both
+corners), and both gave rel12-c's tree and 21.3 ps of register skew at SS.
+Run ci-069b57f is ``.ci/run`` on a fresh clone of commit 069b57f. Run rel12 is ``make
 signoff`` on a clean checkout of commit a38e115; it rebuilt rel12-d's routed
 DEF bit for bit (7e58dab1...), and the full sign-off and the release run end
 in SIGNOFF PASS (release_1.2.rst).

@@ -43,29 +43,29 @@ below is from run rel12, commit a38e115.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Shift-path hold buffers | at most 1,000 | 90 (2,130 on functional paths, none on both) | `make cell-count`, [runs/cell_count.rst](runs/cell_count.rst) | met |
-| Chain links that change unit gate | at most 50 | 25 (636 between two leaves of one gate) | `make chain-check` on the tree database | met |
-| Chains | 16, chains 0 to 14 within one flop, shift through all | 15 of 1,126 `clk` flops and one of 765 `hclk` flops; all 16 shift, with the reorder's lengths | own scan check | met |
-| Placed standard cells, taps included | at least 2,000 fewer than release 1.1's 116,906 | 112,616 (4,290 fewer) | `make cell-count` | met |
-| `clk` register skew, SS and FF | at most 20 ps | 17.8 and 16.5 ps (15.5 ps at TT) | own clock check | met |
-| `in_valid` and `in_sym` at their budgets | met and reported | setup +61.4 and +60.0 ps at SS; hold +28.9 and +19.0 ps at FF | routed timing in `make views` | met |
-| Input gate's enable, SS with 5% OCV | met | gate clocked at 166.6 ps, 158.6 ps ahead of its 434 registers; slack +161.9 ps | own clock check | met |
-| Full-load standard-cell power | at most 57.65 mW | 56.93 mW (own check); 56.40 mW (sign-off goal) | own power check; sign-off goals | met |
-| Idle standard-cell power | at most 5.0% of full load; with a commit pending, stated | 4.2% (2.42 mW); 6.5% (3.69 mW) with a commit pending | own power check | met |
-| Setup and hold, both modes, SS, TT, FF | met with the locked limits | setup +14.9 ps, hold +5.6 ps | sign-off slack and corners | met |
-| Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30 and 31, 24,576 | sign-off bench and goals | met |
-| Outline, pins, macros | release 1.0's outline and macros, LEF pins equal to release 1.1's | 488.268 x 245.970 um; 348 pins equal (`make check-pins`); macros pass | own pin check; sign-off macros | met |
-| Register file | area and read slack at SS reported | 5,117.8 um2, +38.6 ps | own check, [runs/register_file.rst](runs/register_file.rst) | reported |
-| Hand-off views | rebuilt and equal; models agree with the routed timing | equal; `in_valid` and `in_sym` within 0.0 ps, every checked port within 0.5 ps, at SS, TT and FF | sign-off rebuilt; `make views` | met |
-| Equivalence, DRC, LVS, IR drop | proved; clean; at most 3% | no difference; clean; 0.75% on VDD | sign-off | met |
-| Mutants by the design's own bench | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 (30 and 18 with the extra benches); survivors 102 and 104 change no output | release run, [runs/mutants.rst](runs/mutants.rst) | met |
-| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 passed | `--release` on run rel12's build | met |
+| Shift-path hold buffers | at most 1,000 | 90 (2,130 on functional paths, none on both) | run rel12, commit a38e115, `make cell-count`, [runs/cell_count.rst](runs/cell_count.rst) | met |
+| Chain links that change unit gate | at most 50 | 25 (636 between two leaves of one gate) | run rel12, commit a38e115, `make chain-check` on the tree database | met |
+| Chains | 16, chains 0 to 14 within one flop, shift through all | 15 of 1,126 `clk` flops and one of 765 `hclk` flops; all 16 shift, with the reorder's lengths | run rel12, commit a38e115, own scan check | met |
+| Placed standard cells, taps included | at least 2,000 fewer than release 1.1's 116,906 | 112,616 (4,290 fewer) | run rel12, commit a38e115, `make cell-count` | met |
+| `clk` register skew, SS and FF | at most 20 ps | 17.8 and 16.5 ps (15.5 ps at TT) | run rel12, commit a38e115, own clock check | met |
+| `in_valid` and `in_sym` at their budgets | met and reported | setup +61.4 and +60.0 ps at SS; hold +28.9 and +19.0 ps at FF | run rel12, commit a38e115, routed timing in `make views` | met |
+| Input gate's enable, SS with 5% OCV | met | gate clocked at 166.6 ps, 158.6 ps ahead of its 434 registers; slack +161.9 ps | run rel12, commit a38e115, own clock check | met |
+| Full-load standard-cell power | at most 57.65 mW | 56.93 mW (own check); 56.40 mW (sign-off goal) | run rel12, commit a38e115, own power check; sign-off goals | met |
+| Idle standard-cell power | at most 5.0% of full load; with a commit pending, stated | 4.2% (2.42 mW); 6.5% (3.69 mW) with a commit pending | run rel12, commit a38e115, own power check | met |
+| Setup and hold, both modes, SS, TT, FF | met with the locked limits | setup +14.9 ps, hold +5.6 ps | run rel12, commit a38e115, sign-off slack and corners | met |
+| Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30 and 31, 24,576 | run rel12, commit a38e115, sign-off bench and goals | met |
+| Outline, pins, macros | release 1.0's outline and macros, LEF pins equal to release 1.1's | 488.268 x 245.970 um; 348 pins equal (`make check-pins`); macros pass | run rel12, commit a38e115, own pin check; sign-off macros | met |
+| Register file | area and read slack at SS reported | 5,117.8 um2, +38.6 ps | run rel12, commit a38e115, own check, [runs/register_file.rst](runs/register_file.rst) | reported |
+| Hand-off views | rebuilt and equal; models agree with the routed timing | equal; `in_valid` and `in_sym` within 0.0 ps, every checked port within 0.5 ps, at SS, TT and FF | run rel12, commit a38e115, sign-off rebuilt; `make views` | met |
+| Equivalence, DRC, LVS, IR drop | proved; clean; at most 3% | no difference; clean; 0.75% on VDD | run rel12, commit a38e115, sign-off | met |
+| Mutants by the design's own bench | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, survivors 17, 20, 102, 104 and 109 (30 and 18 with the extra benches, survivors 102 and 104, which change no output) | run rel12, commit a38e115, release run, [runs/mutants.rst](runs/mutants.rst) | met |
+| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 passed | run rel12, commit a38e115, `--release` on run rel12's build | met |
 
-Every row is closed: met, or reported where only a figure is asked for.
-Nothing is open, and there is no `signoff/pending` or `tb/pending`. What
-failed on the way to this layout (missing port buffers, a timing model 2.2 ps off at `in_sym`,
-a register skew of 21.3 ps) and what went unchecked are in
-[runs/scan_order.rst](runs/scan_order.rst) and
+Closed: every row, met, or reported where only a figure is asked for (the
+register file). Open: nothing, so there is no `signoff/pending` or
+`tb/pending`. What failed on the way to this layout (missing port buffers, a
+timing model 2.2 ps off at `in_sym`, a register skew of 21.3 ps) and what
+went unchecked are in [runs/scan_order.rst](runs/scan_order.rst) and
 [runs/release_1.2.rst](runs/release_1.2.rst).
 
 ## Releases 1.0 and 1.1
