@@ -81,3 +81,16 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 utl::report "Clock tree: [llength $::memory_clocks] SRAM clock pins set aside"
+
+# Spare flops
+# Every spare is don't-touch from its creation (spares.tcl), but a don't-touch flop stops the
+# tree builder. The spare flops alone are released here and marked again as soon as the tree
+# is built (clock_tree_done.tcl); their clock pins are tied low, so the tree does not reach them.
+set ::spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(SPARE_PATTERN) [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend ::spare_flops [$inst getName]
+  }
+}
+utl::report "Clock tree: [llength $::spare_flops] spare flops released for the tree builder"

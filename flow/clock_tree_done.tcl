@@ -1,5 +1,16 @@
 # After the clock tree: SRAMs onto the register tree, scan chains reordered, port budgets from the tree, timing repair
 
+# Spare flops: don't-touch again as soon as the tree is built (clock_tree.tcl released them)
+set block [ord::get_db_block]
+foreach name $::spare_flops {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 933 "Spare flop $name is gone after the clock tree."
+  }
+  $inst setDoNotTouch 1
+}
+utl::report "Clock tree: [llength $::spare_flops] spare flops don't-touch again"
+
 # SRAM clock pins onto the register tree
 # Each SRAM set aside before the tree gets a leaf of its own: a buffer of the same cell as
 # the driver of the leaf net, on its own branch, whose driver is nearest the SRAM's clock pin,

@@ -56,3 +56,6 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# Spare cells come in after the port buffers, at their grid points (flow/spares.tcl)
+source $::env(SPARE_CELLS_TCL)
