@@ -231,6 +231,7 @@ stamps: $(SYNTH_NETLIST)
 # Own checks of the targets that sign-off does not measure
 include tools/checks.mk
 include checks/checks.mk
+include checks/spares.mk
 
 # Sign-off of the sources: lock, design.json, the bench on the RTL, coverage and mutants
 SIGNOFF_OUT ?= $(BUILD)/signoff-bench

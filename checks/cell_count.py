@@ -40,8 +40,10 @@ TREE = ('4_1_cts',)
 GLOBAL_ROUTE = ('5_1_grt',)
 ECO = ('5_3_fillcell',)
 REPAIR_STAGES = PLACEMENT + TREE + GLOBAL_ROUTE + ECO
+SPARES = ('3_3_place_gp',)
 KINDS = [
     ('taps', r'(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_', TAPS, 'Taps and end caps'),
+    ('spares', r'spare_[a-z]\d+_[a-z]+\d+$', SPARES, 'Spare cells'),
     ('ties', r'.*_\d+$', FLOORPLAN, 'Tie cells, one for each load'),
     ('ports', r'(input|output)\d+$', PLACEMENT, 'Port buffers'),
     ('memory_leaves', r'clkbuf_memory_\d+$', TREE, 'SRAM leaf buffers'),
@@ -61,6 +63,7 @@ STAGE_GROUPS = [
 LOG_MESSAGES = [
     ('taps', r'\[INFO TAP-000[45]\] Inserted (\d+) (endcaps|tapcells)'),
     ('ties', r'\[INFO RSZ-0042\] Inserted (\d+) tie'),
+    ('spares', r'Spare cells: (\d+) cells in \d+ modules'),
     ('tree', r'\[INFO CTS-0018\]\s+Created (\d+) clock buffers'),
     ('hold', r'\[INFO RSZ-0032\] Inserted (\d+) hold buffers'),
 ]

@@ -20,9 +20,9 @@ VERILATOR ?= verilator
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FINAL_NETLIST) SDC=$(FUNC_SDC) SPEF=$(FINAL_SPEF)
 
-.PHONY: check-own check-reset-rtl check-reset-netlist check-scan check-power check-regfile check-clocks check-pins check-cases-own
+.PHONY: check-own check-reset-rtl check-reset-netlist check-scan check-power check-regfile check-clocks check-pins check-slvt check-cases-own
 
-check-own: check-reset-rtl check-reset-netlist check-scan check-clocks check-power check-regfile check-pins
+check-own: check-reset-rtl check-reset-netlist check-scan check-clocks check-power check-regfile check-pins check-slvt check-spares
 
 # Cell models, four-state and two-state
 $(CHECKS_OUT)/cells.v: checks/cell_models.py
@@ -154,6 +154,13 @@ check-clocks: $(FINAL_NETLIST) $(FINAL_SPEF)
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
 
+# SLVT share of the routed layout, with every cell that the tree and the repairs added
+ROUTED_ODB ?= $(ORFS_RESULTS)/6_final.odb
+
+check-slvt: $(ROUTED_ODB)
+	mkdir -p $(CHECKS_OUT)
+	LAYOUT_DB=$(ROUTED_ODB) $(call run-layout-check,flow/checks/slvt_share.tcl) 2>&1 | tee $(CHECKS_OUT)/slvt.txt
+
 # The built abstract's outline and pins against release 1.1's LEF, which release 1.2 must keep
 PINS_REFERENCE = 6084ce2:views/eco1/rfi_canceller.lef
 
@@ -169,8 +176,9 @@ expect-failure = if $(1) > $(CHECKS_OUT)/cases/$(2).log 2>&1; then \
 	  tail -5 $(CHECKS_OUT)/cases/$(2).log; echo "$(2): failed on its bad input without '$(3)'"; exit 1; \
 	else echo "$(2): failed on its bad input, as expected"; fi
 
-check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF) check-pins
+check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF) check-pins check-spares-cases
 	mkdir -p $(CHECKS_OUT)/cases
+	$(call expect-failure,LAYOUT_DB=$(ROUTED_ODB) SLVT_SHARE_LIMIT=1 $(call run-layout-check,flow/checks/slvt_share.tcl),slvt,SLVT share over 1.0%)
 	$(call expect-failure,$(CHECK_SIM) $(CHECKS_OUT)/cells.v tests/cases/reset_unknown_ready.v checks/reset_x_tb.sv --top reset_x_tb,reset,FAIL reset)
 	python3 checks/scan_cut.py $(CHECKS_OUT)/scan_netlist.v $(CHECKS_OUT)/cases/scan_cut.v
 	$(call expect-failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_OUT=$(CHECKS_OUT) ORDER_REPORT= scan-cut,scan,^FAIL scan shift)

@@ -1,14 +1,21 @@
 # Scan chains of the layout in LAYOUT_DB after the clock tree
 
 # Flow settings
+# Flops outside the chains: the reset synchronizer's (SCAN_EXCLUDE) and the spare flops
+# (SPARE_PATTERN), which stay plain and are left to the spare check
 set exclude ""
+set spare ""
 set config [open $::env(FLOW_CONFIG)]
 foreach line [split [read $config] "\n"] {
   regexp {^\s*export\s+SCAN_EXCLUDE\s*\??=\s*(.*?)\s*$} $line -> exclude
+  regexp {^\s*export\s+SPARE_PATTERN\s*\??=\s*(.*?)\s*$} $line -> spare
 }
 close $config
 if {$exclude eq ""} {
   error "$::env(FLOW_CONFIG) sets no SCAN_EXCLUDE"
+}
+if {$spare eq ""} {
+  error "$::env(FLOW_CONFIG) sets no SPARE_PATTERN"
 }
 
 read_db $::env(LAYOUT_DB)
@@ -108,16 +115,19 @@ proc chain_source {net} {
 # Scan flops
 set plain {}
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     lappend flops $inst
+  } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master] && [string match $spare [$inst getName]]} {
+    incr spares
   } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master] && ![string match $exclude [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }
 verdict scan_swap [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
-  [expr {[llength $plain] ? "[llength $plain] plain flops outside the reset synchronizer, such as [lindex $plain 0]" : "[llength $flops] scan flops"}]
+  [expr {[llength $plain] ? "[llength $plain] plain flops outside the reset synchronizer and the spares, such as [lindex $plain 0]" : "[llength $flops] scan flops; $spares spare flops left to the spare check"}]
 
 # Damage for the check's own test
 # SCAN_DAMAGE=mix swaps the scan inputs of the last flops of chains 0 and 15, in memory only.

@@ -1,4 +1,4 @@
-# SLVT share of the standard cells of a layout in LAYOUT_DB: at most 25%
+# SLVT share of the standard cells of a layout in LAYOUT_DB: at most 25%, or SLVT_SHARE_LIMIT
 
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
@@ -23,8 +23,9 @@ if {$cells == 0} {
   error "$::env(LAYOUT_DB) holds no standard cells"
 }
 
+set limit [expr {[info exists ::env(SLVT_SHARE_LIMIT)] ? $::env(SLVT_SHARE_LIMIT) : 25.0}]
 set share [expr {100.0 * $slvt / $cells}]
-puts [format "slvt_share %.1f%% (%d of %d cells), limit 25%%" $share $slvt $cells]
-if {$share > 25.0} {
-  error "SLVT share over 25%"
+puts [format "slvt_share %.1f%% (%d of %d cells), limit %.1f%%" $share $slvt $cells $limit]
+if {$share > $limit} {
+  error [format "SLVT share over %.1f%%" $limit]
 }
