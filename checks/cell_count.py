@@ -49,6 +49,7 @@ KINDS = [
     ('memory_leaves', r'clkbuf_memory_\d+$', TREE, 'SRAM leaf buffers'),
     ('tree', r'clkbuf_', TREE, 'Clock tree buffers and inverters'),
     ('hold', r'hold\d+$', REPAIR_STAGES, 'Hold buffers'),
+    ('port_hold', r'port_hold\d+$', ECO, 'Input hold buffers into gated registers'),
     ('buffers', r'(rebuffer|load_slew|split|wire|max_length)\d+$', REPAIR_STAGES, 'Repair buffers'),
     ('logic', r'(remap|clone|gate_clone)\d+$', REPAIR_STAGES, 'Logic rebuilt by the repairs'),
 ]
@@ -66,6 +67,7 @@ LOG_MESSAGES = [
     ('spares', r'Spare cells: (\d+) cells in \d+ modules'),
     ('tree', r'\[INFO CTS-0018\]\s+Created (\d+) clock buffers'),
     ('hold', r'\[INFO RSZ-0032\] Inserted (\d+) hold buffers'),
+    ('port_hold', r'Routed ECO: (\d+) port hold buffers into gated registers'),
 ]
 
 BUFFER = re.compile(r'(BUF|INV|HB\d|CKINV|CKBUF)')

@@ -148,6 +148,88 @@ if {[eco_slack min] < $margin} {
   repair_timing -hold -hold_margin $margin -verbose
 }
 
+# Input hold into gated registers
+# The block's timing model reads the registers behind a clock gate late at TT and FF, by
+# about 3% of the clock delay below the gate: 3.4 to 4.3 ps at the input gate's registers in
+# the first layout with spare cells. Where such a register held an input's worst hold, the
+# model gave that input's hold up to 4.1 ps short of the routed timing (in_valid and in_sym
+# at TT). Each input's paths into gated registers therefore keep GATED_HOLD_MARGIN ps more
+# hold slack at the fast corner than its worst path into ungated registers: the register's
+# data pin gets a buffer while it falls short, if its setup slack at the slow corner allows.
+proc gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKBUF|CKINV)} [[$inst getMaster] getName]]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[gated_registers $output]
+      }
+    } elseif {[$iterm isClocked]} {
+      lappend found [string map {\\ {}} [$inst getName]]
+    }
+  }
+  return $found
+}
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match $::env(SPARE_PATTERN) [$inst getName]]} {
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+      foreach name [gated_registers $output] {
+        dict set gated $name 1
+      }
+    }
+  }
+}
+set gated_margin $::env(GATED_HOLD_MARGIN)
+set gated_buffer [[ord::get_db] findMaster $::env(GATED_HOLD_BUFFER)]
+set gated_added 0
+foreach port [get_ports $::env(GATED_HOLD_INPUTS)] {
+  for {set round 0} {$round < 4} {incr round} {
+    set ungated inf
+    set short {}
+    set paths [find_timing_paths -from $port -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set slack [get_property $path slack]
+      if {[dict exists $gated [get_full_name [get_property $pin instance]]]} {
+        lappend short [list $pin $slack]
+      } else {
+        set ungated [expr {min($ungated, $slack)}]
+      }
+    }
+    if {$ungated == inf} {
+      break
+    }
+    set target [expr {$ungated + $gated_margin}]
+    set fixed 0
+    foreach entry $short {
+      lassign $entry pin slack
+      if {$slack >= $target || [get_property $pin slack_max] < 3 * $gated_margin + $margin} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set buffer [insert_buffer -load_pins $pin -buffer_cell [$gated_buffer getName] \
+        -buffer_name port_hold -net_name port_hold_net]
+      if {[catch {$buffer getName} buffer_name]} {
+        set buffer_name [get_full_name $buffer]
+      }
+      utl::report [format "Routed ECO: %s hold %.1f ps into gated %s, %.1f ps into ungated registers: %s" \
+        [get_full_name $port] $slack $name $ungated $buffer_name]
+      incr gated_added
+      incr fixed
+    }
+    if {$fixed == 0} {
+      break
+    }
+  }
+}
+utl::report "Routed ECO: $gated_added port hold buffers into gated registers"
+
 # Cells that the repair left as they were are locked while the new and resized ones are
 # legalized, and placed again after it
 set locked {}
