@@ -253,7 +253,8 @@ every layout and the tester's patterns must come from the same run. The flow
 writes each chain's flops in order to ``4_1_scan_order.txt`` among its
 results. ``scan_en`` high selects shift. ``test_mode`` high holds the core reset
 inactive and opens every clock gate. Both are low in the functional mode. All
-flops but the three of the core reset synchronizer are on a chain.
+flops but the three of the core reset synchronizer and the spare flops
+(`Spare cells`_) are on a chain.
 
 The chain lengths are set by the reorder. The project's own scan check, a
 shift simulation of the routed netlist
@@ -269,6 +270,26 @@ Chains   Clock Ports                      Flops        Inverting
 
 Every scan flop of the kit has only an inverted output, so a chain with an
 odd number of flops inverts from scan_in to scan_out.
+
+Spare cells
+-----------
+
+Release 1.3 adds 1,691 spare cells in 89 modules to the base layers, so that
+a later functional fix can be made as a metal-only change (:doc:`spec`, Spare
+cells). Its RTL, function, ports, pin positions, outline and macro placement
+are those of release 1.2. The parent takes a new netlist and new Liberty
+models, and a LEF whose pins equal those of release 1.2.
+
+The spares are the netlist's instances named ``spare_<module>_<cell>``. Their
+inputs are tied low and their outputs left open, so their leakage is the only
+power they add. A later change that uses them alters metal and via layers
+only, and the cells and their places, fill included, stay as they are.
+
+The spare flops are plain flops outside the 16 scan chains, and a flop that a
+later change takes is not scan-tested. Their clock pins are tied, so the clock
+tree does not reach them. A change that uses one connects its clock pin to the
+nearest leaf net of the right clock, and hold and the clock checks must then
+be run again.
 
 SRAMs
 -----

@@ -455,7 +455,7 @@ There are 16 scan chains, 15 on ``clk`` and one on ``hclk``, with
 ``scan_in[15:0]`` and ``scan_out[15:0]`` on the west edge. ``scan_en``
 selects shift and ``test_mode`` holds the core reset inactive and enables every
 clock gate. The scan shift mode runs both clocks at 10 ns. All flops but the
-core reset synchronizer's are scan flops. The chains hold no lockup latches,
+core reset synchronizer's and the spare flops (`Spare cells`_) are scan flops. The chains hold no lockup latches,
 and the shift paths meet hold with hold buffers only.
 
 Flops are swapped after the floorplan and stitched by location after global
@@ -736,3 +736,59 @@ eco1-d the ECO saved 1.02 mW idle, and full load rose from 57.20 to 57.65 mW
 5183ad0), and the layout flow treats it like every other unit gate. The ECO's
 patch and stage are no longer in the repository, and releases 1.0 and 1.1 are
 rebuilt at their own commits (:doc:`integration`).
+
+Spare cells
+-----------
+
+Release 1.3 adds spare cells to the base layers, so that a later functional
+fix can be made as a metal-only change. The RTL, the function, the ports and
+pin positions, the outline, the macro placement and the scan and clock plans
+are those of release 1.2. A spare module holds 19 cells of the LVT flavour
+that the other logic cells use, in two adjacent rows about 4.3 um wide
+(2.3 um2).
+
+========================= ======================== =====
+Cells                     Masters                  Count
+========================= ======================== =====
+inv0, inv1, buf0, buf1    INVx2, BUFx2             4
+nand0, nand1, nor0, nor1  NAND2x1, NOR2x1          4
+and0, or0, xor0           AND2x2, OR2x2, XOR2x1    3
+aoi0, oai0, ao0           AOI22x1, OAI22x1, AO22x1 3
+dff0, dff1                DFFHQNx1                 2
+icg0                      ICGx1                    1
+tielo0, tiehi0            TIELOx1, TIEHIx1         2
+========================= ======================== =====
+
+The AO22x1 becomes a multiplexer once one input pair is inverted, and the
+ICGx1 lets a change gate a small branch. Every spare input, the clock pins and
+the clock gate's ENA and SE included, is tied low to the module's TIELOx1. The
+TIEHIx1 is left unloaded for a change that needs a 1, and no spare output is
+connected. The spares are placed FIXED and are don't-touch, so no repair
+resizes, moves or removes them.
+
+The grid is computed at global placement from the core, the macros and the
+rows (``flow/spares.tcl``). The band of rows above the bank row (x 2.00 to
+486.27 um, y 168.75 to 244.08 um) takes 20 by 4 modules at a pitch of 24.21 by
+18.83 um, and the column of rows over the scale memory (x 231.71 to 256.93 um,
+y 86.94 to 168.75 um) takes 1 by 5 at 16.36 um. The channels between facing
+bank pins and the corners beside the bank row have no rows and get no modules.
+Four more modules stand at the centres of the ``u_ahb`` and ``u_config``
+cells, found by k-means on their global placement, for 89 modules and 1,691
+cells in all. The band's worst point lies about 21.5 um (Manhattan) from the
+nearest module centre. The spare check (``make check-spares``) requires every
+logic cell within 25 um of a module centre and each module's routed centre
+within 3 um of its grid point.
+
+A spare is named ``spare_<module>_<cell>``, for example ``spare_b000_inv0``.
+The band's modules are ``b<row><column>``, from ``b000`` (lowest row,
+westmost column) to ``b319``, the column's are ``c00`` to ``c04``, and the
+other four ``a0`` to ``a3``. A module's tie net is ``spare_<module>_lo``.
+
+To take a spare, a metal-only change cuts the tie at the spare's input pin,
+joins the pin to the new net and joins the spare's output to its loads. The
+cells and their places, fill included, stay as they are, and the sign-off
+judges such a change with its frozen check, which keeps the base layers. The
+spare flops are plain flops outside the scan chains, so a flop that a change
+takes is not scan-tested. The clock tree does not reach them, and a change
+that uses one connects its CLK to the nearest leaf net of the right clock and
+must check hold and the clocks again.
