@@ -243,10 +243,11 @@ bench-signoff:
 ci: bench-signoff ci-flow
 
 # Full sign-off from a clean checkout: the layout to GDS, the hand-off views, the command,
-# and the own checks
+# the own checks and each own check's failing case
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-own
+	$(MAKE) --no-print-directory check-cases-own

@@ -161,8 +161,8 @@ check-slvt: $(ROUTED_ODB)
 	mkdir -p $(CHECKS_OUT)
 	LAYOUT_DB=$(ROUTED_ODB) $(call run-layout-check,flow/checks/slvt_share.tcl) 2>&1 | tee $(CHECKS_OUT)/slvt.txt
 
-# The built abstract's outline and pins against release 1.1's LEF, which release 1.2 must keep
-PINS_REFERENCE = 6084ce2:views/eco1/rfi_canceller.lef
+# The built abstract's outline and pins against release 1.2's LEF, which release 1.3 must keep
+PINS_REFERENCE = a38e115:views/rfi_canceller.lef
 
 check-pins: $(VIEWS)/$(DESIGN).lef
 	mkdir -p $(CHECKS_OUT)

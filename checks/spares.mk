@@ -33,3 +33,24 @@ check-spares-cases:
 spare-table:
 	@test -n "$(RUN)" || { echo "FAIL spare table: no run named, give RUN="; exit 1; }
 	$(call spare-check,$(SPARE_DEF),$(SPARE_PLAN)) --table $(SPARE_TABLE) --run $(RUN)
+
+# Picture of the spare modules, in red over the dimmed layout: make spare-picture RUN=name
+SPARE_PICTURE = runs/spares_$(RUN).png
+SPARE_PICTURE_OUT = $(CHECKS_OUT)/spare_picture
+
+define spare-picture-of
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(SPARE_DEF) PICTURE=$(SPARE_PICTURE_OUT)/$(1).png \
+	  PICTURE_KEEP='$(2)' PICTURE_RESOLUTION=0.15 $(PICTURE_EXE) -no_init -exit -threads $(THREADS) checks/spare_picture.tcl \
+	  > $(SPARE_PICTURE_OUT)/$(1).log 2>&1 || { tail -5 $(SPARE_PICTURE_OUT)/$(1).log; exit 1; }
+endef
+
+.PHONY: spare-picture
+spare-picture:
+	@test -n "$(RUN)" || { echo "FAIL spare picture: no run named, give RUN="; exit 1; }
+	mkdir -p $(SPARE_PICTURE_OUT)
+	$(call spare-picture-of,layout,all)
+	$(call spare-picture-of,spares,spare_*)
+	convert $(SPARE_PICTURE_OUT)/spares.png -fill white -fuzz 10% +opaque black -morphology Erode Square:1 \
+	  -morphology Dilate Disk:7 -fill red -opaque white -transparent black $(SPARE_PICTURE_OUT)/mask.png
+	convert $(SPARE_PICTURE_OUT)/layout.png -modulate 55,30 $(SPARE_PICTURE_OUT)/mask.png -composite \
+	  -resize 900x -colors 32 $(SPARE_PICTURE)
