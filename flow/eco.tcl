@@ -50,11 +50,23 @@ foreach inst [$block getInsts] {
 # of release 1.2 the control gate's branch came about 9 ps early and bank 9's about 9 ps
 # late against the mean arrival, for a register skew of 21.3 ps at SS where 20 is the
 # limit. The highest tree buffer whose registers all sit past the window on one side is
-# tried at every size of its cell, and keeps the size that gives the least skew over all
-# registers at the slow corner with its edge within 50 ps. A size's effect on the delay
-# is not monotonic, because a smaller cell also loads its driver less.
+# tried at every size of its cell, and keeps the size that gives the least of the worst
+# skew over all registers at the slow and at the fast corner, with its edge within 50 ps.
+# A size's effect on the delay is not monotonic, because a smaller cell also loads its
+# driver less.
+proc fast_arrival {pin} {
+  set scene [lindex $::env(CORNERS) end]
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp {\(clk \^\) r [0-9.-]+:([0-9.-]+)} $text -> late]} {
+    error "Routed ECO: no rising arrival of clk at [get_full_name $pin] at the $scene corner"
+  }
+  return $late
+}
+
 proc tree_registers {net} {
   set arrivals {}
+  set fast {}
+  set pins {}
   set children {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -67,14 +79,21 @@ proc tree_registers {net} {
       if {$output ne "NULL"} {
         lappend children $output
         lappend arrivals {*}[tree_registers $output]
+        lappend fast {*}$::tree_fast([$output getName])
+        lappend pins {*}$::tree_pinlist([$output getName])
       }
     } elseif {[$iterm isClocked] && ![string match fakeram* $master]} {
-      lappend ::tree_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      lappend arrivals [get_property [lindex $::tree_pins end] arrival_max_rise]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend ::tree_pins $pin
+      lappend pins $pin
+      lappend arrivals [get_property $pin arrival_max_rise]
+      lappend fast [fast_arrival $pin]
     }
   }
   set ::tree_children([$net getName]) $children
+  set ::tree_pinlist([$net getName]) $pins
   set ::tree_arrivals([$net getName]) $arrivals
+  set ::tree_fast([$net getName]) $fast
   return $arrivals
 }
 
@@ -83,37 +102,68 @@ proc register_skew {} {
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
-proc branches_off {net mean window} {
-  set arrivals $::tree_arrivals([$net getName])
+# The same at the fast corner, from each pin's report: the pin properties give the slow
+# corner's arrival alone. A trim chosen at the slow corner alone would have taken the fast
+# corner's skew from 21.7 to 22.2 ps in the first layout with spares, where the input
+# gate's branch was early at SS and late at FF.
+proc fast_register_skew {} {
+  set arrivals [lmap pin $::tree_pins { fast_arrival $pin }]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# How far a branch's registers reach from a corner's mean arrival
+proc branch_offset {pins corner centre} {
+  set offset 0.0
+  foreach pin $pins {
+    set arrival [expr {$corner eq "slow" ? [get_property $pin arrival_max_rise] : [fast_arrival $pin]}]
+    set offset [expr {max($offset, abs($arrival - $centre))}]
+  }
+  return $offset
+}
+
+# Branches whose registers all sit on one side of the mean, past the window at one corner
+# at least; the window scales with the corner's mean arrival
+proc branches_off {net mean window fast_mean fast_window} {
   set output [$net getFirstOutput]
-  if {[llength $arrivals] > 0 && $output ne "NULL" && [regexp {^BUF} [[[$output getInst] getMaster] getName]]} {
-    set low [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
-    set high [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
-    if {($high < 0 && $low < -$window) || ($low > 0 && $high > $window)} {
-      return [list [list [$output getInst] [llength $arrivals] $low $high]]
+  if {[llength $::tree_arrivals([$net getName])] > 0 && $output ne "NULL"
+      && [regexp {^BUF} [[[$output getInst] getMaster] getName]]} {
+    foreach arrivals [list $::tree_arrivals([$net getName]) $::tree_fast([$net getName])] \
+        centre [list $mean $fast_mean] limit [list $window $fast_window] corner {slow fast} {
+      set low [expr {[tcl::mathfunc::min {*}$arrivals] - $centre}]
+      set high [expr {[tcl::mathfunc::max {*}$arrivals] - $centre}]
+      if {($high < 0 && $low < -$limit) || ($low > 0 && $high > $limit)} {
+        return [list [list [$output getInst] [llength $arrivals] $low $high $corner]]
+      }
     }
   }
   set found {}
   foreach child $::tree_children([$net getName]) {
-    lappend found {*}[branches_off $child $mean $window]
+    lappend found {*}[branches_off $child $mean $window $fast_mean $fast_window]
   }
   return $found
 }
 
 set clock_net [[$block findBTerm clk] getNet]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set ::tree_pins {}
   set all [tree_registers $clock_net]
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set fast_all $::tree_fast([$clock_net getName])
+  set fast_mean [expr {[tcl::mathop::+ {*}$fast_all] / [llength $fast_all]}]
   set skew [register_skew]
-  utl::report [format "Routed ECO: clk registers %.1f to %.1f ps at the slow corner, skew %.1f ps" \
-    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $skew]
+  set fast_skew [expr {[tcl::mathfunc::max {*}$fast_all] - [tcl::mathfunc::min {*}$fast_all]}]
+  utl::report [format "Routed ECO: clk registers %.1f to %.1f ps at the slow corner, skew %.1f ps, %.1f ps at the fast corner" \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $skew $fast_skew]
   set resized 0
-  foreach branch [branches_off $clock_net $mean 9.0] {
-    lassign $branch driver count low high
+  foreach branch [branches_off $clock_net $mean 9.0 $fast_mean [expr {9.0 * $fast_mean / $mean}]] {
+    lassign $branch driver count low high corner
+    set pins $::tree_pinlist([[[$driver getFirstOutput] getNet] getName])
+    set centre [expr {$corner eq "slow" ? $mean : $fast_mean}]
     set original [$driver getMaster]
     set best $original
-    set best_skew $skew
+    set best_worst [expr {max($skew, $fast_skew)}]
+    set best_offset [branch_offset $pins $corner $centre]
+    set best_skews [list $skew $fast_skew]
     regexp {^([A-Z]+)x[0-9p]+f?_(.*)$} [$original getName] -> function suffix
     foreach library [[ord::get_db] getLibs] {
       foreach candidate [$library getMasters] {
@@ -122,19 +172,41 @@ for {set round 0} {$round < 3} {incr round} {
         }
         $driver swapMaster $candidate
         set edge [get_property [get_pins [$driver getName]/Y] slew_max]
+        if {$edge > 50} {
+          continue
+        }
+        # A size is kept if it lowers the worst skew of the two corners, or brings the
+        # branch nearer the mean while neither the worst skew nor the two skews' sum
+        # rises and the cell grows no larger; several branches can share the extreme.
+        # Without the last condition the trim of run rel13-d took 13 larger cells for
+        # little gain, and full-load power came within 0.01 mW of its limit.
         set trial [register_skew]
-        if {$edge <= 50 && $trial < $best_skew - 0.2} {
+        if {$trial > $best_worst + 0.05} {
+          continue
+        }
+        set offset [branch_offset $pins $corner $centre]
+        set trial_fast [fast_register_skew]
+        set worst [expr {max($trial, $trial_fast)}]
+        set sum [expr {$trial + $trial_fast}]
+        if {$worst < $best_worst - 0.2 || ($worst <= $best_worst + 0.05
+            && $sum <= [tcl::mathop::+ {*}$best_skews] + 0.05 && $offset < $best_offset - 0.5
+            && [$candidate getWidth] <= [$original getWidth])} {
           set best $candidate
-          set best_skew $trial
+          set best_worst $worst
+          set best_offset $offset
+          set best_skews [list $trial $trial_fast]
         }
       }
     }
     $driver swapMaster $best
     if {$best ne $original} {
-      utl::report [format "Routed ECO: %s clocks %d registers at %+.1f to %+.1f ps about the mean, %s for %s: skew %.1f ps" \
-        [$driver getName] $count $low $high [$best getName] [$original getName] $best_skew]
-      set skew $best_skew
+      utl::report [format "Routed ECO: %s clocks %d registers at %+.1f to %+.1f ps about the mean at the %s corner, %s for %s: skew %.1f ps, %.1f ps at the fast corner" \
+        [$driver getName] $count $low $high $corner [$best getName] [$original getName] {*}$best_skews]
+      lassign $best_skews skew fast_skew
       incr resized
+    } else {
+      utl::report [format "Routed ECO: %s clocks %d registers at %+.1f to %+.1f ps about the mean at the %s corner, no size does better than %s" \
+        [$driver getName] $count $low $high $corner [$original getName]]
     }
   }
   if {$resized == 0} {
