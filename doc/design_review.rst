@@ -154,3 +154,38 @@ T5    low      With the lock holding the 25-gate bench, a     The RTL and bench 
                group, and the lock fails on every landing     at their commits, and runs rel1 and rel11    CI of the landing that
                until the fold lands.                          stand as their evidence.                     carries the fold
 ===== ======== ============================================== ============================================ ==============================
+
+Release 1.3 review
+------------------
+
+Release 1.3 (spare cells in the base layers, :doc:`spec`, Spare cells) was
+read against release 1.2's flow and checks before the work began. The covering
+runs are named in runs/spares.rst and runs/release_1.3.rst.
+
+===== ======== ============================================== ============================================ ==============================
+ID    Severity Failing case                                   Fix                                          Covered by
+===== ======== ============================================== ============================================ ==============================
+U1    high     The spare flops are on the tree database that  The chain check reads ``SPARE_PATTERN`` from ``make chain-check`` in CI on
+               the chain check reads. It counts every plain   the flow settings and counts ``spare_``      the tree database with the
+               flop outside the reset synchronizer as a       flops apart, leaving them to the spare       spares in, and its case
+               missed scan swap, so it fails on the 178       check.                                       ``chain-check-case``, which
+               ``DFFHQNx1`` spares and CI stops there.                                                     still fails
+U2    high     The cell count classifies every created cell   The count has a spare kind, created at       ``make cell-count`` on the
+               by name and stage, and no kind matches         global placement, with its own row, and the  release run, with a spare row
+               ``spare_``, so it stops on 1,691 unknown       flow's own report of the spares is checked   equal to the plan
+               cells.                                         against it.
+U3    high     Legalized before joining a region, about 50    A spare whose grid point lies in a lane or   The spare check's centre and
+               modules would be pushed out of the lane        output region joins that region's group at   reach rules on the routed DEF
+               regions that cover most of the north band, and once. The modules are then put on legal
+               the distance rule fails.                       sites and set FIXED.
+U4    medium   At a 25 um pitch the worst cell lies 24.7 um   Four rows in the band at 18.83 um and 20     The spare check's centre and
+               from a module, and PLACED spares move in every columns at 24.21 um (worst point about 21.5  reach rules, and its case with
+               later placement and repair, which a count by   um). Spares are FIXED, and the check         module a3 removed
+               master cannot show.                            compares routed places and centres with the
+                                                              plan.
+U5    medium   Spares left free from placement to the routed  Every spare is don't-touch from creation.    The spare check's count by
+               ECO can be resized or removed by the repairs,  The flops alone are released just before     master and its held rule
+               which shows only in the final count.           the tree is built and marked again right     (master, place and
+                                                              after it.                                    orientation) on the routed
+                                                                                                           DEF
+===== ======== ============================================== ============================================ ==============================
