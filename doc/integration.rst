@@ -9,17 +9,15 @@ clocks and the resets are on the north edge. The supply is taken on M9 over
 the whole block. Ports, registers and stream rules are in :doc:`interface`,
 the behaviour in :doc:`spec`.
 
-The layout described here is release 1.2, run rel12 at commit a38e115. It
-implements the block again from the RTL, with two changes against release 1.1.
-The input stage's clock gate, which release 1.1 added as ECO 1, is now part of
-the RTL, and the scan chains are stitched again in clock-tree order after the
-tree (:doc:`spec`, Clocking and Test). Function, ports, pin positions, the
-outline and the macro placement are those of releases 1.1 and 1.0. The parent
-takes a new netlist, new Liberty models and a LEF whose pins equal those of
-release 1.1, and nothing else changes. Its full sign-off gives setup slack
-+14.9 ps at SS and hold slack +5.6 ps at worst over SS and FF. Every measured
-figure below names the report it comes from, and the table at the end lists
-them.
+The layout described here is release 1.3, run rel13 at commit 37a1708. It
+adds 89 spare modules to the base layers of release 1.2, so that a later fix
+can be made as a metal-only change (`Spare cells`_). The RTL, the function,
+the ports, the pin positions, the outline and the macro placement are those
+of release 1.2. The parent takes a new netlist, new Liberty models and a LEF
+whose pins equal those of release 1.2, and nothing else changes. Its full
+sign-off gives setup slack +15.2 ps at SS and hold slack +9.5 ps at worst over
+SS and FF. Every measured figure below names the report it comes from, and
+the table at the end lists them.
 
 Earlier releases
 ----------------
@@ -30,6 +28,8 @@ Release Commit  Evidence  Contents
 1.0     eac73a7 run rel1  RTL frozen at commit aadf848, 24 unit gates
 1.1     6084ce2 run rel11 release 1.0 with ECO 1 applied to its routed
                           database, views in ``views/eco1/`` there
+1.2     a38e115 run rel12 ECO 1 in the RTL, scan chains stitched in
+                          clock-tree order
 ======= ======= ========= ===============================================
 
 Release 1.1 kept the pins, their order and shapes, the outline and the supply
@@ -41,16 +41,20 @@ and run ``make signoff``. At either commit the lock group of that sign-off now
 finds one line of the bench that differs from the present locked bench, the
 idle gate count (24 there, 25 now). Runs rel1 and rel11 therefore stand as the
 evidence of the two releases (runs/signoff_rel1.txt, runs/release_1.0.rst,
-runs/signoff_rel11.txt and runs/release_1.1.rst).
+runs/signoff_rel11.txt and runs/release_1.1.rst). Release 1.2 kept release
+1.1's pins and is rebuilt the same way at a38e115, where its sign-off matches
+the present lock; run rel12 is its evidence (runs/signoff_rel12.txt,
+runs/release_1.2.rst).
 
 Views
 -----
 
 ``make views`` builds the views of the routed layout into
-``build/rfi_canceller/views``. The LEF and the Liberty of release 1.2 are
+``build/rfi_canceller/views``. The LEF and the Liberty of release 1.3 are
 committed under ``views/`` for the parent: ``views/rfi_canceller.lef`` and
 ``views/rfi_canceller_SS.lib``, ``views/rfi_canceller_TT.lib`` and
-``views/rfi_canceller_FF.lib``. The LEF's pins are those of release 1.1.
+``views/rfi_canceller_FF.lib``. The LEF's pins are those of releases 1.1 and
+1.2.
 
 ==================== ========================================================
 View                 Contents
@@ -123,8 +127,8 @@ The block's share of the static IR-drop budget is 3% of the supply on each
 rail. It was measured from an ideal supply on all 23 M9 straps of each net,
 with 5 mW for each bank and 3 mW for the scale memory, so the drop in the
 parent's grid up to the straps comes on top and is the parent's to budget.
-Run rel12 measured 0.75% (5.28 mV) on VDD and
-0.54% (3.79 mV) on VSS, static, at the full-load power below (IR
+Run rel13 measured 0.73% (5.08 mV) on VDD and
+0.53% (3.70 mV) on VSS, static, at the full-load power below (IR
 group of its full sign-off, reports ``ir/VDD.log`` and ``ir/VSS.log``). Both
 are estimates, because the SRAM power rests on their Liberty and the fixed
 figures above.
@@ -150,16 +154,16 @@ block should see their clock at about the block's mean insertion delay.
 Insertion delay is the mean arrival at the register clock pins from the clock
 pin, and skew the spread over every clock pin of that clock, SRAMs included.
 They come from the project's own clock check on the routed netlist of run
-rel12, with the layout's parasitics, each corner's cells and
+rel13, with the layout's parasitics, each corner's cells and
 no OCV derates (``build/rfi_canceller/checks/own/clocks_SS.txt``,
 ``clocks_TT.txt`` and ``clocks_FF.txt``).
 
 ====== =================== ======== ==================== =========
 Corner clk insertion delay clk skew hclk insertion delay hclk skew
 ====== =================== ======== ==================== =========
-SS     328.8 ps            41.4 ps  232.7 ps             4.1 ps
-TT     245.5 ps            28.3 ps  174.2 ps             4.6 ps
-FF     198.3 ps            23.1 ps  140.8 ps             5.8 ps
+SS     324.9 ps            32.4 ps  211.6 ps             4.3 ps
+TT     241.7 ps            21.4 ps  162.0 ps             2.9 ps
+FF     194.5 ps            17.3 ps  133.3 ps             4.1 ps
 ====== =================== ======== ==================== =========
 
 Resets
@@ -316,12 +320,12 @@ Full load is the workload symbol (4,096 tones, 2,048 windowed) at TT, and
 idle is a symbol's time with no input and both clocks running.
 
 =========================================== ========= ============================
-Figure (run rel12)                          Value     Report
+Figure (run rel13)                          Value     Report
 =========================================== ========= ============================
-block at full load, estimate                180.48 mW sign-off record (power_mw)
-standard cells at full load, limit 57.65 mW 56.925 mW own checks (power/power.txt)
-standard cells idle                         2.416 mW  own checks (power/power.txt)
-idle against full load, limit 15%           4.2%      own checks (power/power.txt)
+block at full load, estimate                181.15 mW sign-off record (power_mw)
+standard cells at full load, limit 57.65 mW 57.584 mW own checks (power/power.txt)
+standard cells idle                         2.374 mW  own checks (power/power.txt)
+idle against full load, limit 15%           4.1%      own checks (power/power.txt)
 =========================================== ========= ============================
 
 The block figure is an estimate, because the SRAMs' share rests on their
@@ -337,7 +341,7 @@ Not checked
   and vias to the cells' pins without extracting devices, and no antenna
   check was made.
 - DRC ran on 245 of the die's 1,225 windows, and
-  145,414 markers in rules that the kit's stock blocks
+  141,835 markers in 16 rules that the kit's stock blocks
   break too were not judged.
 - One set of RC rules serves the slow and the fast corner.
 - Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` low
@@ -352,18 +356,18 @@ Not checked
 Figures and their reports
 -------------------------
 
-Each figure above is from run rel12 (commit
-a38e115) and is read from one report, except the pin counts,
+Each figure above is from run rel13 (commit
+37a1708) and is read from one report, except the pin counts,
 which are those of run rel1.
 
 ================================== ==============================================================
 Figures                            Report
 ================================== ==============================================================
-setup and hold slack               runs/signoff_rel12.txt (setup_slack_ns,
+setup and hold slack               runs/signoff_rel13.txt (setup_slack_ns,
                                    hold_slack_ns)
-block power at full load           runs/signoff_rel12.txt (power_mw)
-standard-cell power and idle share runs/own_checks_rel12.txt (power/power.txt)
-clock insertion delay and skew     runs/own_checks_rel12.txt (clocks_SS.txt,
+block power at full load           runs/signoff_rel13.txt (power_mw)
+standard-cell power and idle share runs/own_checks_rel13.txt (power/power.txt)
+clock insertion delay and skew     runs/own_checks_rel13.txt (clocks_SS.txt,
                                    clocks_TT.txt, clocks_FF.txt)
 scan chain lengths                 build/rfi_canceller/checks/own/scan.log, read by
                                    checks/scan_chains.py

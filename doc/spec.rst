@@ -12,7 +12,7 @@ that is not common to all lines is left for the vectoring canceller. Tones
 outside the windows pass through unchanged, at the same latency.
 
 The block is one flat hard macro in ASAP7 with 16 coefficient SRAMs, one
-scale SRAM and about 114,000 placed standard cells (`Size`_). Ports and registers are
+scale SRAM and about 114,500 placed standard cells, spares included (`Size`_). Ports and registers are
 specified in :doc:`interface`. This document fixes the arithmetic, the
 pipeline, the memories, the clocks and resets, and the floorplan.
 
@@ -572,6 +572,9 @@ hold buffers (runs/cell_count.rst). Chains that take each gate's flops
 together would need about 760 by an estimate from the links' skew. Release 1.2
 builds such chains (`Test`_) and adds one clock gate, for the input stage
 (`Clocking`_).
+Release 1.3 adds the 1,691 cells of the spare modules (`Spare cells`_), so
+its routed layout holds 114,505 standard cells (run rel13,
+runs/cell_count.rst).
 
 Floorplan
 ---------
