@@ -564,6 +564,75 @@ scale           7          65        0.057      0.062           0.001      0.000
 
 .. end generated
 
+Results of release 1.3
+----------------------
+
+Release 1.3 (run rel13, commit 37a1708, ``make signoff`` on a clean checkout) adds 89
+spare modules whose inputs are tied low, so they draw leakage only: the spare flops
+count among the registers (17,836 against 17,658) with no dynamic power. The check
+gives 2.374 mW idle against 57.584 mW at full load, 4.1%, and 3.757 mW (6.5%) with a
+commit pending. Against run rel12 the tree behind the unit gates draws 0.46 mW more at
+full load (12.202 against 11.738 mW, with 783 cells against 773); idle it is unchanged.
+The cause of the rise was not traced.
+
+.. begin generated: make power-groups GROUPS_RUN="run rel13, commit 37a1708"
+
+Standard-cell power by group, run rel13, commit 37a1708, TT. Dynamic power in every group but leakage.
+
+==================================== ======= ========== ========== ===============
+Group                                Cells   Load (mW)  Idle (mW)  Idle, % of load
+==================================== ======= ========== ========== ===============
+Clock tree ahead of the unit gates   122     1.016      1.016      1.76
+Gated tree, unit gates included      783     12.202     0.013      0.02
+Registers                            17836   27.949     0.829      1.44
+Combinational logic                  91793   16.143     0.139      0.24
+Leakage, all standard cells          110534  0.281      0.378      0.66
+Standard cells                       110534  57.591     2.376      4.13
+SRAMs, dynamic (Liberty)             17      38.118     0.000
+SRAMs, leakage (Liberty)             17      2.191      2.191
+==================================== ======= ========== ========== ===============
+
+The 25 unit gates are counted in the gated tree: 0.055 mW at full load, 0.013 mW idle.
+The power check gives 57.584 mW at full load and 2.374 mW idle, 4.1% against the limit of 15%. It adds up in single precision, the groups in double.
+
+Clock tree and registers by unit gate, run rel13, commit 37a1708, dynamic power in mW.
+
+=============== ========== ========= ========== =============== ========== ===============
+Unit            Tree cells Registers Tree, load Registers, load Tree, idle Registers, idle
+=============== ========== ========= ========== =============== ========== ===============
+clk trunk       59         0         0.570      0.000           0.570      0.000
+clk ungated     19         251       0.206      0.538           0.206      0.446
+hclk trunk      10         0         0.065      0.000           0.065      0.000
+hclk ungated    34         765       0.175      0.383           0.175      0.383
+bank 0          19         227       0.190      0.324           0.001      0.000
+bank 1          16         227       0.146      0.322           0.001      0.000
+bank 2          19         227       0.218      0.358           0.001      0.000
+bank 3          14         227       0.160      0.360           0.001      0.000
+bank 4          15         227       0.158      0.322           0.001      0.000
+bank 5          15         227       0.144      0.322           0.001      0.000
+bank 6          17         227       0.160      0.279           0.001      0.000
+bank 7          15         227       0.129      0.280           0.001      0.000
+bank 8          12         227       0.113      0.248           0.001      0.000
+bank 9          17         227       0.129      0.245           0.001      0.000
+bank 10         13         227       0.109      0.247           0.001      0.000
+bank 11         13         227       0.133      0.246           0.001      0.000
+bank 12         13         227       0.106      0.247           0.001      0.000
+bank 13         18         227       0.157      0.245           0.001      0.000
+bank 14         15         227       0.120      0.286           0.001      0.000
+bank 15         15         227       0.163      0.283           0.001      0.000
+control         89         1362      1.231      2.434           0.001      0.000
+input           43         434       0.616      0.778           0.001      0.000
+lane 0 datapath 64         1235      0.737      2.220           0.001      0.000
+lane 0 slice    99         3658      2.846      6.239           0.001      0.000
+lane 1 datapath 70         1224      0.757      2.190           0.001      0.000
+lane 1 slice    89         3658      2.559      6.274           0.001      0.000
+output          27         497       0.396      1.142           0.001      0.000
+reference       47         877       0.660      1.075           0.001      0.000
+scale           9          65        0.068      0.061           0.001      0.000
+=============== ========== ========= ========== =============== ========== ===============
+
+.. end generated
+
 Making the tables again
 -----------------------
 

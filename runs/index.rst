@@ -84,6 +84,13 @@ rel12-c s20     2     final      +8.7      not read   +5.9     not read  0      
 rel12-d         2     sign-off   +14.9     0          +5.6     n/a       0 (DRC)    15,658         scan_order.rst
 rel12 sign-off  2     sign-off   +14.9     0          +5.6     n/a       0 (DRC)    15,658         signoff_rel12.txt; README
 rel12 release   2     sign-off   +14.9     0          +5.6     n/a       0 (DRC)    15,658         release_1.2.rst; README
+rel13-a         2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)    15,899         spares.rst (views, rebuilt)
+rel13-b         2     final      not read  not read   +9.7     not read  0          not read       spares.rst (gated hold)
+rel13-c         2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)    15,900         spares.rst (skew FF 22.2)
+rel13-d         2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)    15,904         spares.rst (power 57.647)
+rel13-e         2     final      not read  not read   +9.7     not read  0          not read       spares.rst
+rel13 sign-off  2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)    15,902         signoff_rel13.txt; README
+rel13 release   2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)    15,902         release_1.3.rst; README
 ci-069b57f      2     final      not read  not read   not read not read  0          not read       release_1.2.rst (same DEF)
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
@@ -137,3 +144,13 @@ Run ci-069b57f is ``.ci/run`` on a fresh clone of commit 069b57f. Run rel12 is `
 signoff`` on a clean checkout of commit a38e115; it rebuilt rel12-d's routed
 DEF bit for bit (7e58dab1...), and the full sign-off and the release run end
 in SIGNOFF PASS (release_1.2.rst).
+
+Runs rel13-a to rel13-e are release 1.3's trial layouts in the working tree
+(spares.rst): the spares alone, then the inputs' hold into gated registers,
+the buffers' names for the cell count, the skew trim at both corners and the
+trim without larger cells for the mean. The hold of the final rows is the
+flow's own figure at the fast corner. Run rel13 is ``make signoff`` on a clean
+checkout of commit 37a1708; it rebuilt rel13-e's routed DEF bit for bit
+(15eed5cd...), and the full sign-off and the release run end in SIGNOFF PASS
+(release_1.3.rst). Run ci-37a1708 is ``.ci/run`` on a fresh clone of commit
+37a1708, which passed in 874 seconds with the same routed DEF.

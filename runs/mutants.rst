@@ -384,3 +384,15 @@ and three in control logic were proved equivalent, and one was set aside by
 the command's rule (a RAM's idle pin). Coverage stays at 99.9% of lines and
 99.1% of branches by the design's own bench. The release run's draw is in
 runs/release_1.2.rst.
+
+Release 1.3 draw
+----------------
+
+Release 1.3 leaves the RTL, the bench and the extra benches as they were in
+release 1.2, and run rel13's full sign-off drew the same 56 mutants as run
+rel12, with the same verdicts but for mutant 2, which now fails
+``test=backpressure`` instead of hanging in it (mutant 19 is now caught first
+by another test). By the design's own bench alone it catches 93.3% over all
+modules and 85.0% in control logic (28 of 30 and 17 of 20), above the bars of
+26 and 14, and the survivors with the extra benches are again 102 and 104,
+which change no output. The release run's draw is in runs/release_1.3.rst.

@@ -10,7 +10,7 @@ SRAMs (2048 x 39, SEC-DED), one scale SRAM (256 x 128), a register file of
 flip-flops and LANES complex multiply lanes (LANES = 2, see
 [runs/first_synthesis.rst](runs/first_synthesis.rst)).
 
-![routed layout](runs/routed_rel12.png)
+![routed layout](runs/routed_rel13.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes for the
@@ -18,73 +18,79 @@ parent are in [doc/integration.rst](doc/integration.rst), and the review
 findings with the runs that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 implements the block again from the RTL, with two changes against
-release 1.1. ECO 1, the input stage's clock gate `u_gate_input`, is now part
-of rtl/ and tb/ (commit 5183ad0), so the tree builder places it beside its 434
-registers like the other 24 unit gates. The scan chains are stitched again
-after the clock tree in the tree's order (`flow/scan_reorder.tcl`), gate by
-gate and leaf by leaf, which removes almost all of the hold buffers that the
-location-stitched chains needed on their shift paths
-([runs/scan_order.rst](runs/scan_order.rst)). Function, ports, pin positions,
-outline and macro placement are those of release 1.1; the parent gets a new
-netlist and new Liberty models with the same pins
-([doc/integration.rst](doc/integration.rst)).
+Release 1.3 adds spare cells to the base layers, so that a late functional fix
+can be made as a metal-only change. 89 modules of 19 LVT cells stand on a grid
+that the placement computes from the core, the macros and the rows: 80 in the
+band above the bank row, 5 in the column over the scale SRAM and 4 among the
+AHB and configuration cells ([runs/spares.rst](runs/spares.rst),
+[doc/spec.rst](doc/spec.rst), Spare cells). Their inputs are tied low in
+their module, their outputs are open, and they are FIXED and don't-touch. The
+RTL, function, ports, pin positions, outline, macro placement and the scan and
+clock plans are those of release 1.2; the parent gets a new netlist and new
+Liberty models with the same pins ([doc/integration.rst](doc/integration.rst)).
+Two flow changes came out of the trial layouts: the routed ECO keeps the
+inputs' hold into gated registers above their other hold, because the timing
+model reads gated registers late, and its skew trim reads both corners.
 
-Run rel12 is `make signoff` on a clean checkout of commit a38e115, with
+Run rel13 is `make signoff` on a clean checkout of commit 37a1708, with
 `build/` linked to an empty folder, followed by
 `signoff run signoff/rfi_canceller.toml --release` on the same build
-([runs/release_1.2.rst](runs/release_1.2.rst)). The sign-off ends in SIGNOFF
-PASS with 30 groups passed (record included) and frozen, antenna, levels and faults not applicable, every own check
-passes, and the release run also ends in SIGNOFF PASS. The routed DEF is
-that of the last trial layout, bit for bit. Every figure
-below is from run rel12, commit a38e115.
+([runs/release_1.3.rst](runs/release_1.3.rst)). The sign-off ends in SIGNOFF
+PASS with 30 groups passed (record included) and frozen, antenna, levels and
+faults not applicable, every own check passes and fails on its bad input, and
+the release run also ends in SIGNOFF PASS. The routed DEF is that of the last
+trial layout, bit for bit. Every figure below
+is from run rel13, commit 37a1708.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Shift-path hold buffers | at most 1,000 | 90 (2,130 on functional paths, none on both) | run rel12, commit a38e115, `make cell-count`, [runs/cell_count.rst](runs/cell_count.rst) | met |
-| Chain links that change unit gate | at most 50 | 25 (636 between two leaves of one gate) | run rel12, commit a38e115, `make chain-check` on the tree database | met |
-| Chains | 16, chains 0 to 14 within one flop, shift through all | 15 of 1,126 `clk` flops and one of 765 `hclk` flops; all 16 shift, with the reorder's lengths | run rel12, commit a38e115, own scan check | met |
-| Placed standard cells, taps included | at least 2,000 fewer than release 1.1's 116,906 | 112,616 (4,290 fewer) | run rel12, commit a38e115, `make cell-count` | met |
-| `clk` register skew, SS and FF | at most 20 ps | 17.8 and 16.5 ps (15.5 ps at TT) | run rel12, commit a38e115, own clock check | met |
-| `in_valid` and `in_sym` at their budgets | met and reported | setup +61.4 and +60.0 ps at SS; hold +28.9 and +19.0 ps at FF | run rel12, commit a38e115, routed timing in `make views` | met |
-| Input gate's enable, SS with 5% OCV | met | gate clocked at 166.6 ps, 158.6 ps ahead of its 434 registers; slack +161.9 ps | run rel12, commit a38e115, own clock check | met |
-| Full-load standard-cell power | at most 57.65 mW | 56.93 mW (own check); 56.40 mW (sign-off goal) | run rel12, commit a38e115, own power check; sign-off goals | met |
-| Idle standard-cell power | at most 5.0% of full load; with a commit pending, stated | 4.2% (2.42 mW); 6.5% (3.69 mW) with a commit pending | run rel12, commit a38e115, own power check | met |
-| Setup and hold, both modes, SS, TT, FF | met with the locked limits | setup +14.9 ps, hold +5.6 ps | run rel12, commit a38e115, sign-off slack and corners | met |
-| Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30 and 31, 24,576 | run rel12, commit a38e115, sign-off bench and goals | met |
-| Outline, pins, macros | release 1.0's outline and macros, LEF pins equal to release 1.1's | 488.268 x 245.970 um; 348 pins equal (`make check-pins`); macros pass | run rel12, commit a38e115, own pin check; sign-off macros | met |
-| Register file | area and read slack at SS reported | 5,117.8 um2, +38.6 ps | run rel12, commit a38e115, own check, [runs/register_file.rst](runs/register_file.rst) | reported |
-| Hand-off views | rebuilt and equal; models agree with the routed timing | equal; `in_valid` and `in_sym` within 0.0 ps, every checked port within 0.5 ps, at SS, TT and FF | run rel12, commit a38e115, sign-off rebuilt; `make views` | met |
-| Equivalence, DRC, LVS, IR drop | proved; clean; at most 3% | no difference; clean; 0.75% on VDD | run rel12, commit a38e115, sign-off | met |
-| Mutants by the design's own bench | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, survivors 17, 20, 102, 104 and 109 (30 and 18 with the extra benches, survivors 102 and 104, which change no output) | run rel12, commit a38e115, release run, [runs/mutants.rst](runs/mutants.rst) | met |
-| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 passed | run rel12, commit a38e115, `--release` on run rel12's build | met |
+| Spare modules | the planned grid, about 90 modules of 19 cells, each within 3 um of its grid point, every logic cell within 25 um of a module, four among the AHB and configuration cells | 89 modules (80 band, 5 column, 4 AHB and configuration); worst centre 0.53 um off its grid point (b216); farthest of 108,843 logic cells 21.52 um from a module | run rel13, commit 37a1708, `make check-spares`, [runs/spare_table.rst](runs/spare_table.rst) | met |
+| Spare integrity | count by master equal to the plan, none resized, moved or removed; inputs tied in their module; outputs free; none on a chain or clock net | 1,691 cells by master as planned, all FIXED at their planned place and orientation; every input on its module's tie net; no output on a net; no spare on a clock or scan net | run rel13, commit 37a1708, `make check-spares` | met |
+| Placed standard cells, taps included | release 1.2's 112,616 plus the spares, within 1,000, spares in a row of their own | 114,505 (112,616 + 1,691 + 198); spare row 1,691 | run rel13, commit 37a1708, `make cell-count`, [runs/cell_count.rst](runs/cell_count.rst) | met |
+| Setup and hold, both modes, SS, TT, FF | met with the locked limits | setup +15.2 ps, hold +9.5 ps | run rel13, commit 37a1708, sign-off slack and corners | met |
+| `clk` register skew, SS and FF | at most 20 ps | 17.5 and 17.3 ps (16.2 ps at TT) | run rel13, commit 37a1708, own clock check | met |
+| Full-load standard-cell power | at most 57.65 mW | 57.584 mW (own check); 57.08 mW (sign-off goal) | run rel13, commit 37a1708, own power check; sign-off goals | met |
+| Idle standard-cell power | at most 5.0% of full load (the specification's limit is 15%); with a commit pending, stated | 4.1% (2.374 mW); 6.5% (3.757 mW) with a commit pending | run rel13, commit 37a1708, own power check, [runs/idle_power.rst](runs/idle_power.rst) | met |
+| Scan | 16 chains, chains 0 to 14 within one flop, all shift; at most 1,000 shift-path hold buffers; at most 50 gate changes | 15 of 1,126 `clk` flops and one of 765 `hclk` flops, all 16 shift; 115 shift-path hold buffers; 25 gate changes | run rel13, commit 37a1708, own scan check, `make chain-check`, `make cell-count` | met |
+| `in_valid` and `in_sym` at their budgets | met and reported | setup +54.9 and +62.3 ps at SS; hold +28.9 and +25.5 ps at FF | run rel13, commit 37a1708, routed timing in `make views` | met |
+| Latency, symbol | 30 and 31 cycles, 24,576 cycles (the specification's bounds: 32 cycles, 29,375 cycles) | 30 and 31, 24,576 | run rel13, commit 37a1708, sign-off bench and goals | met |
+| SLVT share | at most 25% of the routed cells | 16.3% (17,967 of 110,340 routed logic cells; 11.1% placed) | run rel13, commit 37a1708, `make check-slvt` | met |
+| Static IR drop | at most 3% on each rail | 0.73% on VDD, 0.53% on VSS | run rel13, commit 37a1708, sign-off ir | met |
+| Utilization | outline sized at 62% at RTL freeze | 60.7% placed, 61.1% routed (cells, taps and macros over the core) | run rel13, commit 37a1708, `make floorplan-check`, flow report | reported |
+| Outline, pins, macros | release 1.2's, LEF pins equal | 488.268 x 245.970 um; 348 pins equal to release 1.2's (`make check-pins`); macros pass | run rel13, commit 37a1708, own pin check; sign-off macros | met |
+| Register file | area and read slack at SS reported | 5,118.6 um2, +49.5 ps | run rel13, commit 37a1708, own check, [runs/register_file.rst](runs/register_file.rst) | reported |
+| Hand-off views | rebuilt and held by `[[rebuilt]]`; models agree with the routed timing | equal; `in_valid` and `in_sym` within 0.0 ps, every checked port within 0.5 ps, at SS, TT and FF | run rel13, commit 37a1708, sign-off rebuilt; `make views` | met |
+| Equivalence, DRC, LVS | proved; clean | no difference (`make equiv` and sign-off equiv; sign-off rtl with 70 of 54,171 points on random runs, as at release 1.2); DRC clean; LVS passes | run rel13, commit 37a1708, `make equiv`; sign-off | met |
+| Mutants by the design's own bench | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, survivors 17, 20, 102, 104 and 109 (30 and 18 with the extra benches, survivors 102 and 104, which change no output) | run rel13, commit 37a1708, release run, [runs/mutants.rst](runs/mutants.rst) | met |
+| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 passed | run rel13, commit 37a1708, `--release` on run rel13's build | met |
 
-Closed: every row, met, or reported where only a figure is asked for (the
-register file). Open: nothing, so there is no `signoff/pending` or
-`tb/pending`. What failed on the way to this layout (missing port buffers, a
-timing model 2.2 ps off at `in_sym`, a register skew of 21.3 ps) and what
-went unchecked are in [runs/scan_order.rst](runs/scan_order.rst) and
-[runs/release_1.2.rst](runs/release_1.2.rst).
+Closed: every row, met, or reported where only a figure is asked for
+(utilization and the register file). Open: nothing, so there is no
+`signoff/pending` or `tb/pending`. The full-load power meets its limit by
+0.066 mW only. What failed on the way (a timing model 4.1 ps off at `in_valid`,
+a register skew of 22.2 ps at FF) and what went unchecked are in
+[runs/spares.rst](runs/spares.rst) and [runs/release_1.3.rst](runs/release_1.3.rst).
 
-## Releases 1.0 and 1.1
+## Releases 1.0 to 1.2
 
-Release 1.0 is commit eac73a7 (tag v1.0), the block with 24 unit gates and
-location-stitched scan chains. Run rel1, `make signoff` on a clean checkout of
-that commit, ended in SIGNOFF PASS with every own check passing, and its
-`--release` run passed ([runs/release_1.0.rst](runs/release_1.0.rst)).
-Release 1.1 is commit 6084ce2 (tag v1.1): release 1.0 with ECO 1 as a patch
-and a scripted stage on release 1.0's routed database. Run rel11 at that
-commit signed off both (SIGNOFF PASS, 30 and 31 groups), with idle power at
-4.5% of full load ([runs/release_1.1.rst](runs/release_1.1.rst),
-[runs/eco1.rst](runs/eco1.rst)).
+Release 1.0 is commit eac73a7, the block with 24 unit gates and
+location-stitched scan chains; run rel1 signed it off
+([runs/release_1.0.rst](runs/release_1.0.rst)). Release 1.1 is commit 6084ce2
+(release 1.0 with ECO 1 as a patch and a scripted stage); run rel11
+signed off both ([runs/release_1.1.rst](runs/release_1.1.rst),
+[runs/eco1.rst](runs/eco1.rst)). Release 1.2 is commit a38e115,
+ECO 1 folded into the RTL and the chains stitched in clock-tree order; run
+rel12 ended in SIGNOFF PASS with every own check passing, and its release run
+passed ([runs/release_1.2.rst](runs/release_1.2.rst),
+[runs/scan_order.rst](runs/scan_order.rst)).
 
-Both are rebuilt at their own commits: clone the repository, check out the
+Each is rebuilt at its own commit: clone the repository, check out the
 commit, link `build/` to an empty folder and run `make signoff`. The lock now
-holds the 25-gate bench, so a sign-off at either commit differs from it in
-the lock group on the bench's one line of the idle gate count (24 there).
-Runs rel1 and rel11 stand as those releases' evidence.
+holds the 25-gate bench, so a sign-off of release 1.0 or 1.1 differs from it
+in the lock group on the bench's one line of the idle gate count (24 there).
+Runs rel1, rel11 and rel12 stand as those releases' evidence.
 
 ## Hand-off
 
@@ -99,10 +105,13 @@ the clocks, the resets, the port budgets, scan and what was not checked.
 
 ## What comes next
 
-The input stage's port samples and admitted tone (208 registers) still run on
-the free clock (doc/spec.rst, Clocking). The order of the 26 gate groups in
-the scan chains is a nearest-neighbour tour, and the chains are not matched to
-the nearest scan port pair. No parent has used the views yet, and the SRAMs
+The spare cells wait for their first metal-only change (ECO 2), which the
+sign-off's `[frozen]` check will judge with the base layers kept; no spare has
+yet been routed to a load. The input stage's port samples and admitted tone
+(208 registers) still run on the free clock (doc/spec.rst, Clocking). The
+order of the 26 gate groups in the scan chains is a nearest-neighbour tour,
+and the chains are not matched to the nearest scan port pair, so the scan-in
+links keep their hold buffers. No parent has used the views yet, and the SRAMs
 are the kit's example macros with typical-only models.
 
 ## Using it
@@ -120,13 +129,15 @@ routed netlist. Other targets: `make synth`, `make place`, `make cts`,
 `make early`, `make floorplan-check`, `make chain-check`, `make views` (the
 hand-off views of the routed layout), `make check-own` (the project's own
 checks of the targets that sign-off does not measure), `make check-cases-own`
-(each own check on its bad input), `make cell-count`, `make regfile-record`
-and `make power-groups` (the generated parts of runs/cell_count.rst,
-runs/register_file.rst and runs/idle_power.rst), `make pictures`, and
-`make signoff` (the flow, the views, the full sign-off and the own checks,
-from a clean checkout).
-A fresh clone of commit 069b57f passed `.ci/run` with an empty HOME in 797
-seconds, and its routed DEF was run rel12's, bit for bit.
+(each own check on its bad input), `make check-spares` and
+`make check-spares-cases` (the spare check and its bad inputs),
+`make check-slvt`, `make cell-count`, `make regfile-record`, `make power-groups`
+and `make spare-table` (the generated parts of runs/cell_count.rst,
+runs/register_file.rst, runs/idle_power.rst and runs/spare_table.rst),
+`make pictures`, `make spare-picture`, and `make signoff` (the flow, the views,
+the full sign-off, the own checks and their bad cases, from a clean checkout).
+A fresh clone of commit 37a1708 passed `.ci/run` with an empty HOME in 874
+seconds, and its routed DEF was run rel13's, bit for bit.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
