@@ -44,7 +44,8 @@ generated from it and the routed DEF by ``make spare-table``.
 
 The picture (``make spare-picture``, run rel13) shows the modules in red over
 the dimmed routed layout. Module a0 stands next to b300 at the north-west
-corner, where 1,457 of the 3,100 AHB and configuration cells stand nearest to it.
+corner, where 1,457 of the 3,100 AHB and configuration cells stand nearest to
+it.
 
 Findings on the trial layouts
 -----------------------------
