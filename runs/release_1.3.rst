@@ -47,6 +47,15 @@ full sign-off (runs/mutants.rst, Release 1.3 draw). The survivors are 17 and
 commit-traffic bench) and 102 and 104, which no port can see. Nothing else
 differs from the normal run.
 
+After the release run, ``signoff run ... --only size,routing,power,slack
+--record`` and ``--only placement,goals --record`` on the same build renewed
+the block's figures in runs/signoff.csv that release 1.3 moves (synthesized
+cells, wire length, power, period, setup and hold slack, die, core and cell
+area). The second run's goals group failed, as it must without the bench's
+and the power's figures in the same run, and ``cell_power_mw`` there stays
+release 1.2's (56.40 mW, within 2% of run rel13's 57.08 mW). These were
+record runs, not sign-offs.
+
 The generated records were made on run rel13's build after it:
 ``make cell-count RUN=rel13``, ``make regfile-record RUN=rel13``,
 ``make power-groups``, ``make spare-table RUN=rel13`` and
