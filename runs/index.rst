@@ -154,3 +154,7 @@ checkout of commit 37a1708; it rebuilt rel13-e's routed DEF bit for bit
 (15eed5cd...), and the full sign-off and the release run end in SIGNOFF PASS
 (release_1.3.rst). Run ci-37a1708 is ``.ci/run`` on a fresh clone of commit
 37a1708, which passed in 874 seconds with the same routed DEF.
+Run ci-d0a23fb is ``.ci/run`` on a fresh clone of commit d0a23fb (release 1.3
+with its records), which passed in 850 seconds with the same routed DEF. The
+record runs after the release run (``--record``, runs/release_1.3.rst) renewed
+runs/signoff.csv and were not sign-offs.
