@@ -8,6 +8,8 @@ import statistics
 import sys
 from collections import Counter, defaultdict
 
+from spares import SpareError, read_eco
+
 
 class CountError(Exception):
     pass
@@ -409,6 +411,7 @@ def main():
     parser.add_argument('--run', required=True)
     parser.add_argument('--tables', required=True)
     parser.add_argument('--record')
+    parser.add_argument('--eco', help='ECO file, whose spares taken get a row of their own')
     args = parser.parse_args()
 
     netlist = read_netlist(args.netlist)
@@ -437,6 +440,14 @@ def main():
     origin, created, removed, stage_rows = track_stages(netlist, stages)
     log_rows = check_logs(args.log, created)
 
+    # Spares that the ECO uses
+    used = read_eco(args.eco) if args.eco else {}
+    for name, (master, _) in sorted(used.items()):
+        if origin.get(name, ('', ''))[1] != 'spares' or name not in final_cells:
+            raise CountError(f'{name}, which the ECO takes, is no spare cell of {final_name}')
+        if final_cells[name][0] != master:
+            raise CountError(f'the ECO takes {name} as {master}, {final_name} holds {final_cells[name][0]}')
+
     # Additions, each kind by the stage group that created it
     additions = defaultdict(Counter)
     for (stage, kind), count in created.items():
@@ -445,6 +456,10 @@ def main():
             label += ' ' + stage_group(stage)
         additions[label]['created'] += count
         additions[label]['removed'] += removed[(stage, kind)]
+    if used:
+        spare_label = dict((k, text) for k, _, _, text in KINDS)['spares']
+        additions[spare_label]['created'] -= len(used)
+        additions[f'{spare_label} in use']['created'] += len(used)
     routed_synthesized = sum(units[unit]['routed'] for unit in order)
     total = routed_synthesized + sum(row['created'] - row['removed'] for row in additions.values())
     if total != len(final_cells):
@@ -507,7 +522,7 @@ def main():
             if label.startswith(text):
                 groups = [group for _, group in STAGE_GROUPS]
                 suffix = label[len(text):].strip()
-                return (index, groups.index(suffix) if suffix in groups else -1)
+                return (index, groups.index(suffix) if suffix in groups else len(groups) if suffix else -1)
         return (len(order_kinds), 0)
     for label in sorted(additions, key=addition_key):
         row = additions[label]
@@ -516,6 +531,9 @@ def main():
                      share(kept, len(final_cells))))
     rows.append(('Total', '', '', number(total), '100.0%'))
     out.append(table(['Cells', 'Created', 'Removed', 'Routed', 'Share'], rows))
+    if used:
+        out.append(f'\nThe metal-only ECO takes {len(used)} of the spare cells, which are counted in a row '
+                   'of their own (spare cells in use).')
 
     out.append('\nThe synthesized cells that stay include '
                f'{number(resized["scan flops"])} flops swapped for scan flops, '
@@ -596,6 +614,9 @@ def main():
     print(f'FIGURE synthesized_cells {synthesized}')
     print(f'FIGURE routed_cells {len(final_cells)}')
     print(f'FIGURE shift_hold_buffers {shift} ({share(shift, len(final_cells))})')
+    if used:
+        print(f'FIGURE used_spares {len(used)}')
+        print(f'FIGURE unused_spares {additions[spare_label]["created"] - additions[spare_label]["removed"]}')
     print(f'PASS cell count: {len(KINDS)} kinds and {len(order)} units add up to the '
           f'{number(len(final_cells))} routed cells of run {args.run}')
 
@@ -603,6 +624,6 @@ def main():
 if __name__ == '__main__':
     try:
         main()
-    except (CountError, OSError, ValueError, KeyError) as error:
+    except (CountError, SpareError, OSError, ValueError, KeyError) as error:
         print(f'FAIL cell count: {error}')
         sys.exit(1)

@@ -22,7 +22,11 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FINAL_NETLIST) SDC=$(FUNC_SD
 
 .PHONY: check-own check-reset-rtl check-reset-netlist check-scan check-power check-regfile check-clocks check-pins check-slvt check-cases-own
 
-check-own: check-reset-rtl check-reset-netlist check-scan check-clocks check-power check-regfile check-pins check-slvt check-spares
+# The spare check and its cases, which ECO 2 replaces with those that read its ECO file
+SPARE_CHECK ?= check-spares
+SPARE_CASES ?= check-spares-cases
+
+check-own: check-reset-rtl check-reset-netlist check-scan check-clocks check-power check-regfile check-pins check-slvt $(SPARE_CHECK)
 
 # Cell models, four-state and two-state
 $(CHECKS_OUT)/cells.v: checks/cell_models.py
@@ -162,7 +166,7 @@ check-slvt: $(ROUTED_ODB)
 	LAYOUT_DB=$(ROUTED_ODB) $(call run-layout-check,flow/checks/slvt_share.tcl) 2>&1 | tee $(CHECKS_OUT)/slvt.txt
 
 # The built abstract's outline and pins against release 1.2's LEF, which release 1.3 must keep
-PINS_REFERENCE = a38e115:views/rfi_canceller.lef
+PINS_REFERENCE ?= a38e115:views/rfi_canceller.lef
 
 check-pins: $(VIEWS)/$(DESIGN).lef
 	mkdir -p $(CHECKS_OUT)
@@ -176,7 +180,7 @@ expect-failure = if $(1) > $(CHECKS_OUT)/cases/$(2).log 2>&1; then \
 	  tail -5 $(CHECKS_OUT)/cases/$(2).log; echo "$(2): failed on its bad input without '$(3)'"; exit 1; \
 	else echo "$(2): failed on its bad input, as expected"; fi
 
-check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF) check-pins check-spares-cases
+check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF) check-pins $(SPARE_CASES)
 	mkdir -p $(CHECKS_OUT)/cases
 	$(call expect-failure,LAYOUT_DB=$(ROUTED_ODB) SLVT_SHARE_LIMIT=1 $(call run-layout-check,flow/checks/slvt_share.tcl),slvt,SLVT share over 1.0%)
 	$(call expect-failure,$(CHECK_SIM) $(CHECKS_OUT)/cells.v tests/cases/reset_unknown_ready.v checks/reset_x_tb.sv --top reset_x_tb,reset,FAIL reset)
@@ -213,7 +217,7 @@ CELL_METRICS ?= $(ORFS_LOGS)/6_report.json
 cell-count-args = --netlist $(SYNTH_NETLIST) \
 	$(foreach stage,$(1),--stage $(stage)=$(CELL_COUNT_OUT)/$(stage).cells) \
 	--nets $(CELL_COUNT_OUT)/6_final.nets --arrivals $(CELL_COUNT_OUT)/clock_arrivals_FF.txt \
-	$(addprefix --log ,$(wildcard $(ORFS_LOGS)/*.log)) --run $(RUN)
+	$(addprefix --log ,$(wildcard $(ORFS_LOGS)/*.log)) --run $(RUN) $(if $(CELL_ECO),--eco $(CELL_ECO))
 
 .PHONY: cell-count cell-count-cases
 cell-count: $(FINAL_NETLIST) $(FINAL_SPEF)

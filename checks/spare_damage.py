@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A copy of a routed DEF with one spare module removed or one spare input moved to a logic net."""
+"""A copy of a routed DEF with one spare module removed or one spare input moved to another net."""
 
 import argparse
 import re
@@ -35,7 +35,10 @@ def main():
     damage = parser.add_mutually_exclusive_group(required=True)
     damage.add_argument('--remove-module', metavar='MODULE')
     damage.add_argument('--move-input', metavar='INSTANCE/PIN')
-    parser.add_argument('--to-net', help='net that the moved input joins, by default the first logic net')
+    destination = parser.add_mutually_exclusive_group()
+    destination.add_argument('--to-net', help='net that the moved input joins, by default the first logic net')
+    destination.add_argument('--to-tie', action='store_true', help='the moved input joins its module\'s tie net')
+    destination.add_argument('--to-net-of', metavar='INSTANCE/PIN', help='the moved input joins the net of this pin')
     parser.add_argument('layout', help='routed DEF')
     parser.add_argument('output', help='damaged copy')
     args = parser.parse_args()
@@ -51,7 +54,19 @@ def main():
         source = next((name for name, (connections, _) in nets.items() if (instance, pin) in connections), None)
         if source is None:
             raise SpareError(f'{args.move_input} is on no net')
-        target = args.to_net or logic_net(components, nets)
+        if args.to_tie:
+            if not SPARE_NAME.match(instance):
+                raise SpareError(f'{instance} is no spare and has no tie net')
+            target = f'{PREFIX}{SPARE_NAME.match(instance).group(1)}_lo'
+        elif args.to_net_of:
+            other = tuple(args.to_net_of.partition('/')[::2])
+            target = next((name for name, (connections, _) in nets.items() if other in connections), None)
+            if target is None:
+                raise SpareError(f'{args.to_net_of} is on no net')
+        else:
+            target = args.to_net or logic_net(components, nets)
+        if target == source:
+            raise SpareError(f'{args.move_input} is on net {target} already')
         if target not in nets:
             raise SpareError(f'the layout has no net {target}')
         moved = re.compile(r'\(\s*' + re.escape(instance) + r'\s+' + re.escape(pin) + r'\s*\)\s*')

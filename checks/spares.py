@@ -30,6 +30,7 @@ NEAR_CELLS = re.compile(r'u_(ahb|config)\.')
 
 NOT_LOGIC = re.compile(r'(fakeram|TAPCELL|FILLER|DECAP)')
 REGISTER = re.compile(r'(DFF|SDF|DHL|DLL|ICG)')
+FLOP = re.compile(r'DFF')
 BUFFER = re.compile(r'(BUF|INV|HB\d|CKINV|CKBUF)')
 SCAN_PORT = re.compile(r'(scan_in|scan_out|scan_en)')
 
@@ -106,6 +107,48 @@ def read_plan(path):
     if not modules:
         raise SpareError(f'{path} holds no module')
     return modules, cells
+
+
+def def_name(name):
+    """A net of the ECO file, in Verilog, as the DEF names it."""
+    return name.lstrip('\\').replace('[', '\\[').replace(']', '\\]')
+
+
+def read_eco(path):
+    """Spares that the ECO takes: instance to master and the net of each pin listed."""
+    taken = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith('#'):
+                continue
+            left, bar, right = line.partition(' | ')
+            head = left.split()
+            try:
+                if not bar or len(head) < 3 or head[0] not in ('take', 'move'):
+                    raise ValueError('neither a take nor a move')
+                if head[0] == 'move':
+                    if len(head) != 5:
+                        raise ValueError('a move names an instance, a pin and two nets')
+                    if head[1].startswith(PREFIX):
+                        raise ValueError(f'spare {head[1]} is moved, not taken')
+                    continue
+                if head[1] in taken:
+                    raise ValueError(f'{head[1]} taken twice')
+                pins = {}
+                for pair in right.split():
+                    pin, equals, net = pair.partition('=')
+                    if not equals or not pin or not net or pin in pins:
+                        raise ValueError(f'connection {pair}')
+                    pins[pin] = def_name(net)
+                if not pins:
+                    raise ValueError('a take without connections')
+                taken[head[1]] = (head[2], pins)
+            except ValueError as error:
+                raise SpareError(f'{path} line {number} cannot be read ({error}): {line.strip()}')
+    if not taken:
+        raise SpareError(f'{path} takes no spare')
+    return taken
 
 
 def read_def(path):
@@ -271,29 +314,39 @@ def check_count(layout, modules, plan_cells, spares):
                   f'cells, by master as in the plan')
 
 
-def check_held(layout, plan_cells, spares):
+def check_held(layout, plan_cells, spares, troubles):
     faults = []
+
+    def fault(name, text):
+        faults.append(text)
+        troubles[name].append(text)
+
     for name, cell in plan_cells.items():
         if name not in spares:
-            faults.append(f'{name} was removed')
+            fault(name, f'{name} was removed')
             continue
         master, status, x, y, orientation = layout.components[name]
         if master != cell['master']:
-            faults.append(f'{name} was resized from {cell["master"]} to {master}')
+            fault(name, f'{name} was resized from {cell["master"]} to {master}')
         px, py = (round(value * layout.units) for value in cell['place'])
         if x is None or (x, y) != (px, py):
             place = 'nowhere' if x is None else f'({x / layout.units:.3f} {y / layout.units:.3f})'
-            faults.append(f'{name} was moved from ({px / layout.units:.3f} {py / layout.units:.3f}) to {place}')
+            fault(name, f'{name} was moved from ({px / layout.units:.3f} {py / layout.units:.3f}) to {place}')
         elif orientation != cell['orientation']:
-            faults.append(f'{name} is {orientation}, the plan gives {cell["orientation"]}')
+            fault(name, f'{name} is {orientation}, the plan gives {cell["orientation"]}')
         if status != 'FIXED':
-            faults.append(f'{name} is {status}, not FIXED')
+            fault(name, f'{name} is {status}, not FIXED')
     return report('spares held', faults,
                   'every spare FIXED with the master, place and orientation of the plan')
 
 
-def check_ties(layout, modules, spares):
+def check_ties(layout, modules, spares, taken, troubles):
     faults = []
+
+    def fault(name, text):
+        faults.append(text)
+        troubles[name].append(text)
+
     tie_nets = 0
     for module in modules:
         cells = [name for name in module_cells(module) if name in spares]
@@ -302,48 +355,70 @@ def check_ties(layout, modules, spares):
         tie = f'{PREFIX}{module}_lo'
         tielo = f'{PREFIX}{module}_tielo0'
         if tie not in layout.nets:
-            faults.append(f'tie net {tie} of module {module} is not in the layout')
+            fault(tielo, f'tie net {tie} of module {module} is not in the layout')
         else:
             tie_nets += 1
         members = {(name, 'L') for name in cells if name == tielo}
         for name in cells:
             master = layout.components[name][0]
+            listed = taken[name][1] if name in taken else {}
             for pin, direction in layout.pins(master).items():
                 net = layout.pin_net.get((name, pin))
-                if direction == 'INPUT':
+                if pin in listed:
+                    if net != listed[pin]:
+                        fault(name, f'{name}/{pin} is on {f"net {net}" if net else "no net"} and not on '
+                                    f'net {listed[pin]} that the ECO lists')
+                elif direction == 'INPUT':
                     members.add((name, pin))
                     if net is None:
-                        faults.append(f'{name}/{pin} is unconnected and not on its tie net {tie}')
+                        fault(name, f'{name}/{pin} is unconnected and not on its tie net {tie}')
                     elif net != tie:
-                        faults.append(f'{name}/{pin} is on net {net} and not on its tie net {tie}')
+                        fault(name, f'{name}/{pin} is on net {net} and not on its tie net {tie}')
                 elif name == tielo and pin == 'L':
                     if net != tie:
-                        faults.append(f'{name}/L drives {net or "no net"} and not the tie net {tie}')
+                        fault(name, f'{name}/L drives {net or "no net"} and not the tie net {tie}')
                 elif net is not None:
-                    faults.append(f'output {name}/{pin} is on net {net}')
+                    fault(name, f'output {name}/{pin} is on net {net}')
         if tielo not in cells:
-            faults.append(f'tie net {tie} has no TIELOx1 driver')
+            fault(tielo, f'tie net {tie} has no TIELOx1 driver')
         if tie in layout.nets:
             for instance, pin in layout.nets[tie][0]:
                 if (instance, pin) in members:
                     continue
                 if instance == 'PIN':
-                    faults.append(f'tie net {tie} reaches port {pin}')
+                    fault(tielo, f'tie net {tie} reaches port {pin}')
                 else:
-                    faults.append(f'tie net {tie} also holds {instance}/{pin}')
+                    fault(instance if instance in spares else tielo,
+                          f'tie net {tie} also holds {instance}/{pin}')
+    if taken:
+        return report('spare ties', faults,
+                      f'every pin that the ECO lists on its net, every other spare input on its module\'s '
+                      f'tie net, each of the {tie_nets} tie nets driven by its TIELOx1 alone and holding '
+                      f'nothing else, no other spare output connected')
     return report('spare ties', faults,
                   f'every spare input on its module\'s tie net, each of the {tie_nets} tie nets driven '
                   f'by its TIELOx1 alone and holding nothing else, no spare output connected')
 
 
-def check_isolation(layout, spares):
+def check_isolation(layout, spares, taken, troubles):
     faults = []
     spare_nets = defaultdict(list)
+    clocked = []
     for name in spares:
-        for pin in layout.pins(layout.components[name][0]):
+        master = layout.components[name][0]
+        for pin in layout.pins(master):
             net = layout.pin_net.get((name, pin))
-            if net is not None:
-                spare_nets[net].append(f'{name}/{pin}')
+            if net is None:
+                continue
+            if pin == 'CLK' and FLOP.match(master) and name in taken and taken[name][1].get(pin) == net:
+                clocked.append(name)
+                continue
+            spare_nets[net].append(f'{name}/{pin}')
+
+    def fault(pins, text):
+        faults.append(text)
+        for pin in pins:
+            troubles[pin.partition('/')[0]].append(text)
 
     def is_clock_pin(instance, pin):
         return (pin == 'CLK' and instance not in spares and instance in layout.components
@@ -353,13 +428,13 @@ def check_isolation(layout, spares):
         connections, use = layout.nets[net]
         where = f'{", ".join(pins[:3])}{" and more" if len(pins) > 3 else ""}'
         if use == 'CLOCK':
-            faults.append(f'{where} on clock net {net}')
+            fault(pins, f'{where} on clock net {net}')
         for instance, pin in connections:
             if instance == 'PIN' and SCAN_PORT.match(pin):
-                faults.append(f'{where} on net {net} of scan port {pin}')
+                fault(pins, f'{where} on net {net} of scan port {pin}')
             elif pin in ('SI', 'SE') and instance in layout.components \
                     and layout.components[instance][0].startswith('SDF'):
-                faults.append(f'{where} on net {net} of scan pin {instance}/{pin}')
+                fault(pins, f'{where} on net {net} of scan pin {instance}/{pin}')
 
         # Downstream through buffers and inverters to a register's or clock gate's CLK
         reached = None
@@ -388,9 +463,36 @@ def check_isolation(layout, spares):
                     break
             front = following
         if reached:
-            faults.append(f'{where} on net {net}, which reaches clock pin {reached}')
+            fault(pins, f'{where} on net {net}, which reaches clock pin {reached}')
+    if taken:
+        return report('spare isolation', faults,
+                      f'the {len(spare_nets)} nets of the spares carry no clock and touch no scan chain, '
+                      f'apart from the clock pins of the {len(clocked)} spare flops that the ECO takes')
     return report('spare isolation', faults,
                   f'the {len(spare_nets)} nets of the spares carry no clock and touch no scan chain')
+
+
+def check_eco(layout, plan_cells, spares, taken, troubles):
+    faults = []
+    for name, (master, pins) in sorted(taken.items()):
+        if name not in plan_cells:
+            faults.append(f'{name}, which the ECO takes, is no spare of the plan')
+            continue
+        if master != plan_cells[name]['master']:
+            faults.append(f'the ECO takes {name} as {master}, the plan places {plan_cells[name]["master"]}')
+        if name in spares:
+            unknown = sorted(set(pins) - set(layout.pins(layout.components[name][0])))
+            if unknown:
+                faults.append(f'the ECO lists pins {", ".join(unknown)} that {name} does not have')
+    for name in sorted(plan_cells):
+        if troubles.get(name):
+            if name in taken:
+                faults.append(f'{name} is not connected as the ECO lists ({troubles[name][0]})')
+            else:
+                faults.append(f'{name} differs from release 1.3 ({troubles[name][0]})')
+    as_listed = sum(1 for name in taken if name in plan_cells and not troubles.get(name))
+    unchanged = sum(1 for name in plan_cells if name not in taken and not troubles.get(name))
+    return report('ECO spares', faults, f'{as_listed} taken as listed, {unchanged} as in release 1.3')
 
 
 def module_centres(layout, modules, spares):
@@ -543,11 +645,13 @@ def main():
     parser.add_argument('--lef', action='append', required=True, help='cell library LEF, once for each')
     parser.add_argument('--table', help='reStructuredText table of the modules to write')
     parser.add_argument('--run', help='run named in the table')
+    parser.add_argument('--eco', help='ECO file whose spares are taken, every other spare as planned')
     args = parser.parse_args()
     if args.table and not args.run:
         raise SpareError('--table needs --run')
 
     modules, plan_cells = read_plan(args.plan)
+    taken = read_eco(args.eco) if args.eco else {}
     masters = read_lef(args.lef)
     units, components, nets = read_def(args.layout)
     layout = Layout(units, components, nets, masters)
@@ -558,10 +662,13 @@ def main():
              if name not in spares and not NOT_LOGIC.match(master)]
 
     results = {}
+    troubles = defaultdict(list)
     results['count'] = check_count(layout, modules, plan_cells, spares)
-    results['held'] = check_held(layout, plan_cells, spares)
-    results['ties'] = check_ties(layout, modules, spares)
-    results['isolation'] = check_isolation(layout, spares)
+    results['held'] = check_held(layout, plan_cells, spares, troubles)
+    results['ties'] = check_ties(layout, modules, spares, taken, troubles)
+    results['isolation'] = check_isolation(layout, spares, taken, troubles)
+    if taken:
+        results['ECO'] = check_eco(layout, plan_cells, spares, taken, troubles)
     centres, counts = module_centres(layout, modules, spares)
     results['centres'], offsets = check_centres(modules, centres)
     results['reach'] = check_reach(layout, centres, logic)
@@ -576,8 +683,12 @@ def main():
         return 1
     if args.table:
         write_table(args.table, args.run, modules, centres, counts, offsets)
-    print(f'PASS spares: {len(spares)} spares in {len(modules)} modules as planned, tied, held and '
-          f'within reach of every logic cell')
+    if taken:
+        print(f'PASS spares: {len(spares)} spares in {len(modules)} modules as planned, {len(taken)} taken as '
+              f'the ECO lists and the rest tied, held and within reach of every logic cell')
+    else:
+        print(f'PASS spares: {len(spares)} spares in {len(modules)} modules as planned, tied, held and '
+              f'within reach of every logic cell')
     return 0
 
 

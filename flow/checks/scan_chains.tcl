@@ -57,6 +57,16 @@ proc input_net {inst} {
   return ""
 }
 
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
 # Clock port and unit gate behind a clock net
 # The walk passes buffers and inverters and stops at the first clock gate, the unit gate. It
 # goes on from the gate's clock input to find the port. Any other driver leaves both empty.
@@ -115,22 +125,24 @@ proc chain_source {net} {
 # Scan flops
 set plain {}
 set flops {}
-set spares 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     lappend flops $inst
   } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master] && [string match $spare [$inst getName]]} {
-    incr spares
+    lappend spare_flops $inst
   } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master] && ![string match $exclude [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }
 verdict scan_swap [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
-  [expr {[llength $plain] ? "[llength $plain] plain flops outside the reset synchronizer and the spares, such as [lindex $plain 0]" : "[llength $flops] scan flops; $spares spare flops left to the spare check"}]
+  [expr {[llength $plain] ? "[llength $plain] plain flops outside the reset synchronizer and the spares, such as [lindex $plain 0]" : "[llength $flops] scan flops; [llength $spare_flops] spare flops left to the spare check"}]
 
-# Damage for the check's own test
-# SCAN_DAMAGE=mix swaps the scan inputs of the last flops of chains 0 and 15, in memory only.
+# Damage for the check's own test, in memory only
+# SCAN_DAMAGE=mix swaps the scan inputs of the last flops of chains 0 and 15. SCAN_DAMAGE=spare
+# moves the scan input of the last flop of chain 15 to the output of a spare flop, one in use
+# if there is one.
 set damage [expr {[info exists ::env(SCAN_DAMAGE)] ? $::env(SCAN_DAMAGE) : ""}]
 switch -- $damage {
   "" {}
@@ -146,6 +158,25 @@ switch -- $damage {
     $first_in connect $second_net
     $second_in connect $first_net
     puts "damage: scan inputs of [$first getName] and [$second getName] swapped"
+  }
+  spare {
+    set taken ""
+    foreach inst $spare_flops {
+      if {[llength [output_nets $inst]]} {
+        set taken $inst
+        break
+      }
+    }
+    if {$taken eq ""} {
+      set taken [lindex $spare_flops 0]
+      $taken setDoNotTouch 0
+      [$taken findITerm QN] connect [odb::dbNet_create $block damage_spare_qn]
+    }
+    set last [lindex [chain_source [[$block findBTerm "scan_out\[15\]"] getNet]] 1]
+    set last_in [$last findITerm SI]
+    $last_in disconnect
+    $last_in connect [[$taken findITerm QN] getNet]
+    puts "damage: scan input of [$last getName] moved to the output of [$taken getName]"
   }
   default {
     error "unknown SCAN_DAMAGE '$damage'"
@@ -280,6 +311,51 @@ if {$spread > 1} {
 }
 verdict scan_chains [expr {[llength $faults] == 0}] \
   [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "16 chains, clk chains of [lindex $lengths 0] flops, hclk chain of [expr {$chained - [tcl::mathop::+ {*}$lengths]}]"}]
+
+# Spare flops in use, taken by an ECO
+# They must stay off the chains, so nothing behind their outputs, through buffers and
+# inverters, may be a scan input or a scan_out port.
+set in_use {}
+set spare_faults {}
+foreach inst $spare_flops {
+  set pending [output_nets $inst]
+  if {![llength $pending]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set port [expr {$clock eq "NULL" ? "" : [lindex [clock_root $clock] 0]}]
+  lappend in_use "[$inst getName] ([expr {$port eq "" ? "no clock port" : $port}])"
+  set visited [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend spare_faults "[$inst getName] reaches [$bterm getName]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin in {SI SE}} {
+        lappend spare_faults "[$inst getName] reaches [$load getName]/$pin"
+      } elseif {[is_buffer $master]} {
+        lappend pending {*}[output_nets $load]
+      }
+    }
+  }
+}
+verdict spare_flops [expr {[llength $spare_faults] == 0}] [expr {[llength $spare_faults] ?
+  "[llength $spare_faults] faults: [join [lrange $spare_faults 0 4] {; }]" : [llength $in_use] ?
+  "[llength $in_use] spare flops in use, outside the chains: [join $in_use {, }]" : "no spare flop in use"}]
 
 # Clock gates along the chains
 puts "FIGURE scan_links_same_leaf [dict get $link_counts same_leaf]"
