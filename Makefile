@@ -246,12 +246,13 @@ bench-signoff:
 ci: bench-signoff ci-flow ci-eco
 
 # Full sign-off from a clean checkout: the layout to GDS, the hand-off views, the command,
-# the own checks and each own check's failing case, for release 1.3 and then for ECO 2
+# the own checks and each own check's failing case, for release 1.3 and then for ECO 2.
+# SIGNOFF_FLAGS=--release runs the command with the release bars.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory views
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-cases-own
 	$(MAKE) --no-print-directory eco-signoff
@@ -377,6 +378,7 @@ eco-cell-count:
 	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(ECO_RESULTS)/6_final.v SDC=$(ECO_SOURCE)/constraints/func.sdc \
 	  SPEF=$(ECO_RESULTS)/6_final.spef CORNER=FF CLOCK_ARRIVALS=$(ECO_CELLS)/clock_arrivals_FF.txt $(STA) \
 	  checks/clock_arrival.tcl > $(ECO_CELLS)/clock_arrival.log 2>&1 || { tail -5 $(ECO_CELLS)/clock_arrival.log; exit 1; }
+	test -f $(ECO_CELL_RECORD) || cp runs/cell_count.rst $(ECO_CELL_RECORD)
 	python3 checks/cell_count.py --netlist $(SYNTH_NETLIST) \
 	  $(foreach stage,$(CELL_STAGES),--stage $(stage)=$(ECO_CELLS)/$(stage).cells) \
 	  --nets $(ECO_CELLS)/6_final.nets --arrivals $(ECO_CELLS)/clock_arrivals_FF.txt \
@@ -387,15 +389,16 @@ eco-cell-count:
 # CI: the ECO's sources against its bench, its stage, equivalence, spare and chain checks
 ci-eco: eco-source
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench --out $(ECO_BUILD)/signoff-bench
-	$(MAKE) --no-print-directory eco-mutants
 	$(MAKE) --no-print-directory eco
 	$(ECO_MAKE) $(ECO_CHECK_SETTINGS) check-spares-eco check-spares-eco-cases
 	$(MAKE) --no-print-directory eco-chain-check
 
-# Sign-off of ECO 2: its views, the command, the own checks and their failing cases
+# Sign-off of ECO 2: its views, the command, the own checks, the hand mutants and the
+# checks' failing cases
 eco-signoff: ci-eco
+	$(MAKE) --no-print-directory eco-mutants
 	$(ECO_MAKE) views
-	signoff run signoff/$(DESIGN)_eco2.toml --out $(ECO_BUILD)/signoff
+	signoff run signoff/$(DESIGN)_eco2.toml $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff
 	$(ECO_MAKE) $(ECO_CHECK_SETTINGS) check-own
 	$(MAKE) --no-print-directory eco-cell-count
 	$(ECO_MAKE) $(ECO_CHECK_SETTINGS) check-cases-own
@@ -423,3 +426,22 @@ eco-picture:
 	  -fill yellow -opaque white -transparent black $(ECO_PICTURE_OUT)/mask.png
 	convert $(ECO_PICTURE_OUT)/layout.png -modulate 60,30 $(ECO_PICTURE_OUT)/mask.png -composite \
 	  -resize 1400x -colors 48 $(ECO_PICTURE)
+
+# The ECO file as tables for the run record: make eco-table RUN=name
+.PHONY: eco-table
+eco-table:
+	@test -n "$(RUN)" || { echo "FAIL ECO table: no run named, give RUN="; exit 1; }
+	python3 checks/eco2_table.py $(ECO_FILE) $(RUN) runs/eco2_file.rst
+
+# Hand mutants of the ECO's sources: each must fail the patched bench, and a mutant that
+# changes nothing must survive, so that the check is seen to fail on it
+ECO_MUTANTS_OUT = $(ECO_BUILD)/mutants
+
+eco-mutants: eco-source
+	if checks/eco2_mutants.sh $(ECO_SOURCE) $(ECO_MUTANTS_OUT) eco/mutants/*.patch tests/cases/eco2_noop.patch \
+	  > $(ECO_MUTANTS_OUT).log 2>&1; then cat $(ECO_MUTANTS_OUT).log; echo "eco mutants: the no-op mutant was killed"; exit 1; fi
+	cat $(ECO_MUTANTS_OUT).log
+	for name in $(basename $(notdir $(wildcard eco/mutants/*.patch))); do \
+	  grep -q "^$$name: killed by" $(ECO_MUTANTS_OUT).log || { echo "eco mutants: $$name is not killed"; exit 1; }; done
+	grep -q '^clean copy: [0-9]* passed' $(ECO_MUTANTS_OUT).log
+	grep -q '^eco2_noop: SURVIVES' $(ECO_MUTANTS_OUT).log && echo "eco mutants: the check fails on the no-op mutant, as expected"

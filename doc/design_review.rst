@@ -189,3 +189,39 @@ U5    medium   Spares left free from placement to the routed  Every spare is don
                                                               after it.                                    orientation) on the routed
                                                                                                            DEF
 ===== ======== ============================================== ============================================ ==============================
+
+ECO 2 review
+------------
+
+ECO 2 (a count clear on COMMIT bit 2 and ID version 2, made with release
+1.3's spare cells and metal alone, :doc:`spec`, ECC counts, in the patched
+copy) was read against release 1.3's RTL, constraints, spare script and the
+sign-off's notes on ECOs before the work began. The covering runs are named
+in runs/eco2.rst and runs/release_1.4.rst.
+
+===== ======== ============================================== ============================================ ==============================
+ID    Severity Failing case                                   Fix                                          Covered by
+===== ======== ============================================== ============================================ ==============================
+V1    high     The held copy's crossing is matched by the     The patched constraints add the spare flop   ECO sign-off ``slack``,
+               pattern ``*u_config*held*``, which the spare   of the held bit (``spare_a3_dff1``, as the   ``constrained`` and
+               flop keeps out of. The held bit into the       ECO file names it) to the held copy, and     ``crossings`` in both modes;
+               counts is then timed as a plain ``hclk`` to    the ECO's modes read the patched             the held bit's path to
+               ``clk`` path that misses setup by about half   constraints. The flow's own constraints of   ``ecc_corr[8]`` is listed in
+               a nanosecond, and a hold check appears.        the ECO stage take the same exception.       runs/eco2.rst
+V2    high     Routing a changed net again destroys its       Every other net is held as special wiring    ECO sign-off ``frozen`` with
+               wiring, which may reach M6 and M7, and the     in a scratch session from the DEF. A         ``base_layers`` and
+               router moves neighbours and clock trunks,      changed net keeps its wire, with only the    ``layers`` V5 and above; the
+               which would eat the skew and power margins.    stubs of moved pins cut, and gains           own clock and power checks on
+                                                              branches on M2 to M5 that are spliced back.  the ECO layout
+V3    high     A ``clk`` flop for the clear loaded from the   No flop on the core side: the counts clear   ``count_clear`` and
+               registered take clears one edge late, and one  on the acknowledge edge from the registered  ``count_saturate`` on the
+               loaded from the take itself loads the          take and the held bit, as the core's clear   patched RTL, the late-clear
+               ``in_valid`` and ``in_sym`` paths.             request is set.                              hand mutant, ``make
+                                                                                                           eco-equiv`` and sign-off
+                                                                                                           ``equiv`` and ``rtl``
+V4    medium   A ``clk`` spare flop may sit behind another    With no ``clk`` flop the case is gone. The   Sign-off ``equiv``, ``rtl``
+               unit's clock gate, and a plain flop keeps its  two ``hclk`` spare flops take a leaf of the  and ``crossings`` on the ECO
+               functional input in ``scan_shift``, so the     branch that clocks the held copy, chosen by  layout in both modes; the
+               crossing check would see an unqualified        arrival (``clknet_leaf_32_hclk``, the held   own clock check at SS and FF
+               crossing.                                      clear bit's own leaf).
+===== ======== ============================================== ============================================ ==============================

@@ -197,6 +197,9 @@ class Wiring:
                 self.edges[top].add(("via", index, (layer, data[0])))
 
 
+# Shapes cut, by layer, for the list of masks that the ECO changes
+CUT_LAYERS = collections.Counter()
+
 # Wire length that meets each layer's minimum area at the minimum width, in DEF units
 MIN_LENGTH = {"M1": 40, "M2": 40, "M3": 40, "M4": 90, "M5": 90, "M6": 72, "M7": 72}
 WIDTH = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32}
@@ -290,6 +293,10 @@ def cut_stubs(name, elements, removed_boxes, kept_boxes):
                     first, last = run[0][0], run[-1][1]
                     result.append(f"{prefix} ( {first[0]} {first[1]} ) ( {last[0]} {last[1]} )")
                 run = []
+    for number in dead_pieces:
+        CUT_LAYERS[f"wire {wiring.pieces[number][1]}"] += 1
+    for number in dead_vias:
+        CUT_LAYERS[f"via {wiring.elements[number][2][1]}"] += 1
     return result, len(dead_pieces), len(dead_vias)
 
 
@@ -390,6 +397,7 @@ def edit(args):
             for instance, pin in added.get(net, []):
                 out.write(f"{net} {instance} {pin}\n")
     print("\n".join(report))
+    print("cut shapes: " + ", ".join(f"{key} {count}" for key, count in sorted(CUT_LAYERS.items())))
     print(f"ECO 2 wiring: {len(changed)} nets changed, {sum(len(p) for p in removed.values())} pins cut off")
 
 
