@@ -352,7 +352,8 @@ ECO_LOGS = $(abspath $(ECO_BUILD))/orfs/logs/asap7/$(DESIGN)/base
 RELEASE_LOGS = $(abspath $(RELEASE_BUILD))/orfs/logs/asap7/$(DESIGN)/base
 ECO_FILE = $(ECO_BUILD)/eco2/eco2.txt
 ECO_CHECK_SETTINGS = SPARE_CHECK=check-spares-eco SPARE_CASES=check-spares-eco-cases \
-	SPARE_PLAN=$(RELEASE_RESULTS)/3_3_spares.txt PINS_REFERENCE=37a1708:views/rfi_canceller.lef
+	SPARE_PLAN=$(RELEASE_RESULTS)/3_3_spares.txt PINS_REFERENCE=37a1708:views/rfi_canceller.lef \
+	ORDER_REPORT=$(RELEASE_LOGS)/4_1_cts.log
 
 .PHONY: ci-eco eco-signoff eco-chain-check eco-cell-count eco-mutants
 
