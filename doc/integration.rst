@@ -9,15 +9,18 @@ clocks and the resets are on the north edge. The supply is taken on M9 over
 the whole block. Ports, registers and stream rules are in :doc:`interface`,
 the behaviour in :doc:`spec`.
 
-The layout described here is release 1.3, run rel13 at commit 37a1708. It
-adds 89 spare modules to the base layers of release 1.2, so that a later fix
-can be made as a metal-only change (`Spare cells`_). The RTL, the function,
-the ports, the pin positions, the outline and the macro placement are those
-of release 1.2. The parent takes a new netlist, new Liberty models and a LEF
-whose pins equal those of release 1.2, and nothing else changes. Its full
-sign-off gives setup slack +15.2 ps at SS and hold slack +9.5 ps at worst over
-SS and FF. Every measured figure below names the report it comes from, and
-the table at the end lists them.
+The layout described here is release 1.4, run rel14. It is release 1.3
+with ECO 2, a metal-only change made with release 1.3's spare cells: COMMIT
+bit 2 asks a commit to clear both ECC counts, and the ID register's version
+field (bits 7 to 4) reads 2 (:doc:`interface`, Registers, in the patched copy
+that ``make eco-source`` writes). Release 1.3's cells, their places, the fill,
+the ports, the pin positions, the outline, the macro placement and every mask
+from V5 up are unchanged. The parent takes the ECO's GDS, routed netlist and
+Liberty models (``views/eco2/``) and a LEF whose pins equal those of release
+1.3, and the driver software may use COMMIT bit 2 once it reads version 2.
+Its full sign-off gives setup slack +15.2 ps at SS and hold slack +9.5 ps at
+worst over SS and FF, as in release 1.3. Every measured figure below names the
+report it comes from, and those that ECO 2 leaves as they were name run rel13.
 
 Earlier releases
 ----------------
@@ -30,6 +33,8 @@ Release Commit  Evidence  Contents
                           database, views in ``views/eco1/`` there
 1.2     a38e115 run rel12 ECO 1 in the RTL, scan chains stitched in
                           clock-tree order
+1.3     37a1708 run rel13 1,691 spare cells in the base layers, views in
+                          ``views/``; the layout that ECO 2 starts from
 ======= ======= ========= ===============================================
 
 Release 1.1 kept the pins, their order and shapes, the outline and the supply
@@ -294,6 +299,14 @@ later change takes is not scan-tested. Their clock pins are tied, so the clock
 tree does not reach them. A change that uses one connects its clock pin to the
 nearest leaf net of the right clock, and hold and the clock checks must then
 be run again.
+
+ECO 2 takes 22 spares (runs/eco2.rst): 20 gates and two ``DFFHQNx1``,
+``spare_a3_dff0`` and ``spare_a3_dff1``, which hold the waiting and the held
+copy of COMMIT bit 2 on ``hclk``. These two flops are outside the scan chains,
+so a scan test of the parent does not reach them, and they have no reset, like
+the rest of the held copy. ``spare_a3_dff1`` belongs to the held copy's
+crossing into ``clk`` (see `Clocks`_). The other 1,669 spares stay
+tied as in release 1.3.
 
 SRAMs
 -----

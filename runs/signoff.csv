@@ -39,3 +39,23 @@ rfi_canceller-eco1,setup_slack_ns,0.017208
 rfi_canceller-eco1,synth_cells,98281
 rfi_canceller-eco1,timed_endpoints,72921
 rfi_canceller-eco1,wire_length_um,1.02399e+06
+rfi_canceller-eco2,bench_idle_end_ns,57508.7
+rfi_canceller-eco2,bench_idle_start_ns,36634.7
+rfi_canceller-eco2,bench_latency_cycles,30
+rfi_canceller-eco2,bench_load_end_ns,36523.2
+rfi_canceller-eco2,bench_load_start_ns,19074.2
+rfi_canceller-eco2,bench_symbol_cycles,24576
+rfi_canceller-eco2,cell_area_um2,15902.3
+rfi_canceller-eco2,cell_power_mw,57.0866
+rfi_canceller-eco2,core_area_um2,76098.5
+rfi_canceller-eco2,die_area_um2,120099
+rfi_canceller-eco2,excepted_endpoints,1670
+rfi_canceller-eco2,exceptions,15
+rfi_canceller-eco2,hold_slack_ns,0.009515
+rfi_canceller-eco2,max_delays_ns,0.709
+rfi_canceller-eco2,period_ns,0.709
+rfi_canceller-eco2,power_mw,181.154
+rfi_canceller-eco2,setup_slack_ns,0.01518
+rfi_canceller-eco2,synth_cells,98188
+rfi_canceller-eco2,timed_endpoints,72925
+rfi_canceller-eco2,wire_length_um,1.03003e+06
