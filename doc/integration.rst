@@ -333,11 +333,11 @@ Full load is the workload symbol (4,096 tones, 2,048 windowed) at TT, and
 idle is a symbol's time with no input and both clocks running.
 
 =========================================== ========= ============================
-Figure (run rel13)                          Value     Report
+Figure (run rel14, release 1.4)             Value     Report
 =========================================== ========= ============================
 block at full load, estimate                181.15 mW sign-off record (power_mw)
-standard cells at full load, limit 57.65 mW 57.584 mW own checks (power/power.txt)
-standard cells idle                         2.374 mW  own checks (power/power.txt)
+standard cells at full load, limit 57.65 mW 57.587 mW own checks (power/power.txt)
+standard cells idle                         2.376 mW  own checks (power/power.txt)
 idle against full load, limit 15%           4.1%      own checks (power/power.txt)
 =========================================== ========= ============================
 
@@ -369,9 +369,12 @@ Not checked
 Figures and their reports
 -------------------------
 
-Each figure above is from run rel13 (commit
-37a1708) and is read from one report, except the pin counts,
-which are those of run rel1.
+Each figure above is from run rel13 (commit 37a1708) or, where ECO 2 moves
+it (power, and the slack of the ECO's sign-off, which equals release 1.3's),
+from run rel14 (commit ce1964a), and is read from one report, except the pin
+counts, which are those of run rel1. Run rel14 rebuilt release 1.3's layout
+bit for bit, so its own checks of release 1.3 give run rel13's figures
+(runs/own_checks_rel14.txt).
 
 ================================== ==============================================================
 Figures                            Report
@@ -379,7 +382,8 @@ Figures                            Report
 setup and hold slack               runs/signoff_rel13.txt (setup_slack_ns,
                                    hold_slack_ns)
 block power at full load           runs/signoff_rel13.txt (power_mw)
-standard-cell power and idle share runs/own_checks_rel13.txt (power/power.txt)
+standard-cell power and idle share runs/own_checks_rel14.txt (power/power.txt of
+                                   build/rfi_canceller-eco2)
 clock insertion delay and skew     runs/own_checks_rel13.txt (clocks_SS.txt,
                                    clocks_TT.txt, clocks_FF.txt)
 scan chain lengths                 build/rfi_canceller/checks/own/scan.log, read by

@@ -91,6 +91,9 @@ rel13-d         2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)
 rel13-e         2     final      not read  not read   +9.7     not read  0          not read       spares.rst
 rel13 sign-off  2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)    15,902         signoff_rel13.txt; README
 rel13 release   2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)    15,902         release_1.3.rst; README
+eco2-a          2     sign-off   -399.4    not read   +9.5     n/a       not run    not read       eco2.rst
+eco2-b          2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)    15,902         eco2.rst
+rel14           2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)    15,902         release_1.4.rst; README
 ci-069b57f      2     final      not read  not read   not read not read  0          not read       release_1.2.rst (same DEF)
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
@@ -158,3 +161,12 @@ Run ci-d0a23fb is ``.ci/run`` on a fresh clone of commit d0a23fb (release 1.3
 with its records), which passed in 850 seconds with the same routed DEF. The
 record runs after the release run (``--record``, runs/release_1.3.rst) renewed
 runs/signoff.csv and were not sign-offs.
+
+Runs eco2-a and eco2-b are ECO 2's trial layouts in the working tree
+(eco2.rst), both with the same routed DEF: eco2-a signed off with release
+1.3's constraints and missed setup on the held bit, eco2-b with the patched
+constraints passed the full ECO sign-off with the record. Run rel14 is ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit ce1964a: release
+1.3 rebuilt and signed off, then ECO 2 built and signed off, the command with
+the release bars on both (release_1.4.rst). Its row is the ECO's sign-off.
+

@@ -18,62 +18,61 @@ parent are in [doc/integration.rst](doc/integration.rst), and the review
 findings with the runs that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 adds spare cells to the base layers, so that a late functional fix
-can be made as a metal-only change. 89 modules of 19 LVT cells stand on a grid
-that the placement computes from the core, the macros and the rows: 80 in the
-band above the bank row, 5 in the column over the scale SRAM and 4 among the
-AHB and configuration cells ([runs/spares.rst](runs/spares.rst),
-[doc/spec.rst](doc/spec.rst), Spare cells). Their inputs are tied low in
-their module, their outputs are open, and they are FIXED and don't-touch. The
-RTL, function, ports, pin positions, outline, macro placement and the scan and
-clock plans are those of release 1.2; the parent gets a new netlist and new
-Liberty models with the same pins ([doc/integration.rst](doc/integration.rst)).
-Two flow changes came out of the trial layouts: the routed ECO keeps the
-inputs' hold into gated registers above their other hold, because the timing
-model reads gated registers late, and its skew trim reads both corners.
+Release 1.4 is release 1.3 with ECO 2, a metal-only change on release 1.3's
+routed layout: COMMIT bit 2 asks a commit to clear both ECC counts on the
+`clk` edge that acknowledges it, and the ID register reads version 2
+([runs/eco2.rst](runs/eco2.rst)). The change takes 22 of release 1.3's 1,691
+spare cells and alters M1 to M5 and V1 to V4 alone. No cell is added, removed,
+moved or resized, fill and ties stay, and V5 and above are unchanged. The RTL,
+bench and document changes are one patch, `eco/count_clear.patch`, that
+`make eco-source` applies to a copy; `rtl/`, `tb/` and `model/` stay release
+1.3's. The parent gets the ECO's GDS, routed netlist and Liberty models
+(`views/eco2/`), a LEF whose pins equal release 1.3's, COMMIT bit 2 and ID
+version 2, and two new flops outside the scan chains, the waiting and the
+held copy of bit 2 on `hclk` ([doc/integration.rst](doc/integration.rst)).
 
-Run rel13 is `make signoff` on a clean checkout of commit 37a1708, with
-`build/` linked to an empty folder, followed by
-`signoff run signoff/rfi_canceller.toml --release` on the same build
-([runs/release_1.3.rst](runs/release_1.3.rst)). The sign-off ends in SIGNOFF
-PASS with 30 groups passed (record included) and frozen, antenna, levels and
-faults not applicable, every own check passes and fails on its bad input, and
-the release run also ends in SIGNOFF PASS. The routed DEF is that of the last
-trial layout, bit for bit. Every figure below
-is from run rel13, commit 37a1708.
+Release 1.4 is commit ce1964a. Run rel14 is `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit, with `build/`
+linked to an empty folder: release 1.3's flow to GDS and its sign-off, then
+ECO 2's stage, equivalence, hand mutants, views, sign-off and own checks, with
+the sign-off command run with the release bars on both configurations
+([runs/release_1.4.rst](runs/release_1.4.rst)). Both sign-offs end in SIGNOFF PASS
+with the release bars (30 groups for release 1.3's configuration, 31 for ECO
+2's, record included), every own check passes and fails on its bad input, and
+the ECO's routed DEF is that of its trial layouts, bit for bit.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Spare modules | the planned grid, about 90 modules of 19 cells, each within 3 um of its grid point, every logic cell within 25 um of a module, four among the AHB and configuration cells | 89 modules (80 band, 5 column, 4 AHB and configuration); worst centre 0.53 um off its grid point (b216); farthest of 108,843 logic cells 21.52 um from a module | run rel13, commit 37a1708, `make check-spares`, [runs/spare_table.rst](runs/spare_table.rst) | met |
-| Spare integrity | count by master equal to the plan, none resized, moved or removed; inputs tied in their module; outputs free; none on a chain or clock net | 1,691 cells by master as planned, all FIXED at their planned place and orientation; every input on its module's tie net; no output on a net; no spare on a clock or scan net | run rel13, commit 37a1708, `make check-spares` | met |
-| Placed standard cells, taps included | release 1.2's 112,616 plus the spares, within 1,000, spares in a row of their own | 114,505 (112,616 + 1,691 + 198); spare row 1,691 | run rel13, commit 37a1708, `make cell-count`, [runs/cell_count.rst](runs/cell_count.rst) | met |
-| Setup and hold, both modes, SS, TT, FF | met with the locked limits | setup +15.2 ps, hold +9.5 ps | run rel13, commit 37a1708, sign-off slack and corners | met |
-| `clk` register skew, SS and FF | at most 20 ps | 17.5 and 17.3 ps (16.2 ps at TT) | run rel13, commit 37a1708, own clock check | met |
-| Full-load standard-cell power | at most 57.65 mW | 57.584 mW (own check); 57.08 mW (sign-off goal) | run rel13, commit 37a1708, own power check; sign-off goals | met |
-| Idle standard-cell power | at most 5.0% of full load (the specification's limit is 15%); with a commit pending, stated | 4.1% (2.374 mW); 6.5% (3.757 mW) with a commit pending | run rel13, commit 37a1708, own power check, [runs/idle_power.rst](runs/idle_power.rst) | met |
-| Scan | 16 chains, chains 0 to 14 within one flop, all shift; at most 1,000 shift-path hold buffers; at most 50 gate changes | 15 of 1,126 `clk` flops and one of 765 `hclk` flops, all 16 shift; 115 shift-path hold buffers; 25 gate changes | run rel13, commit 37a1708, own scan check, `make chain-check`, `make cell-count` | met |
-| `in_valid` and `in_sym` at their budgets | met and reported | setup +54.9 and +62.3 ps at SS; hold +28.9 and +25.5 ps at FF | run rel13, commit 37a1708, routed timing in `make views` | met |
-| Latency, symbol | 30 and 31 cycles, 24,576 cycles (the specification's bounds: 32 cycles, 29,375 cycles) | 30 and 31, 24,576 | run rel13, commit 37a1708, sign-off bench and goals | met |
-| SLVT share | at most 25% of the routed cells | 16.3% (17,967 of 110,340 routed logic cells; 11.1% placed) | run rel13, commit 37a1708, `make check-slvt` | met |
-| Static IR drop | at most 3% on each rail | 0.73% on VDD, 0.53% on VSS | run rel13, commit 37a1708, sign-off ir | met |
-| Utilization | outline sized at 62% at RTL freeze | 60.7% placed, 61.1% routed (cells, taps and macros over the core) | run rel13, commit 37a1708, `make floorplan-check`, flow report | reported |
-| Outline, pins, macros | release 1.2's, LEF pins equal | 488.268 x 245.970 um; 348 pins equal to release 1.2's (`make check-pins`); macros pass | run rel13, commit 37a1708, own pin check; sign-off macros | met |
-| Register file | area and read slack at SS reported | 5,118.6 um2, +49.5 ps | run rel13, commit 37a1708, own check, [runs/register_file.rst](runs/register_file.rst) | reported |
-| Hand-off views | rebuilt and held by `[[rebuilt]]`; models agree with the routed timing | equal; `in_valid` and `in_sym` within 0.0 ps, every checked port within 0.5 ps, at SS, TT and FF | run rel13, commit 37a1708, sign-off rebuilt; `make views` | met |
-| Equivalence, DRC, LVS | proved; clean | no difference (`make equiv` and sign-off equiv; sign-off rtl with 70 of 54,171 points on random runs, as at release 1.2); DRC clean; LVS passes | run rel13, commit 37a1708, `make equiv`; sign-off | met |
-| Mutants by the design's own bench | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, survivors 17, 20, 102, 104 and 109 (30 and 18 with the extra benches, survivors 102 and 104, which change no output) | run rel13, commit 37a1708, release run, [runs/mutants.rst](runs/mutants.rst) | met |
-| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 passed | run rel13, commit 37a1708, `--release` on run rel13's build | met |
+| Function | the count clear and ID version 2 as specified; the patched bench passes and fails each hand mutant; release 1.3's bench differs only where it reads the ID or writes COMMIT bit 2 | patched bench passes (12 runs, the count-clear tests in the ECC run); the four hand mutants fail it and a no-op mutant survives; release 1.3's bench on the patched RTL fails only its ID check | run rel14, `make eco-mutants`, sign-off bench; [runs/eco2.rst](runs/eco2.rst) | met |
+| Metal-only | `[frozen]` with `base_layers` passes: no cell added, removed, moved or resized | 0 added, 0 removed, 0 resized, 0 moved; 52 nets rerouted | run rel14, ECO sign-off frozen | met |
+| Masks | V5 and above unchanged; the changed masks listed | V5 and above held by `[frozen]` `layers`; M1 to M5 and V1 to V4 changed | run rel14, ECO sign-off frozen; [runs/eco2.rst](runs/eco2.rst) | met |
+| Spares | used spares as the ECO file lists them, every other spare as in release 1.3, checked with bad cases | 22 taken as listed, 1,669 as in release 1.3; both bad cases and a spare clock case fail | run rel14, `make check-spares-eco`, `make check-spares-eco-cases` | met |
+| Equivalence | `make equiv`, the sign-off's `equiv` and `rtl` prove the ECO netlist against the patched RTL | proved (`make eco-equiv` with the two spare flops named as the ECO file's roles, `EQUIV_NAMES`); sign-off equiv and rtl pass, rtl with 70 of 54,177 points on random runs | run rel14 | met |
+| Setup and hold | met in both modes at SS, TT and FF | setup +15.2 ps, hold +9.5 ps | run rel14, ECO sign-off slack | met |
+| `clk` register skew, SS and FF | at most 20 ps | 17.5 and 17.3 ps | run rel14, own clock check | met |
+| Full-load power; idle | at most 57.65 mW; at most 5.0% | 57.587 mW; 4.1% (6.5% with a commit pending) | run rel14, own power check | met |
+| `in_valid` and `in_sym` at their budgets | met and reported | setup +55.1 and +62.5 ps at SS; hold +29.7 and +26.3 ps at FF | run rel14, `make views` on the ECO layout | met |
+| Outline, pins, macros; views | release 1.3's, LEF pins equal; `views/eco2/` rebuilt and held, models agreeing with the routed timing | outline and macros pass; 348 pins equal to release 1.3's; views held by `[[rebuilt]]`; models within 0.4 ps of the routed timing | run rel14, own pin check, ECO sign-off rebuilt | met |
+| Cells | 114,505, the used spares in a row of their own | 114,505 (1,669 spares, 22 spares in use) | run rel14, `make eco-cell-count` | met |
+| Sign-off | SIGNOFF PASS for both configurations from one clean-checkout `make signoff`, every own check passing; `--release` on both | SIGNOFF PASS for both, with the release bars inside the run (30 and 31 groups passed); every own check passes and fails on its bad input | run rel14, [runs/signoff_rel14.txt](runs/signoff_rel14.txt), [runs/own_checks_rel14.txt](runs/own_checks_rel14.txt) | met |
 
-Closed: every row, met, or reported where only a figure is asked for
-(utilization and the register file). Open: nothing, so there is no
-`signoff/pending` or `tb/pending`. The full-load power meets its limit by
-0.066 mW only. What failed on the way (a timing model 4.1 ps off at `in_valid`,
-a register skew of 22.2 ps at FF) and what went unchecked are in
-[runs/spares.rst](runs/spares.rst) and [runs/release_1.3.rst](runs/release_1.3.rst).
+Open: nothing, so there is no `signoff/pending` or `tb/pending`. The release
+bars ran inside `make signoff` rather than in a separate run after it
+([runs/release_1.4.rst](runs/release_1.4.rst)). What failed on the way and what went unchecked is in
+[runs/eco2.rst](runs/eco2.rst).
 
-## Releases 1.0 to 1.2
+## Releases 1.0 to 1.3
+
+Release 1.3 is commit 37a1708. It put 1,691 spare cells in 89 modules into the
+base layers of release 1.2 and left the RTL, function, pins, outline, macros
+and the scan and clock plans as they were. Run rel13, `make signoff` on a
+clean checkout, ended in SIGNOFF PASS with every own check passing and failing
+on its bad input, and its release run passed (setup +15.2 ps, hold +9.5 ps,
+full-load power 57.584 mW; [runs/release_1.3.rst](runs/release_1.3.rst),
+[runs/spares.rst](runs/spares.rst)). Run rel14 rebuilds its layout as the
+start of ECO 2, and its DEF is run rel13's.
 
 Release 1.0 is commit eac73a7, the block with 24 unit gates and
 location-stitched scan chains; run rel1 signed it off
@@ -97,22 +96,25 @@ Runs rel1, rel11 and rel12 stand as those releases' evidence.
 `make views` builds from the routed layout, into `build/rfi_canceller/views`,
 the GDS, an abstract LEF, Liberty models at SS, TT and FF, the routed netlist
 with and without supply pins, the SPEF of each corner and the SDC of each
-mode with resolved values. The LEF and the three Liberty files are committed
-under `views/`, and every full sign-off holds them equal to a rebuild. Paths
-through the SRAMs are estimates, because their Liberty views are typical
-only. [doc/integration.rst](doc/integration.rst) gives the pins, the supply,
-the clocks, the resets, the port budgets, scan and what was not checked.
+mode with resolved values. Release 1.4's are built from the ECO's layout into
+`build/rfi_canceller-eco2/views` and committed under `views/eco2/`; release
+1.3's stay under `views/`. Every full sign-off holds the committed LEF and
+Liberty files equal to a rebuild. Paths through the SRAMs are estimates,
+because their Liberty views are typical only.
+[doc/integration.rst](doc/integration.rst) gives the pins, the supply, the
+clocks, the resets, the port budgets, scan and what was not checked.
 
 ## What comes next
 
-The spare cells wait for their first metal-only change (ECO 2), which the
-sign-off's `[frozen]` check will judge with the base layers kept; no spare has
-yet been routed to a load. The input stage's port samples and admitted tone
-(208 registers) still run on the free clock (doc/spec.rst, Clocking). The
-order of the 26 gate groups in the scan chains is a nearest-neighbour tour,
-and the chains are not matched to the nearest scan port pair, so the scan-in
-links keep their hold buffers. No parent has used the views yet, and the SRAMs
-are the kit's example macros with typical-only models.
+1,669 spare cells remain for later metal-only changes. The input stage's port
+samples and admitted tone (208 registers) still run on the free clock
+(doc/spec.rst, Clocking). The order of the 26 gate groups in the scan chains is
+a nearest-neighbour tour, and the chains are not matched to the nearest scan
+port pair, so the scan-in links keep their hold buffers. Whether the tree
+builder gives the same gated tree twice on one placement was not tried; its
+larger buffers cost release 1.3 0.46 mW at full load (runs/eco2.rst). No
+parent has used the views yet, and the SRAMs are the kit's example macros with
+typical-only models.
 
 ## Using it
 
@@ -124,20 +126,25 @@ It runs the sign-off command on the sources (lock, design, bench, coverage,
 mutants), the flow at full size to GDS (the setup repairs at placement, the
 scan reorder after the tree and the routed ECO included), the early sign-off
 on the placed layout, the floorplan and constraint checks, the scan chain
-check on the tree database and its bad case, and the equivalence proof of the
-routed netlist. Other targets: `make synth`, `make place`, `make cts`,
+check on the tree database and its bad cases, and the equivalence proof of the
+routed netlist. For ECO 2 it then runs the sign-off's lock, design and bench
+groups on the patched sources, the patched synthesis, the ECO stage on the
+routed layout it has just built, the ECO's equivalence proof, the spare check
+with the ECO file and its bad cases, and the chain check on the ECO layout.
+CI leaves to `make signoff` ECO 2's hand mutants, views, full sign-off, own
+checks and cell count. Other targets: `make synth`, `make place`, `make cts`,
 `make early`, `make floorplan-check`, `make chain-check`, `make views` (the
 hand-off views of the routed layout), `make check-own` (the project's own
 checks of the targets that sign-off does not measure), `make check-cases-own`
 (each own check on its bad input), `make check-spares` and
-`make check-spares-cases` (the spare check and its bad inputs),
-`make check-slvt`, `make cell-count`, `make regfile-record`, `make power-groups`
-and `make spare-table` (the generated parts of runs/cell_count.rst,
-runs/register_file.rst, runs/idle_power.rst and runs/spare_table.rst),
-`make pictures`, `make spare-picture`, and `make signoff` (the flow, the views,
-the full sign-off, the own checks and their bad cases, from a clean checkout).
-A fresh clone of commit 37a1708 passed `.ci/run` with an empty HOME in 874
-seconds, and its routed DEF was run rel13's, bit for bit.
+`make check-spares-cases`, `make check-slvt`, `make cell-count`,
+`make regfile-record`, `make power-groups` and `make spare-table` (the
+generated parts of runs/cell_count.rst, runs/register_file.rst,
+runs/idle_power.rst and runs/spare_table.rst), `make pictures`,
+`make spare-picture`, the ECO's `make eco` (stage, finish and equivalence),
+`make eco-mutants`, `make eco-cell-count`, `make eco-table` and
+`make eco-picture`, and `make signoff` (both configurations from a clean
+checkout; `SIGNOFF_FLAGS=--release` adds the release bars).
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
