@@ -45,7 +45,7 @@ the ECO's routed DEF is that of its trial layouts, bit for bit.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Function | the count clear and ID version 2 as specified; the patched bench passes and fails each hand mutant; release 1.3's bench differs only where it reads the ID or writes COMMIT bit 2 | patched bench passes (12 runs, the count-clear tests in the ECC run); the four hand mutants fail it and a no-op mutant survives; release 1.3's bench on the patched RTL fails only its ID check | run rel14, `make eco-mutants`, sign-off bench; [runs/eco2.rst](runs/eco2.rst) | met |
+| Function | the count clear and ID version 2 as specified; the patched bench passes and fails each hand mutant; release 1.3's bench differs only where it reads the ID or writes COMMIT bit 2 | patched bench passes (12 runs, the count-clear tests in the ECC run); the four hand mutants fail it and a no-op mutant survives; release 1.3's bench on the patched RTL fails only its ID check | run rel14, `make eco-mutants`, sign-off bench; release 1.3's bench on the patched RTL in the working tree, [runs/eco2.rst](runs/eco2.rst) | met |
 | Metal-only | `[frozen]` with `base_layers` passes: no cell added, removed, moved or resized | 0 added, 0 removed, 0 resized, 0 moved; 52 nets rerouted | run rel14, ECO sign-off frozen | met |
 | Masks | V5 and above unchanged; the changed masks listed | V5 and above held by `[frozen]` `layers`; M1 to M5 and V1 to V4 changed | run rel14, ECO sign-off frozen; [runs/eco2.rst](runs/eco2.rst) | met |
 | Spares | used spares as the ECO file lists them, every other spare as in release 1.3, checked with bad cases | 22 taken as listed, 1,669 as in release 1.3; both bad cases and a spare clock case fail | run rel14, `make check-spares-eco`, `make check-spares-eco-cases` | met |
