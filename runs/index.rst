@@ -168,5 +168,7 @@ Runs eco2-a and eco2-b are ECO 2's trial layouts in the working tree
 constraints passed the full ECO sign-off with the record. Run rel14 is ``make
 signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit ce1964a: release
 1.3 rebuilt and signed off, then ECO 2 built and signed off, the command with
-the release bars on both (release_1.4.rst). Its row is the ECO's sign-off.
+the release bars on both (release_1.4.rst). Its row is the ECO's sign-off. Run ci-5ab995f is ``.ci/run`` on a fresh clone of
+commit 5ab995f (release 1.4 with its records) with an empty HOME, which passed
+in 1,179 seconds with run rel14's two routed DEFs.
 

@@ -144,7 +144,9 @@ runs/idle_power.rst and runs/spare_table.rst), `make pictures`,
 `make spare-picture`, the ECO's `make eco` (stage, finish and equivalence),
 `make eco-mutants`, `make eco-cell-count`, `make eco-table` and
 `make eco-picture`, and `make signoff` (both configurations from a clean
-checkout; `SIGNOFF_FLAGS=--release` adds the release bars).
+checkout; `SIGNOFF_FLAGS=--release` adds the release bars). A fresh clone of commit 5ab995f passed
+`.ci/run` with an empty HOME in 1,179 seconds, and its two routed DEFs were
+run rel14's, bit for bit.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
