@@ -41,24 +41,26 @@ the sign-off command run with the release bars on both configurations
 ([runs/release_1.4.rst](runs/release_1.4.rst)). Both sign-offs end in SIGNOFF PASS
 with the release bars (30 groups for release 1.3's configuration, 31 for ECO
 2's, record included), every own check passes and fails on its bad input, and
-the ECO's routed DEF is that of its trial layouts, bit for bit.
+the ECO's routed DEF is that of its trial layouts, bit for bit. Every figure
+below is from run rel14, commit ce1964a.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Function | the count clear and ID version 2 as specified; the patched bench passes and fails each hand mutant; release 1.3's bench differs only where it reads the ID or writes COMMIT bit 2 | patched bench passes (12 runs, the count-clear tests in the ECC run); the four hand mutants fail it and a no-op mutant survives; release 1.3's bench on the patched RTL fails only its ID check | run rel14, `make eco-mutants`, sign-off bench; release 1.3's bench on the patched RTL in the working tree, [runs/eco2.rst](runs/eco2.rst) | met |
-| Metal-only | `[frozen]` with `base_layers` passes: no cell added, removed, moved or resized | 0 added, 0 removed, 0 resized, 0 moved; 52 nets rerouted | run rel14, ECO sign-off frozen | met |
-| Masks | V5 and above unchanged; the changed masks listed | V5 and above held by `[frozen]` `layers`; M1 to M5 and V1 to V4 changed | run rel14, ECO sign-off frozen; [runs/eco2.rst](runs/eco2.rst) | met |
-| Spares | used spares as the ECO file lists them, every other spare as in release 1.3, checked with bad cases | 22 taken as listed, 1,669 as in release 1.3; both bad cases and a spare clock case fail | run rel14, `make check-spares-eco`, `make check-spares-eco-cases` | met |
-| Equivalence | `make equiv`, the sign-off's `equiv` and `rtl` prove the ECO netlist against the patched RTL | proved (`make eco-equiv` with the two spare flops named as the ECO file's roles, `EQUIV_NAMES`); sign-off equiv and rtl pass, rtl with 70 of 54,177 points on random runs | run rel14 | met |
-| Setup and hold | met in both modes at SS, TT and FF | setup +15.2 ps, hold +9.5 ps | run rel14, ECO sign-off slack | met |
-| `clk` register skew, SS and FF | at most 20 ps | 17.5 and 17.3 ps | run rel14, own clock check | met |
-| Full-load power; idle | at most 57.65 mW; at most 5.0% | 57.587 mW; 4.1% (6.5% with a commit pending) | run rel14, own power check | met |
-| `in_valid` and `in_sym` at their budgets | met and reported | setup +55.1 and +62.5 ps at SS; hold +29.7 and +26.3 ps at FF | run rel14, `make views` on the ECO layout | met |
-| Outline, pins, macros; views | release 1.3's, LEF pins equal; `views/eco2/` rebuilt and held, models agreeing with the routed timing | outline and macros pass; 348 pins equal to release 1.3's; views held by `[[rebuilt]]`; models within 0.4 ps of the routed timing | run rel14, own pin check, ECO sign-off rebuilt | met |
-| Cells | 114,505, the used spares in a row of their own | 114,505 (1,669 spares, 22 spares in use) | run rel14, `make eco-cell-count` | met |
-| Sign-off | SIGNOFF PASS for both configurations from one clean-checkout `make signoff`, every own check passing; `--release` on both | SIGNOFF PASS for both, with the release bars inside the run (30 and 31 groups passed); every own check passes and fails on its bad input | run rel14, [runs/signoff_rel14.txt](runs/signoff_rel14.txt), [runs/own_checks_rel14.txt](runs/own_checks_rel14.txt) | met |
+| Function | the count clear and ID version 2 as specified; the patched bench passes and fails each hand mutant; release 1.3's bench differs only where it reads the ID or writes COMMIT bit 2 | patched bench passes (12 runs, the count-clear tests in the ECC run); the four hand mutants fail it and a no-op mutant survives; release 1.3's bench on the patched RTL fails only its ID check | run rel14, commit ce1964a, `make eco-mutants`, sign-off bench; release 1.3's bench on the patched RTL in the working tree, [runs/eco2.rst](runs/eco2.rst) | met |
+| Metal-only | `[frozen]` with `base_layers` passes: no cell added, removed, moved or resized | 0 added, 0 removed, 0 resized, 0 moved; 52 nets rerouted | run rel14, commit ce1964a, ECO sign-off frozen | met |
+| Masks | V5 and above unchanged; the changed masks listed | V5 and above held by `[frozen]` `layers`; M1 to M5 and V1 to V4 changed | run rel14, commit ce1964a, ECO sign-off frozen; [runs/eco2.rst](runs/eco2.rst) | met |
+| Spares | used spares as the ECO file lists them, every other spare as in release 1.3, checked with bad cases | 22 taken as listed, 1,669 as in release 1.3; both bad cases and a spare clock case fail | run rel14, commit ce1964a, `make check-spares-eco`, `make check-spares-eco-cases` | met |
+| Equivalence | `make equiv`, the sign-off's `equiv` and `rtl` prove the ECO netlist against the patched RTL | proved (`make eco-equiv` with the two spare flops named as the ECO file's roles, `EQUIV_NAMES`); sign-off equiv and rtl pass, rtl with 70 of 54,177 points on random runs | run rel14, commit ce1964a | met |
+| Setup and hold | met in both modes at SS, TT and FF | setup +15.2 ps, hold +9.5 ps | run rel14, commit ce1964a, ECO sign-off slack | met |
+| `clk` register skew, SS and FF | at most 20 ps | 17.5 and 17.3 ps | run rel14, commit ce1964a, own clock check | met |
+| Full-load power; idle | at most 57.65 mW; at most 5.0% | 57.587 mW; 4.1% (6.5% with a commit pending) | run rel14, commit ce1964a, own power check | met |
+| `in_valid` and `in_sym` at their budgets | met and reported | setup +55.1 and +62.5 ps at SS; hold +29.7 and +26.3 ps at FF | run rel14, commit ce1964a, `make views` on the ECO layout | met |
+| Outline, pins, macros; views | release 1.3's, LEF pins equal; `views/eco2/` rebuilt and held, models agreeing with the routed timing | outline and macros pass; 348 pins equal to release 1.3's; views held by `[[rebuilt]]`; models within 0.4 ps of the routed timing | run rel14, commit ce1964a, own pin check, ECO sign-off rebuilt | met |
+| Cells | 114,505, the used spares in a row of their own | 114,505 (1,669 spares, 22 spares in use) | run rel14, commit ce1964a, `make eco-cell-count` | met |
+| Sign-off | SIGNOFF PASS for both configurations from one clean-checkout `make signoff`, every own check passing; `--release` on both | SIGNOFF PASS for both, with the release bars inside the run (30 and 31 groups passed); every own check passes and fails on its bad input | run rel14, commit ce1964a, [runs/signoff_rel14.txt](runs/signoff_rel14.txt), [runs/own_checks_rel14.txt](runs/own_checks_rel14.txt) | met |
 
-Open: nothing, so there is no `signoff/pending` or `tb/pending`. The release
+Closed: every row, met. Open: nothing against a target, so there is no
+`signoff/pending` or `tb/pending`. The release
 bars ran inside `make signoff` rather than in a separate run after it
 ([runs/release_1.4.rst](runs/release_1.4.rst)). What failed on the way and what went unchecked is in
 [runs/eco2.rst](runs/eco2.rst).
