@@ -53,9 +53,6 @@ ORFS = env $(PNR_SETTINGS) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLO
 	DONT_USE_CELLS="$(BARRED_CELLS)" \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-# Router commands of the ECO 2 stage
-ECO_ROUTER_TCL = tools/eco2_route.tcl
-
 # A database read by the layout tool, written out as DEF
 define write-def
 	LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(PNR_EXE) -no_init -exit -threads $(THREADS) flow/write_def.tcl \
@@ -66,11 +63,6 @@ endef
 run-layout-check = $(PNR_EXE) -no_init -exit -threads $(THREADS) $(1)
 
 # Equivalence of the routed netlist with the RTL
-# After ECO 2, EQUIV_NAMES names its ECO file: eqcheck pairs registers by name, and in run
-# eco2-a it found no partner for the two spare flops that hold RTL registers within 600 s
-# (INCONCLUSIVE), nor within 1,200 s with the reference's names given as a hint, while the
-# same netlist with those two flops named as in the reference proved in under a minute. The
-# copy that it proves therefore carries those names.
 # eqcheck refuses paths through a symbolic link and inputs in its working folder, so it runs
 # in the real folder with its inputs one folder below. The scan outputs, which the RTL ties
 # low and the chains drive, are taken off both designs, and scan_en is held at 0. Both
@@ -95,7 +87,6 @@ define run-equivalence
 	sed -e 's/^    scan_in,$$/    scan_in);/' -e '/^    scan_out);$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' \
 	  $(1) > $(EQUIV_DIR)/in/net.v
 	! grep -q 'output .*scan_out' $(EQUIV_DIR)/in/net.v
-	$(if $(EQUIV_NAMES),python3 checks/equiv_names.py $(EQUIV_NAMES) $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
