@@ -123,11 +123,12 @@ Register map
 ============= ============== ====== ======================= ===================================
 Offset        Name           Access Reset                   Contents
 ============= ============== ====== ======================= ===================================
-0x000         ID             RO     0x5246491L              [31:8] 0x524649, [7:4] version 1,
+0x000         ID             RO     0x5246492L              [31:8] 0x524649, [7:4] version 2,
                                                             [3:0] LANES
 0x004         STATUS         RO                             [0] commit pending, [1] core in
                                                             reset, [2] sweep running
-0x008         COMMIT         WO     0                       [0] commit, [1] clear request
+0x008         COMMIT         WO     0                       [0] commit, [1] clear request,
+                                                            [2] count clear
 0x00C         STEP           RW     0x4                     [3:0] LMS step exponent s
 0x010         INIT_COEF      RW     0x0000_2000             [15:0] I, [31:16] Q of the
                                                             initial coefficient
@@ -150,7 +151,11 @@ STEP, INIT_COEF, the injection registers and the windows are staged. They take
 effect in the core only through a commit. Writing COMMIT with bit 0 set copies
 them into the held copy and sets the commit pending bit, which clears when the
 core has taken the copy. Writing COMMIT with bit 0 clear does nothing. Bit 1
-asks for a sweep with the committed initial coefficient.
+asks for a sweep with the committed initial coefficient, and bit 2 asks for
+both ECC counts to be cleared when the core takes the commit (see
+`Count reads`_). Bits 1 and 2 travel with the held copy, so every commit
+replaces them, a COMMIT that has to wait for the previous handshake keeps
+them, and an AHB reset leaves them in the held copy.
 
 The reset values of the core's active configuration equal the staged reset
 values above, so after both resets no window is enabled and every tone
@@ -174,8 +179,21 @@ Count reads
 
 A read of ECC_CORR or ECC_UNCORR takes a snapshot of both counts in the core,
 through a request and acknowledge, and holds ahb_hreadyout low until it
-returns (three to five hclk cycles). Both counts are from the same core cycle. The
-counts are cleared only by the core reset.
+returns (three to five hclk cycles). Both counts are from the same core cycle.
+The request rises on the hclk edge that ends the read's address phase, and the
+core captures the snapshot on the fourth clk edge after it, with the counts
+left by the third. A clk edge that falls on that hclk edge may count as the
+first or not. This holds when the previous count read completed at least eight
+hclk cycles before, so that its handshake is idle again.
+
+The counts are cleared by the core reset and by a commit with COMMIT bit 2,
+which sets both to 0 on the clk edge that acknowledges it (see
+`Commit timing`_, and `Where requests meet`_ for a count or a read on that
+edge). For example, a commit taken with an in_sym tone whose first beat is
+accepted on clk edge n clears the counts on edge n+1. Words due to be
+counted on edge n+1 are lost, and a count read whose snapshot falls on edge
+n+1 still returns the old counts, while one on edge n+2 returns 0 or what was
+counted since.
 
 Commit timing
 ~~~~~~~~~~~~~
@@ -203,6 +221,9 @@ At once, core idle         Request after edge 3, taken on    Falls on edge 6. Lo
                            edge 5, acknowledged on edge 6.   or until the sweep of a clear ends.
 At once, when a sweep ends Taken on the edge after in_ready  High for exactly two cycles, then as
                            rises, acknowledged on the next.  above.
+With count clear (bit 2)   Taken and acknowledged as in the  As in the row that applies.
+                           row that applies. Both ECC counts
+                           become 0 on the acknowledge edge.
 ========================== ================================= ===================================
 
 At the functional clocks, edge 6 falls 3.5 to 4.3 ns after the COMMIT data
@@ -233,6 +254,16 @@ Count read against a core reset          A read that finds the core in reset, or
                                          enter reset while waiting, gets ERROR. A read that
                                          completes returns counts from one core cycle,
                                          before or after the reset.
+Count clear against a count              The clear wins. Words due to be counted on the
+                                         acknowledge edge are lost, and words due later are
+                                         counted from 0.
+Count read against a count clear         A snapshot captured on the acknowledge edge or
+                                         earlier returns the counts from before the clear,
+                                         a later one the counts after it.
+Count clear with a clear request         The counts clear on the acknowledge edge, and the
+                                         sweep then runs as for a clear request alone. The
+                                         in_sym tone's own words are counted after the
+                                         sweep.
 Scale read against a read-modify-write   The read-modify-write completes first. The read
                                          waits up to two cycles and returns the new word.
 Bank read against a write-back           The read goes first. The write waits in the bank's
@@ -244,11 +275,16 @@ Two tones on one coefficient address     The later tone waits at the front until
                                          order.
 Staged writes while a commit is pending  ERROR, and the register keeps its value.
 COMMIT while a commit is pending         ERROR, and nothing changes.
+COMMIT while the previous handshake      The commit is accepted and waits, with its bits 1
+finishes                                 and 2, until the handshake is idle.
 Reads while a commit is pending          Served, with the staged values.
 AHB reset during a commit                The held copy is kept. The core takes it whole or
-                                         not at all. STATUS shows no commit pending.
+                                         not at all, so a count clear in it happens exactly
+                                         when the new configuration does. STATUS shows no
+                                         commit pending.
 Core reset during a commit               The core takes the commit after its sweep, as it
-                                         has accepted no beat yet.
+                                         has accepted no beat yet. A count clear in it finds
+                                         the counts already 0.
 Core reset against stream transfers      No transfer completes on either stream from the
                                          clk edge on which the synchronized reset asserts.
 ======================================== ===================================================

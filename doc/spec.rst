@@ -432,13 +432,24 @@ and scale writes, write buffers included, so no late update lands on a swept
 address. The in_sym tone itself is accepted, waits at the front through the
 sweep, and then proceeds; in_ready is low after it until the sweep ends.
 
+A commit with the count clear (COMMIT bit 2) clears both ECC counts as the
+core takes it (see `ECC counts`_). It may come with the clear request, and
+then the counts clear before the sweep starts.
+
 ECC counts
 ~~~~~~~~~~
 
 The corrected and uncorrectable counts are 16-bit saturating counters in the
-core domain. Both may step by up to 16 in a cycle. An AHB read of a count
-takes a snapshot of both through a second four-phase handshake, with wait
-states until it returns.
+core domain. Both may step by up to 16 in a cycle. A windowed tone's corrected
+and uncorrectable words are counted on the ninth clk edge after the edge that
+accepts its first beat, or later if the tone waits at the front for a hazard
+or a sweep. An AHB read of a count takes a snapshot of both through a second
+four-phase handshake, with wait states until it returns.
+
+The counters are cleared by the core reset and by a commit with the count
+clear. Such a commit sets both to 0 on the clk edge after the one that takes
+it, which is the edge that raises the acknowledge. A step due on that edge is
+dropped, because the clear has priority, and later steps count from 0.
 
 Crossings
 ~~~~~~~~~

@@ -29,6 +29,7 @@ module rfi_ahb_regs #(
   output logic [7:0][35:0] staged_windows,
   output logic             commit_load,
   output logic             commit_clear,
+  output logic             commit_count_clear,
   input  logic             commit_pending,
 
   // Count snapshots
@@ -53,7 +54,7 @@ module rfi_ahb_regs #(
   localparam logic [9:0] WORD_ECC_CORR     = 10'd8;
   localparam logic [9:0] WORD_ECC_UNCORR   = 10'd9;
 
-  localparam logic [31:0] ID_VALUE = {24'h524649, 4'h1, 4'(LANES)};
+  localparam logic [31:0] ID_VALUE = {24'h524649, 4'h2, 4'(LANES)};
 
   // Staged registers
   logic [3:0]       step;
@@ -104,6 +105,7 @@ module rfi_ahb_regs #(
   // A COMMIT in its data phase counts as pending for the transfer behind it
   assign commit_load = write_active && data_word == WORD_COMMIT[4:0] && hwdata[0];
   assign commit_clear = hwdata[1];
+  assign commit_count_clear = hwdata[2];
   assign pending = commit_pending || commit_load;
 
   assign refused = bad_format

@@ -67,6 +67,7 @@ module rfi_canceller #(
   logic [7:0][35:0] staged_windows;
   logic             commit_load;
   logic             commit_clear;
+  logic             commit_count_clear;
   logic             commit_pending;
   logic             count_req;
   logic             count_done;
@@ -83,6 +84,7 @@ module rfi_canceller #(
   logic [15:0]      cfg_inject_banks;
   logic [14:0]      cfg_inject_bits;
   logic             cfg_clear;
+  logic             cfg_count_clear;
   logic [15:0]      ecc_corr;
   logic [15:0]      ecc_uncorr;
   logic             sweep_running;
@@ -109,6 +111,7 @@ module rfi_canceller #(
     .staged_windows      (staged_windows),
     .commit_load         (commit_load),
     .commit_clear        (commit_clear),
+    .commit_count_clear  (commit_count_clear),
     .commit_pending      (commit_pending),
     .count_req           (count_req),
     .count_done          (count_done),
@@ -123,6 +126,7 @@ module rfi_canceller #(
     .hresetn              (hresetn),
     .commit_load          (commit_load),
     .commit_clear         (commit_clear),
+    .commit_count_clear   (commit_count_clear),
     .staged_step          (staged_step),
     .staged_init          (staged_init),
     .staged_inject_banks  (staged_inject_banks),
@@ -145,6 +149,7 @@ module rfi_canceller #(
     .cfg_inject_banks     (cfg_inject_banks),
     .cfg_inject_bits      (cfg_inject_bits),
     .cfg_clear            (cfg_clear),
+    .cfg_count_clear      (cfg_count_clear),
     .ecc_corr             (ecc_corr),
     .ecc_uncorr           (ecc_uncorr),
     .core_in_reset        (!core_rst_n),
@@ -370,6 +375,7 @@ module rfi_canceller #(
     .hold                 (hold),
     .take                 (cfg_take),
     .cfg_clear            (cfg_clear),
+    .cfg_count_clear      (cfg_count_clear),
     .cfg_inject_banks     (cfg_inject_banks),
     .cfg_inject_bits      (cfg_inject_bits),
     .active_init          (active_init),

@@ -8,6 +8,7 @@ module rfi_config_cdc (
   input  logic             hresetn,
   input  logic             commit_load,
   input  logic             commit_clear,
+  input  logic             commit_count_clear,
   input  logic [3:0]       staged_step,
   input  logic [31:0]      staged_init,
   input  logic [15:0]      staged_inject_banks,
@@ -32,6 +33,7 @@ module rfi_config_cdc (
   output logic [15:0]      cfg_inject_banks,
   output logic [14:0]      cfg_inject_bits,
   output logic             cfg_clear,
+  output logic             cfg_count_clear,
   input  logic [15:0]      ecc_corr,
   input  logic [15:0]      ecc_uncorr,
   input  logic             core_in_reset,
@@ -99,6 +101,7 @@ module rfi_config_cdc (
   // staged writes while a commit is pending.
   logic commit_waiting;
   logic clear_waiting;
+  logic count_clear_waiting;
   logic commit_start;
 
   assign commit_start = hresetn
@@ -123,6 +126,7 @@ module rfi_config_cdc (
   always_ff @(posedge hclk) begin
     if (commit_load) begin
       clear_waiting <= commit_clear;
+      count_clear_waiting <= commit_count_clear;
     end
   end
 
@@ -135,6 +139,7 @@ module rfi_config_cdc (
   logic [15:0]      held_inject_banks;
   logic [13:0]      held_inject_bits;
   logic             held_clear;
+  logic             held_count_clear;
 
   always_ff @(posedge hclk) begin
     if (commit_start) begin
@@ -144,6 +149,7 @@ module rfi_config_cdc (
       held_inject_banks <= staged_inject_banks;
       held_inject_bits <= {staged_inject_bits[14:8], staged_inject_bits[6:0]};
       held_clear <= commit_load ? commit_clear : clear_waiting;
+      held_count_clear <= commit_load ? commit_count_clear : count_clear_waiting;
     end
   end
 
@@ -153,6 +159,7 @@ module rfi_config_cdc (
   assign cfg_inject_banks = held_inject_banks;
   assign cfg_inject_bits = {held_inject_bits[13:7], 1'b0, held_inject_bits[6:0]};
   assign cfg_clear = held_clear;
+  assign cfg_count_clear = held_count_clear;
 
   // Commit acknowledge, core side
   assign cfg_avail = commit_request_core && !commit_ack;

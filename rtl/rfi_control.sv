@@ -16,6 +16,7 @@ module rfi_control #(
   // Commits
   input  logic              take,
   input  logic              cfg_clear,
+  input  logic              cfg_count_clear,
   input  logic [15:0]       cfg_inject_banks,
   input  logic [14:0]       cfg_inject_bits,
   input  logic [31:0]       active_init,
@@ -864,6 +865,8 @@ module rfi_control #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ecc_corr <= '0;
+    end else if (take && cfg_count_clear) begin
+      ecc_corr <= '0;
     end else if (corr_step != 5'd0) begin
       ecc_corr <= (17'(ecc_corr) + 17'(corr_step) > 17'hffff) ? 16'hffff : ecc_corr + 16'(corr_step);
     end
@@ -871,6 +874,8 @@ module rfi_control #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ecc_uncorr <= '0;
+    end else if (take && cfg_count_clear) begin
       ecc_uncorr <= '0;
     end else if (uncorr_step != 5'd0) begin
       ecc_uncorr <= (17'(ecc_uncorr) + 17'(uncorr_step) > 17'hffff) ? 16'hffff : ecc_uncorr + 16'(uncorr_step);

@@ -52,7 +52,7 @@ reason = "four-phase commit and count handshakes, and the status bits read over 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.held_windows", "u_config.held_step", "u_config.held_init", "u_config.held_clear", "u_config.held_inject_bits", "u_config.held_inject_banks"]
+from = ["u_config.held_windows", "u_config.held_step", "u_config.held_init", "u_config.held_clear", "u_config.held_count_clear", "u_config.held_inject_bits", "u_config.held_inject_banks"]
 reason = "the held copy is loaded with the commit request and stays still until the acknowledge returns; the core takes it only after the synchronized request"
 
 [[crossing]]

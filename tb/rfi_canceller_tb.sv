@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
 // Runs: workload R1 R12 S3, windows R9, backpressure R8, overlap R10, core_reset R5 R6 S2 S4, fabric_reset R4 R6,
-// both_resets R5 R6 (also from a random start), commit R2 R7 S5, registers (map and bus rules), ecc R5, renorm R3 S1, stalls S3
+// both_resets R5 R6 (also from a random start), commit R2 R7 S5, registers (map and bus rules), ecc R5, renorm R3 S1, stalls S3,
+// and after ecc in its run, the count clear of COMMIT bit 2 V3 (count_clear, count_saturate)
 //
 // Every run also judges the commit timing of doc/interface.rst at the ports, so on the netlists too:
 // in_ready around a commit taken at once, and STATUS[0] in every STATUS read after a commit (see
@@ -142,8 +143,10 @@ module rfi_canceller_tb;
   bit              pend_valid;
   config_t         held_cfg;
   bit              held_clear;
+  bit              held_count_clear;
   config_t         pend_cfg;
   bit              pend_clear;
+  bit              pend_count_clear;
   realtime         pend_arrival;
   realtime         commit_margin;
 
@@ -233,6 +236,40 @@ module rfi_canceller_tb;
   int              ct_status_edge;
   logic [31:0]     bus_poll_mask;
 
+  // ECC counts as the core holds them after each clk edge, judged in the count runs only. A
+  // windowed tone's words are counted COUNT_DELAY edges after the edge that accepts its first
+  // beat, unless it waits at the front (the in_sym tone of a clear sweep), whose words are held
+  // until its first output beat. See count_edge and count_read_check.
+  localparam int   COUNT_DELAY = 9;
+  typedef struct {
+    longint      due;
+    int          index;
+    int unsigned corrected;
+    int unsigned uncorrectable;
+  } count_step_t;
+  bit              judge_counts;
+  count_step_t     count_flight [$];
+  count_step_t     count_held [$];
+  int unsigned     core_corrected;
+  int unsigned     core_uncorrectable;
+  longint          count_clear_edge;
+  longint          count_history_edge [256];
+  int unsigned     count_history_corrected [256];
+  int unsigned     count_history_uncorrectable [256];
+  realtime         last_count_read_end;
+  realtime         count_read_gap;
+  int              count_reads_judged;
+  int              count_reads_skipped;
+  int              count_words_dropped;
+  int              count_words_after_clear;
+  longint          last_tone_accept;
+  longint          last_count_clear;
+  longint          last_sym_accept;
+  longint          sym_spacing;
+  int              align_read;
+  longint          align_target;
+  bit              bus_stop_on_okay;
+
   // Saved model state
   logic [38:0]     saved_bank [16][2048];
   logic [15:0]     saved_scale [2048];
@@ -315,9 +352,11 @@ module rfi_canceller_tb;
     return c;
   endfunction
 
-  function automatic void apply_commit(config_t c, bit clear);
+  // take_edge is the clk edge that takes the commit, or -1 when outputs are compared after the fact
+  function automatic void apply_commit(config_t c, bit clear, bit count_clear = 0, longint take_edge = -1);
     active_cfg = c;
     arm_injection(c.inject_banks, c.inject_bits);
+    if (count_clear) count_clear_taken(take_edge);
     if (clear) sweep(c.init);
   endfunction
 
@@ -359,6 +398,11 @@ module rfi_canceller_tb;
     discarding = 1;
     beats_since_reset = 0;
     model_reset();
+    count_flight.delete();
+    count_held.delete();
+    core_corrected = 0;
+    core_uncorrectable = 0;
+    count_clear_edge = 0;
     active_cfg = to_config(reset_registers());
     sweep(active_cfg.init);
     release_cycle = cycle;
@@ -483,6 +527,7 @@ module rfi_canceller_tb;
       monitor_input();
       monitor_output();
       commit_window_step();
+      count_edge();
     end
     if (out_ready !== 1'b1) begin
       last_ready_low = cycle;
@@ -515,8 +560,13 @@ module rfi_canceller_tb;
       in_rec.sym = in_sym;
       in_rec.accept_cycle = cycle;
       in_rec.contiguous = 1;
+      if (in_sym === 1'b1) begin
+        last_sym_accept = cycle;
+        sym_spacing = cycle - last_tone_accept;
+      end
+      last_tone_accept = cycle;
       if (in_sym === 1'b1 && pend_valid && !probe_mode && $realtime >= pend_arrival) begin
-        apply_commit(pend_cfg, pend_clear);
+        apply_commit(pend_cfg, pend_clear, pend_count_clear, cycle);
         in_rec.no_claim = pend_clear;
         pend_valid = 0;
         // The core takes it on this edge and acknowledges on the next
@@ -537,6 +587,8 @@ module rfi_canceller_tb;
 
   function automatic void finish_tone();
     tone_record_t r;
+    int unsigned corrected;
+    int unsigned uncorrectable;
     r = in_rec;
     r.index = tone_count;
     tone_count++;
@@ -544,7 +596,14 @@ module rfi_canceller_tb;
       probe_in.push_back(r);
       return;
     end
+    corrected = rfi_model_pkg::ecc_corrected;
+    uncorrectable = rfi_model_pkg::ecc_uncorrectable;
+    rfi_model_pkg::ecc_corrected = 0;
+    rfi_model_pkg::ecc_uncorrectable = 0;
     model_tone(active_cfg, r);
+    count_tone(r, rfi_model_pkg::ecc_corrected, rfi_model_pkg::ecc_uncorrectable);
+    rfi_model_pkg::ecc_corrected = count_add(corrected, rfi_model_pkg::ecc_corrected);
+    rfi_model_pkg::ecc_uncorrectable = count_add(uncorrectable, rfi_model_pkg::ecc_uncorrectable);
     r.claim = latency_claim && r.contiguous && !r.no_claim;
     expect_q.push_back(r);
     if (log_accepts) begin
@@ -579,6 +638,7 @@ module rfi_canceller_tb;
 
     // Latency of the first beat offered
     if (out_beat == 0 && !expect_q[0].offered) begin
+      count_tone_left(expect_q[0].index);
       expect_q[0].offered = 1;
       expect_q[0].offer_cycle = cycle;
       latency = int'(cycle - expect_q[0].accept_cycle);
@@ -802,6 +862,140 @@ module rfi_canceller_tb;
     end
   endfunction
 
+  // ------------------------------------------------------------------
+  // ECC counts, edge by edge
+
+  function automatic void count_tone(tone_record_t r, int unsigned corrected, int unsigned uncorrectable);
+    count_step_t step;
+    if (corrected == 0 && uncorrectable == 0) return;
+    step.due = r.accept_cycle + COUNT_DELAY;
+    step.index = r.index;
+    step.corrected = corrected;
+    step.uncorrectable = uncorrectable;
+    if (r.no_claim) count_held.push_back(step);
+    else count_flight.push_back(step);
+  endfunction
+
+  // A tone that waited at the front has been counted by the time its first beat is offered
+  function automatic void count_tone_left(int index);
+    for (int i = 0; i < count_held.size(); i++) begin
+      if (count_held[i].index == index) begin
+        core_corrected = count_add(core_corrected, count_held[i].corrected);
+        core_uncorrectable = count_add(core_uncorrectable, count_held[i].uncorrectable);
+        count_held.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // The clear lands on the edge after the take and wins over words due on that edge, so the
+  // counts end up with only the words that land later
+  function automatic void count_clear_taken(longint take_edge);
+    int unsigned corrected;
+    int unsigned uncorrectable;
+    corrected = 0;
+    uncorrectable = 0;
+    if (take_edge >= 0) begin
+      count_clear_edge = take_edge + 1;
+      foreach (count_flight[i]) begin
+        if (count_flight[i].due > count_clear_edge) begin
+          corrected = count_add(corrected, count_flight[i].corrected);
+          uncorrectable = count_add(uncorrectable, count_flight[i].uncorrectable);
+        end
+      end
+      foreach (count_held[i]) begin
+        corrected = count_add(corrected, count_held[i].corrected);
+        uncorrectable = count_add(uncorrectable, count_held[i].uncorrectable);
+      end
+    end
+    rfi_model_pkg::ecc_corrected = corrected;
+    rfi_model_pkg::ecc_uncorrectable = uncorrectable;
+  endfunction
+
+  function automatic void count_edge();
+    int slot;
+    if (count_clear_edge == cycle) begin
+      core_corrected = 0;
+      core_uncorrectable = 0;
+      count_clear_edge = 0;
+      while (count_flight.size() > 0 && count_flight[0].due == cycle) begin
+        count_words_dropped += count_flight[0].corrected + count_flight[0].uncorrectable;
+        void'(count_flight.pop_front());
+      end
+      last_count_clear = cycle;
+    end
+    while (count_flight.size() > 0 && count_flight[0].due <= cycle) begin
+      if (judge_counts && count_flight[0].due < cycle)
+        fail($sformatf("bench: words of admission %0d due on clk edge %0d were not counted", count_flight[0].index, count_flight[0].due));
+      if (count_flight[0].due == last_count_clear + 1)
+        count_words_after_clear += count_flight[0].corrected + count_flight[0].uncorrectable;
+      core_corrected = count_add(core_corrected, count_flight[0].corrected);
+      core_uncorrectable = count_add(core_uncorrectable, count_flight[0].uncorrectable);
+      void'(count_flight.pop_front());
+    end
+    slot = int'(cycle % 256);
+    count_history_edge[slot] = cycle;
+    count_history_corrected[slot] = core_corrected;
+    count_history_uncorrectable[slot] = core_uncorrectable;
+  endfunction
+
+  // A count read raises its request on the hclk edge that takes its address phase. The
+  // request crosses three synchronizer stages, and the core loads the snapshot on the next clk
+  // edge, the fourth after that hclk edge, so it returns the counts left by the third. A clk
+  // edge on the hclk edge itself may take the request or not.
+  function automatic void count_read_check(realtime sampled, logic [11:0] addr, logic [31:0] data);
+    longint offset;
+    longint first;
+    int options;
+    bit matched;
+    int unsigned expected [2];
+    if (!judge_counts) return;
+    if (probe_mode || count_held.size() > 0 || rst_n !== 1'b1 || hresetn !== 1'b1 ||
+        reset_requested != reset_finished || sampled - last_reset_release < 8.0 * hclk_period ||
+        count_read_gap < 8.0 * hclk_period) begin
+      count_reads_skipped++;
+      return;
+    end
+    offset = longint'(sampled * 1000.0) - 100;
+    first = offset / clk_period_ps + 2;
+    options = (offset % clk_period_ps == 0) ? 2 : 1;
+    matched = 0;
+    for (int o = 0; o < options; o++) begin
+      longint third;
+      int slot;
+      third = first + 2 - o;
+      slot = int'(third % 256);
+      if (count_history_edge[slot] != third || third > cycle) begin
+        count_reads_skipped++;
+        return;
+      end
+      expected[o] = (addr == REG_ECC_CORR) ? count_history_corrected[slot] : count_history_uncorrectable[slot];
+      if (data === 32'(expected[o])) matched = 1;
+    end
+    count_reads_judged++;
+    if (!matched)
+      fail($sformatf("%s read with its address phase at %0.3f ns returned %0d, expected %0d from the snapshot on clk edge %0d",
+                     addr == REG_ECC_CORR ? "ECC_CORR" : "ECC_UNCORR", sampled, data, expected[0], first + 3));
+  endfunction
+
+  // The hclk edge that takes a count read's address phase lines up the next in_sym beat with
+  // the snapshot (align_read 1: accepted on the edge before it, so the clear lands on it; 2: one
+  // edge earlier)
+  always @(posedge hclk) begin
+    if (align_read != 0 && ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b0 &&
+        (ahb_haddr == REG_ECC_CORR || ahb_haddr == REG_ECC_UNCORR)) begin
+      if ($realtime == last_clk_edge) fail("bench: count read lined up on a clk edge");
+      align_target = cycle + 4 - align_read;
+      sym_release = last_clk_edge + real'((align_target - 1 - cycle) * clk_period_ps) / 1000.0 - 0.2;
+      hold_sym = 0;
+      align_read = 0;
+    end
+  end
+
+  function automatic bit on_clk_edge(realtime t);
+    return (longint'(t * 1000.0) - 100) % clk_period_ps == 0;
+  endfunction
+
   // A reset ends the timing that the bench follows
   always @(negedge rst_n or negedge hresetn) ct_kind = CT_NONE;
   always @(posedge rst_n or posedge hresetn) last_reset_release = $realtime;
@@ -871,6 +1065,7 @@ module rfi_canceller_tb;
       edge_time = $realtime;
       if (hresetn !== 1'b1) begin
         if (data >= 0) t[data].error = 1;
+        last_count_read_end = edge_time;
         data = -1;
         issue = limit;
         continue;
@@ -890,6 +1085,8 @@ module rfi_canceller_tb;
         t[data].error = (ahb_hresp === 1'b1);
         t[data].rdata = ahb_hrdata;
         t[data].completed = edge_time;
+        if (!t[data].write && (t[data].addr[11:2] == REG_ECC_CORR[11:2] || t[data].addr[11:2] == REG_ECC_UNCORR[11:2]))
+          last_count_read_end = edge_time;
         if (first_error && ahb_hresp !== 1'b1) fail("ERROR response without its second cycle");
         first_error = 0;
         // Any COMMIT that starts a commit ends the timing followed for the one before
@@ -900,6 +1097,7 @@ module rfi_canceller_tb;
         end
         // A STATUS poll stops issuing once a read shows the awaited bits clear
         if (bus_poll_mask != 0 && !t[data].error && (t[data].rdata & bus_poll_mask) == 0) poll_met = 1;
+        if (bus_stop_on_okay && t[data].write && !t[data].error) poll_met = 1;
         data = -1;
       end
       if (ahb_hready === 1'b1 && issue < limit) begin
@@ -908,6 +1106,7 @@ module rfi_canceller_tb;
           ahb_hwdata <= #(DRIVE_SKEW) t[issue].write ? t[issue].wdata : 32'hDEAD_BEEF;
         end
         t[issue].sampled = edge_time;
+        count_read_gap = edge_time - last_count_read_end;
         issue++;
       end
       if (poll_met) limit = issue;
@@ -1039,6 +1238,8 @@ module rfi_canceller_tb;
       if (access_waits != 0 && access_addr != REG_ECC_CORR && access_addr != REG_ECC_UNCORR)
         fail($sformatf("read of 0x%03h took %0d wait states", access_addr, access_waits));
       if (!access_error && access_addr == REG_STATUS && access_size == 3'd2) status_bound_check(access_sampled, access_rdata);
+      if (!access_error && (access_addr == REG_ECC_CORR || access_addr == REG_ECC_UNCORR) && access_size == 3'd2)
+        count_read_check(access_sampled, access_addr, access_rdata);
     end
   endfunction
 
@@ -1082,15 +1283,34 @@ module rfi_canceller_tb;
     end
   endtask
 
+  // In the count runs, count reads are spaced so that each starts a handshake of its own
+  task automatic count_read(input logic [11:0] addr, output logic [31:0] data);
+    if (judge_counts) repeat (8) @(posedge hclk);
+    reg_read(addr, data);
+  endtask
+
   // Counts as the model has them, once the pipeline is empty
   task automatic check_counts();
     logic [31:0] data;
-    reg_read(REG_ECC_CORR, data);
+    count_read(REG_ECC_CORR, data);
     if (data !== 32'(rfi_model_pkg::ecc_corrected))
       fail($sformatf("ECC_CORR reads %0d, expected %0d", data, rfi_model_pkg::ecc_corrected));
-    reg_read(REG_ECC_UNCORR, data);
+    count_read(REG_ECC_UNCORR, data);
     if (data !== 32'(rfi_model_pkg::ecc_uncorrectable))
       fail($sformatf("ECC_UNCORR reads %0d, expected %0d", data, rfi_model_pkg::ecc_uncorrectable));
+    if (judge_counts && count_flight.size() == 0 && count_held.size() == 0 &&
+        (core_corrected != rfi_model_pkg::ecc_corrected || core_uncorrectable != rfi_model_pkg::ecc_uncorrectable))
+      fail($sformatf("bench: edge-by-edge counts %0d and %0d differ from the model's %0d and %0d", core_corrected,
+                     core_uncorrectable, rfi_model_pkg::ecc_corrected, rfi_model_pkg::ecc_uncorrectable));
+  endtask
+
+  // Both counts against values that the test itself expects
+  task automatic expect_counts(input int unsigned corrected, input int unsigned uncorrectable, input string when);
+    logic [31:0] data;
+    count_read(REG_ECC_CORR, data);
+    if (data !== 32'(corrected)) fail($sformatf("ECC_CORR reads %0d %s, expected %0d", data, when, corrected));
+    count_read(REG_ECC_UNCORR, data);
+    if (data !== 32'(uncorrectable)) fail($sformatf("ECC_UNCORR reads %0d %s, expected %0d", data, when, uncorrectable));
   endtask
 
   task automatic wait_no_pending();
@@ -1127,17 +1347,19 @@ module rfi_canceller_tb;
   endtask
 
   // COMMIT, kept clear of an in_sym beat so that the symbol it applies to is known
-  task automatic commit(input bit clear);
+  task automatic commit(input bit clear, input bit count_clear = 0);
     hold_sym = 1;
     while (presenting_sym) @(posedge clk);
     @(posedge hclk);
-    reg_write(REG_COMMIT, {30'd0, clear, 1'b1});
+    reg_write(REG_COMMIT, {29'd0, count_clear, clear, 1'b1});
     commit_timing_start(access_completed, clear, access_error);
     pend_valid = 1;
     pend_cfg = to_config(staged);
     pend_clear = clear;
+    pend_count_clear = count_clear;
     held_cfg = pend_cfg;
     held_clear = clear;
+    held_count_clear = count_clear;
     pend_arrival = $realtime + commit_margin;
     sym_release = pend_arrival;
     hold_sym = 0;
@@ -1147,10 +1369,10 @@ module rfi_canceller_tb;
     if (ct_kind == CT_IDLE) wait_no_pending();
   endtask
 
-  task automatic configure(input registers_t r, input bit clear);
+  task automatic configure(input registers_t r, input bit clear, input bit count_clear = 0);
     wait_no_pending();
     write_config(r);
-    commit(clear);
+    commit(clear, count_clear);
   endtask
 
   // ------------------------------------------------------------------
@@ -1197,6 +1419,7 @@ module rfi_canceller_tb;
       pend_valid = 1;
       pend_cfg = held_cfg;
       pend_clear = held_clear;
+      pend_count_clear = held_count_clear;
       pend_arrival = $realtime;
       sym_release = $realtime;
       if (pend_clear) sweep_limit = 4400;
@@ -1326,7 +1549,7 @@ module rfi_canceller_tb;
     probe_mode = 1;
   endtask
 
-  function automatic string probe_compare(bit take, config_t c, bit clear);
+  function automatic string probe_compare(bit take, config_t c, bit clear, bit count_clear);
     bit taken;
     taken = 0;
     if (probe_out.size() != 4 * probe_in.size())
@@ -1335,7 +1558,7 @@ module rfi_canceller_tb;
       tone_record_t r;
       r = probe_in[i];
       if (take && !taken && r.sym) begin
-        apply_commit(c, clear);
+        apply_commit(c, clear, count_clear);
         taken = 1;
       end
       model_tone(active_cfg, r);
@@ -1350,18 +1573,18 @@ module rfi_canceller_tb;
   endfunction
 
   // Decide whether the commit c was taken at the probe's first in_sym tone
-  task automatic probe_resolve(input config_t c, input bit clear, output bit taken);
+  task automatic probe_resolve(input config_t c, input bit clear, output bit taken, input bit count_clear = 0);
     string not_taken_result;
     string taken_result;
     probe_mode = 0;
     save_model();
-    not_taken_result = probe_compare(0, c, clear);
+    not_taken_result = probe_compare(0, c, clear, count_clear);
     restore_model();
-    taken_result = probe_compare(1, c, clear);
+    taken_result = probe_compare(1, c, clear, count_clear);
     taken = 1;
     if (taken_result != "") begin
       restore_model();
-      not_taken_result = probe_compare(0, c, clear);
+      not_taken_result = probe_compare(0, c, clear, count_clear);
       taken = 0;
       if (not_taken_result != "")
         fail($sformatf("outputs fit neither outcome of the commit: taken (%s), not taken (%s)", taken_result, not_taken_result));
@@ -1473,7 +1696,7 @@ module rfi_canceller_tb;
     reg_read(REG_ID, id);
     wait (judge_core);
     lanes = int'(id[3:0]);
-    if (id[31:4] !== 28'h5246491 || lanes < 2 || lanes > 4) begin
+    if (id[31:4] !== ID_TOP || lanes < 2 || lanes > 4) begin
       fail($sformatf("ID reads 0x%08h", id));
       lanes = 4;
     end
@@ -1488,6 +1711,9 @@ module rfi_canceller_tb;
   task automatic finish();
     if (latency_tones > 0) $display("FIGURE latency_cycles %0d", worst_latency);
     $display("%0d tones checked, %0d with a latency claim", tones_checked, latency_tones);
+    if (judge_counts)
+      $display("count reads: %0d judged against the clk edge of their snapshot, %0d not judged; words dropped on a clear edge %0d, counted on the edge after %0d",
+               count_reads_judged, count_reads_skipped, count_words_dropped, count_words_after_clear);
     $display("commit timing: %0d in_ready windows judged, %0d commits not followed, %0d STATUS reads judged, %0d of them on the hclk edge after STATUS[0] clears",
              ct_windows_judged, ct_windows_skipped, ct_status_judged, ct_status_edge);
     if (errors == 0) begin
@@ -1914,7 +2140,7 @@ module rfi_canceller_tb;
     logic [11:0] unmapped [$];
 
     // Reset values
-    reg_expect(REG_ID, {28'h5246491, 4'(lanes)});
+    reg_expect(REG_ID, {ID_TOP, 4'(lanes)});
     reg_expect(REG_STATUS, 0);
     reg_expect(REG_COMMIT, 0);
     reg_expect(REG_STEP, STEP_RESET);
@@ -1942,7 +2168,7 @@ module rfi_canceller_tb;
     reg_write(REG_STATUS, 32'h7, 1);
     reg_write(REG_ECC_CORR, 32'h55, 1);
     reg_write(REG_ECC_UNCORR, 32'h55, 1);
-    reg_expect(REG_ID, {28'h5246491, 4'(lanes)});
+    reg_expect(REG_ID, {ID_TOP, 4'(lanes)});
     reg_expect(REG_ECC_CORR, 0);
 
     // Addresses outside the map
@@ -2032,7 +2258,7 @@ module rfi_canceller_tb;
     bus_run(t);
     if (t[0].error || t[1].error || t[2].error || t[3].error || !t[4].error || t[5].error || t[6].error || t[7].error)
       fail("responses of back-to-back transfers");
-    if (t[1].rdata !== 32'h5 || t[3].rdata !== 32'h1234_5678 || t[6].rdata !== 32'h8000_0123 || t[7].rdata !== {28'h5246491, 4'(lanes)})
+    if (t[1].rdata !== 32'h5 || t[3].rdata !== 32'h1234_5678 || t[6].rdata !== 32'h8000_0123 || t[7].rdata !== {ID_TOP, 4'(lanes)})
       fail($sformatf("back-to-back reads returned 0x%0h 0x%0h 0x%0h 0x%0h", t[1].rdata, t[3].rdata, t[6].rdata, t[7].rdata));
     update_staged(REG_STEP, 32'h5);
     update_staged(REG_INIT_COEF, 32'h1234_5678);
@@ -2276,8 +2502,10 @@ module rfi_canceller_tb;
     pend_valid = 1;
     pend_cfg = to_config(staged);
     pend_clear = k[0];
+    pend_count_clear = 0;
     held_cfg = pend_cfg;
     held_clear = pend_clear;
+    held_count_clear = 0;
     pend_arrival = $realtime + commit_margin;
     sym_release = pend_arrival;
     hold_sym = 0;
@@ -2507,6 +2735,397 @@ module rfi_canceller_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // count_clear
+
+  // Tones 0..47 windowed on addresses 0..47, tones from 64 on passed
+  function automatic registers_t count_windows();
+    registers_t r;
+    r = reset_registers();
+    r.range[0] = range_word(0, 47);
+    r.base[0] = base_word(0, 1);
+    r.step = 4;
+    return r;
+  endfunction
+
+  function automatic logic [31:0] count_bits(bit uncorrectable);
+    return uncorrectable ? {17'd0, 1'b1, 6'd23, 1'b0, 1'b1, 6'd7} : {17'd0, 1'b0, 6'd0, 1'b0, 1'b1, 6'd7};
+  endfunction
+
+  // One process loads the counts, so that its commit and symbols are built once.
+  // For each bank set, tone 0 writes its words corrupted there and reads them in the next
+  // symbol. Two bit positions make the second set's words uncorrectable.
+  logic [15:0] errors_banks [2];
+  int          errors_requested = 0;
+  int          errors_finished = 0;
+
+  initial begin : error_loader
+    registers_t r;
+    forever begin
+      wait (errors_requested != errors_finished);
+      for (int kind = 0; kind < 2; kind++) begin
+        r = count_windows();
+        r.inject_banks = {16'd0, errors_banks[kind]};
+        r.inject_bits = count_bits(kind == 1);
+        configure(r, 0);
+        send_symbol(0, 3, 1);
+        send_symbol(0, 3, 1, 0, 0, 48);
+        wait_drained();
+      end
+      reg_write(REG_INJECT_BANKS, 0);
+      errors_finished = errors_requested;
+    end
+  end
+
+  task automatic add_errors(input logic [15:0] corrected_banks, input logic [15:0] uncorrectable_banks);
+    errors_banks[0] = corrected_banks;
+    errors_banks[1] = uncorrectable_banks;
+    errors_requested++;
+    wait (errors_finished == errors_requested);
+  endtask
+
+  // After probe_resolve the model holds the counts, and nothing is in flight
+  function automatic void count_sync();
+    count_flight.delete();
+    count_held.delete();
+    core_corrected = rfi_model_pkg::ecc_corrected;
+    core_uncorrectable = rfi_model_pkg::ecc_uncorrectable;
+  endfunction
+
+  // A count read and an in_sym tone that takes a count clear, lined up so that the clear lands
+  // on the snapshot edge (align 1) or on the edge before it (align 2)
+  task automatic clear_at_snapshot(input int align, input logic [11:0] addr);
+    logic [31:0] data;
+    int unsigned previous;
+    add_errors(16'h0F00, 16'h3000);
+    previous = (addr == REG_ECC_CORR) ? rfi_model_pkg::ecc_corrected : rfi_model_pkg::ecc_uncorrectable;
+    commit(0, 1);
+    hold_sym = 1;
+    if (pend_arrival > $realtime) #(pend_arrival - $realtime);
+    send_tone(64, 1, 1);
+    @(posedge hclk);
+    if (on_clk_edge($realtime + hclk_period)) @(posedge hclk);
+    align_read = align;
+    reg_read(addr, data);
+    wait_no_pending();
+    wait_drained();
+    if (last_sym_accept != align_target)
+      fail($sformatf("bench: in_sym beat accepted on clk edge %0d, aimed at %0d", last_sym_accept, align_target));
+    if (align == 1 && data !== 32'(previous))
+      fail($sformatf("count read with its snapshot on the clear edge returned %0d, expected %0d from before the clear", data, previous));
+    if (align == 2 && data !== 0)
+      fail($sformatf("count read with its snapshot on the edge after the clear returned %0d, expected 0", data));
+    check_counts();
+  endtask
+
+  // One symbol ends with tone 8 reading the words that its own first pass wrote corrupted, and
+  // the next symbol's in_sym tone takes a count clear. relation is the clk edge on which those
+  // words are counted less the clear edge: below 0 they are cleared, at 0 dropped, above kept.
+  task automatic clear_under_traffic(input int relation, input bit uncorrectable);
+    int tones [$];
+    int seen;
+    int unsigned words;
+    wait_no_pending();
+    reg_write(REG_INJECT_BANKS, 32'h0000_FFFF);
+    reg_write(REG_INJECT_BITS, count_bits(uncorrectable));
+    commit(0);
+    for (int t = 8; t < 32; t++) tones.push_back(t);
+    tones.push_back(8);
+    send_tone_list(tones, 1);
+    wait_no_pending();
+    reg_write(REG_INJECT_BANKS, 0);
+    commit(0, 1);
+    send_symbol(32, 47, 1, 0, 0, COUNT_DELAY - 5 - relation);
+    wait_no_pending();
+    seen = COUNT_DELAY - 1 - int'(sym_spacing);
+    wait_drained();
+    words = (seen >= 1) ? 16 : 0;
+    note($sformatf("count of the last tone %0d edges after the clear edge (aimed at %0d)", seen, relation));
+    expect_counts(uncorrectable ? 0 : words, uncorrectable ? words : 0,
+                  $sformatf("after a clear taken %0d edges before the previous symbol's last count", seen));
+    check_counts();
+  endtask
+
+  // COMMIT with both clears: the counts clear as the commit is taken, then the sweep runs. Banks
+  // 0 and 8 are armed, so the sweep writes address 0 corrupted there, and the in_sym tone reads
+  // it after the sweep.
+  task automatic clear_with_sweep();
+    registers_t r;
+    logic [31:0] status;
+    add_errors(16'h0F0F, 16'h00F0);
+    r = count_windows();
+    r.init = {16'h0C00, 16'h1800};
+    r.inject_banks = 32'h0000_0101;
+    r.inject_bits = count_bits(0);
+    configure(r, 1, 1);
+    send_symbol(0, 15, 1);
+    repeat (300) @(posedge clk);
+    read_status(status);
+    if (!status[2]) fail("no sweep running after a commit with both clears");
+    expect_counts(0, 0, "during the sweep of a commit with both clears");
+    wait_no_pending();
+    wait_drained();
+    check_counts();
+    expect_counts(2, 0, "after a commit with both clears");
+    reg_write(REG_INJECT_BANKS, 0);
+  endtask
+
+  // COMMIT with count clear written on every chance while the previous commit is pending, so the
+  // one accepted comes while that handshake is still finishing and has to wait
+  task automatic clear_behind();
+    registers_t r;
+    transfer_t t [$];
+    logic [31:0] status;
+    int accepted;
+    add_errors(16'h000F, 16'h0F00);
+    r = count_windows();
+    r.step = 7;
+    configure(r, 0);
+    send_symbol(64, 67, 1);
+    for (int i = 0; i < 100; i++) t.push_back(make_transfer(1, REG_COMMIT, 32'h5));
+    bus_stop_on_okay = 1;
+    bus_run(t);
+    bus_stop_on_okay = 0;
+    accepted = -1;
+    foreach (t[i]) begin
+      if (!t[i].error && accepted >= 0) fail("two COMMITs accepted behind a pending commit");
+      if (!t[i].error && accepted < 0) accepted = i;
+    end
+    if (accepted < 1) begin
+      fail("COMMIT with count clear not accepted right behind a pending commit");
+      return;
+    end
+    pend_valid = 1;
+    pend_cfg = to_config(staged);
+    pend_clear = 0;
+    pend_count_clear = 1;
+    held_cfg = pend_cfg;
+    held_clear = 0;
+    held_count_clear = 1;
+    pend_arrival = t[accepted].completed + commit_margin + 8.0 * hclk_period;
+    sym_release = pend_arrival;
+    commit_timing_start(t[accepted].completed, 0, 0);
+    wait_drained();
+    read_status(status);
+    if (!status[0]) fail("COMMIT accepted behind a pending commit is not pending");
+    check_counts();
+    if (rfi_model_pkg::ecc_corrected == 0 || rfi_model_pkg::ecc_uncorrectable == 0) fail("bench: no counts to clear");
+    send_symbol(64, 67, 1);
+    wait_no_pending();
+    wait_drained();
+    expect_counts(0, 0, "after the count clear of a commit that waited");
+  endtask
+
+  // hresetn k hclk edges into a COMMIT with count clear: the core takes the commit whole or not at
+  // all, so the counts clear exactly when the outputs show the new windows
+  task automatic fabric_reset_in_clear(input int k);
+    registers_t b;
+    transfer_t t [$];
+    logic [31:0] data;
+    bit taken;
+    int unsigned corrected;
+    int unsigned uncorrectable;
+    add_errors(16'h0033, 16'h0300);
+    corrected = rfi_model_pkg::ecc_corrected;
+    uncorrectable = rfi_model_pkg::ecc_uncorrectable;
+    b = count_windows();
+    b.range[1] = range_word(64, 79);
+    b.base[1] = base_word(600 + 32 * k, 1);
+    b.step = 4'(k);
+    wait_no_pending();
+    write_config(b);
+    hold_sym = 1;
+    while (presenting_sym) @(posedge clk);
+    probe_start();
+    @(posedge hclk);
+    reset_start(0, 1, k);
+    t.push_back(make_transfer(1, REG_COMMIT, 32'h5));
+    bus_run(t);
+    sym_release = $realtime + commit_margin;
+    hold_sym = 0;
+    send_symbol(64, 79, 1);
+    reset_wait();
+    staged = reset_registers();
+    reg_read(REG_STATUS, data);
+    if (data[0]) fail("STATUS shows a commit pending after hresetn");
+    wait_drained();
+    probe_resolve(to_config(b), 0, taken, 1);
+    count_sync();
+    $display("hresetn %0d cycles into a commit with count clear: %s", k, taken ? "taken" : "not taken");
+    if (k == 0 && taken) fail("commit taken although hresetn was low in its address phase");
+    if (k >= 10 && !taken) fail($sformatf("commit lost to an hresetn %0d cycles after it", k));
+    expect_counts(taken ? 0 : corrected, taken ? 0 : uncorrectable,
+                  taken ? "after a commit with count clear taken across hresetn" : "after a commit with count clear lost to hresetn");
+  endtask
+
+  // A core reset while a commit with count clear waits for its tone. The core takes it at once
+  // after the sweep, and later commits without bit 2 leave the counts alone.
+  task automatic core_reset_in_clear();
+    logic [31:0] status;
+    add_errors(16'h0005, 16'h0050);
+    configure(count_windows(), 0, 1);
+    repeat (100) @(posedge clk);
+    read_status(status);
+    if (!status[0]) fail("commit with count clear not pending before the core reset");
+    core_reset_pulse();
+    settle_core_reset();
+    if (!pend_valid) fail("commit with count clear not pending after the core reset");
+    wait_core_idle();
+    expect_counts(0, 0, "after a core reset with a count clear pending");
+    add_errors(16'h0303, 16'h0000);
+    configure(count_windows(), 0);
+    send_symbol(64, 67, 1);
+    wait_drained();
+    check_counts();
+    expect_counts(4, 0, "after commits without count clear that follow one taken at once");
+  endtask
+
+  task automatic run_count_clear();
+    logic [31:0] status;
+    judge_counts = 1;
+    contiguous_rule = 1;
+    latency_claim = 1;
+    reg_expect(REG_ID, {ID_TOP, 4'(lanes)});
+    configure(count_windows(), 0);
+    wait_core_idle();
+    add_errors(16'h00F0, 16'h0003);
+    expect_counts(4, 2, "after the injected errors");
+
+    note("COMMIT bit 2 without bit 0");
+    reg_write(REG_COMMIT, 32'h4);
+    reg_write(REG_COMMIT, 32'h6);
+    read_status(status);
+    if (status[0]) fail("COMMIT with bit 0 clear started a commit");
+    send_symbol(64, 67, 1);
+    wait_drained();
+    check_counts();
+
+    note("count clear while no tone comes");
+    commit(0, 1);
+    repeat (100) @(posedge clk);
+    read_status(status);
+    if (!status[0]) fail("commit with count clear not pending while no tone comes");
+    check_counts();
+    send_symbol(64, 67, 1);
+    wait_no_pending();
+    wait_drained();
+    expect_counts(0, 0, "after a count clear");
+
+    note("count read with its snapshot on the clear edge");
+    for (int i = 0; i < 3; i++) clear_at_snapshot(i < 2 ? 1 : 2, i == 1 ? REG_ECC_UNCORR : REG_ECC_CORR);
+
+    note("count clear under traffic");
+    for (int i = 0; i < 6; i++) begin
+      int relation;
+      relation = i / 2 - 1;
+      if (COUNT_DELAY - 1 - relation < tone_cycles || (relation < 0 && i[0])) continue;
+      clear_under_traffic(relation, i[0]);
+    end
+    // At two lanes a windowed tone takes eight cycles, so no earlier tone's count can fall after the clear edge
+    if (count_words_dropped == 0) fail("no count fell on a clear edge");
+    if (COUNT_DELAY - 2 >= tone_cycles && count_words_after_clear == 0) fail("no count fell on the edge after a clear");
+
+    note("count clear with a clear sweep");
+    clear_with_sweep();
+
+    note("count clear on a commit that waits");
+    clear_behind();
+
+    note("AHB reset with a count clear pending");
+    for (int i = 0; i < 3; i++) fabric_reset_in_clear(10 - 5 * i);
+    configure(count_windows(), 0);
+    send_symbol(64, 67, 1);
+    wait_drained();
+    check_counts();
+
+    note("core reset with a count clear pending");
+    core_reset_in_clear();
+
+    if (count_reads_judged < 40) fail($sformatf("only %0d count reads judged against their snapshot edge", count_reads_judged));
+  endtask
+
+  // ------------------------------------------------------------------
+  // count_saturate
+
+  // Tones 0 and 1 take turns, each taking a commit that arms all banks and reading the 16 words
+  // that its previous pass wrote corrupted. The first pass of tone 0 writes them uncorrectable,
+  // and from the third step on each step counts 16 corrected words.
+  task automatic run_count_saturate();
+    registers_t r;
+    logic [31:0] status;
+    bit met;
+    int tone;
+    int steps;
+    judge_counts = 1;
+    contiguous_rule = 1;
+    latency_claim = 1;
+    r = reset_registers();
+    r.range[0] = range_word(0, 1);
+    r.base[0] = base_word(0, 1);
+    r.inject_banks = 32'h0000_FFFF;
+    r.inject_bits = count_bits(1);
+    configure(r, 0);
+    send_tone(0, 1, 1);
+    wait_no_pending();
+    reg_write(REG_INJECT_BITS, count_bits(0));
+    tone = 1;
+    steps = 16'hFFF0 / 16 + 1;
+    for (int i = 0; i <= steps + 2; i++) begin
+      // Short STATUS polls, because a long one builds its whole batch on every step
+      met = 0;
+      for (int poll = 0; poll < 250 && !met; poll++) status_poll(32'h1, 8, status, met);
+      if (!met) fail("commit still pending after 2000 STATUS reads");
+      commit(0);
+      send_tone(tone, 1, 1);
+      tone = 1 - tone;
+      if (i >= steps) begin
+        wait_drained();
+        expect_counts((i - 1) * 16 > 65535 ? 65535 : (i - 1) * 16, 16, $sformatf("after %0d steps", i + 1));
+      end
+    end
+
+    // The clear's own tone reads corrupted words, counted after the clear
+    wait_no_pending();
+    reg_write(REG_INJECT_BANKS, 0);
+    commit(0, 1);
+    send_tone(tone, 1, 1);
+    wait_no_pending();
+    wait_drained();
+    check_counts();
+    expect_counts(16, 0, "after clearing saturated counts");
+  endtask
+
+  // The count runs go in a process of their own. Verilator builds each process as one C++
+  // function, and its compile time grows much faster than the function's size.
+  int count_run = 0;
+  bit count_run_done = 0;
+
+  initial begin : count_runs
+    forever begin
+      wait (count_run != 0);
+      if (count_run == 1) run_count_clear();
+      else run_count_saturate();
+      count_run = 0;
+      count_run_done = 1;
+    end
+  end
+
+  // The count-clear tests follow the ECC test in its run, each after a core reset that
+  // returns both counts to 0, so that the bench keeps its twelve runs
+  task automatic run_ecc_and_count_clear();
+    run_ecc();
+    wait_drained();
+    for (int run = 1; run <= 2; run++) begin
+      core_reset_pulse();
+      settle_core_reset(1);
+      wait_core_idle();
+      count_run_done = 0;
+      count_run = run;
+      wait (count_run_done);
+      wait_drained();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -2536,6 +3155,26 @@ module rfi_canceller_tb;
     pend_arrival = 0;
     held_cfg = active_cfg;
     held_clear = 0;
+    held_count_clear = 0;
+    pend_count_clear = 0;
+    judge_counts = 0;
+    core_corrected = 0;
+    core_uncorrectable = 0;
+    count_clear_edge = 0;
+    for (int i = 0; i < 256; i++) count_history_edge[i] = -1;
+    last_count_read_end = 0;
+    count_read_gap = 0;
+    count_reads_judged = 0;
+    count_reads_skipped = 0;
+    count_words_dropped = 0;
+    count_words_after_clear = 0;
+    last_tone_accept = 0;
+    last_count_clear = -10;
+    last_sym_accept = 0;
+    sym_spacing = 0;
+    align_read = 0;
+    align_target = 0;
+    bus_stop_on_okay = 0;
     driver_busy = 0;
     presenting_sym = 0;
     hold_sym = 0;
@@ -2627,7 +3266,7 @@ module rfi_canceller_tb;
       "stalls":       run_stalls();
       "commit":       run_commit();
       "registers":    run_registers();
-      "ecc":          run_ecc();
+      "ecc":          run_ecc_and_count_clear();
       "renorm":       run_renorm();
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();

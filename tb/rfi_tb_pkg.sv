@@ -14,6 +14,9 @@ package rfi_tb_pkg;
   localparam logic [11:0] REG_WIN_RANGE    = 12'h040;
   localparam logic [11:0] REG_WIN_BASE     = 12'h044;
 
+  // ID[31:4]: 0x524649 and version 2
+  localparam logic [27:0] ID_TOP           = 28'h524_6492;
+
   localparam logic [31:0] STEP_MASK        = 32'h0000_000F;
   localparam logic [31:0] INIT_MASK        = 32'hFFFF_FFFF;
   localparam logic [31:0] BANKS_MASK       = 32'h0000_FFFF;
