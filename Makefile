@@ -243,10 +243,10 @@ bench-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)
 
 # The README's test command: what CI runs on every landing
-ci: bench-signoff ci-flow ci-eco
+ci: bench-signoff ci-flow
 
 # Full sign-off from a clean checkout: the layout to GDS, the hand-off views, the command,
-# the own checks and each own check's failing case, for release 1.3 and then for ECO 2.
+# the own checks, each own check's failing case and the hand mutants.
 # SIGNOFF_FLAGS=--release runs the command with the release bars.
 .PHONY: signoff
 signoff:
@@ -255,194 +255,18 @@ signoff:
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-cases-own
-	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory hand-mutants
 
-# ECO 2 on release 1.3: a count clear on COMMIT bit 2 and ID version 2, with spare cells
-# and metal alone. The patched copy of the sources is synthesized as the equivalence
-# reference only, and the ECO stage works on release 1.3's routed layout of the same build
-# in a layout folder of its own, so that the checks above run on it with ECO_MAKE.
-ECO_BUILD = build/$(DESIGN)-eco2
-ECO_JSON = eco/design.json
-ECO_PATCHES = eco/count_clear.patch
-ECO_SOURCE = $(ECO_BUILD)/src
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) \
-	SDC_DIR=$(ECO_SOURCE)/constraints FUNC_SDC=$(ECO_SOURCE)/constraints/func.sdc
+# Hand mutants of the count clear: each must fail the bench, and a mutant that changes
+# nothing must survive, so that the check is seen to fail on it
+MUTANTS_OUT = $(BUILD)/hand_mutants
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-equiv eco
-
-# Files whose content is unchanged keep their times, so that synthesis runs again only
-# after a real change
-eco-source:
-	rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new
-	cp -r rtl tb model doc constraints $(ECO_SOURCE).new/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE).new < $$patch || exit 1; done
-	mkdir -p $(ECO_SOURCE) && rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
-	rm -rf $(ECO_SOURCE).new
-
-eco-synth: eco-source
-	$(ECO_MAKE) synth
-
-eco-layout: eco-synth
-	$(ECO_MAKE) eco-stage
-
-eco-final: eco-layout
-	$(ECO_MAKE) eco-finish
-
-eco-equiv:
-	$(ECO_MAKE) EQUIV_NAMES=$(ECO_BUILD)/eco2/eco2.txt equiv
-
-eco: eco-final eco-equiv
-
-# The ECO stage, run with BUILD=$(ECO_BUILD): the logic mapped onto spares (the ECO file),
-# connections and stub cuts on release 1.3's DEF, a scratch route of the nets that gain pins
-# spliced back, and the router's check of the result.
-# It is redone when release 1.3's layout, the patched constraints or the scripts change.
-RELEASE_BUILD = build/$(DESIGN)
-RELEASE_RESULTS = $(abspath $(RELEASE_BUILD))/orfs/results/asap7/$(DESIGN)/base
-ECO_DIR = $(BUILD)/eco2
-ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-ECO_STAGE_INPUTS = $(RELEASE_BUILD)/final/$(DESIGN).def $(RELEASE_RESULTS)/6_final.v $(RELEASE_RESULTS)/6_final.spef \
-	$(RELEASE_RESULTS)/3_3_spares.txt $(RELEASE_RESULTS)/6_final.sdc \
-	flow/eco2_netlist.py flow/eco2_logic.py flow/eco2_wires.py flow/eco2_arrivals.tcl flow/eco2_route.tcl flow/eco2_load.tcl \
-	$(ECO_ROUTER_TCL)
-LAYOUT_ENV_RELEASE = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(RELEASE_RESULTS)/6_final.v SDC=constraints/func.sdc \
-	SPEF=$(RELEASE_RESULTS)/6_final.spef
-eco-route = PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTER_TCL=$(ECO_ROUTER_TCL) ECO_CUT_DEF=$(1) ECO_NETS=$(ECO_DIR)/eco2_nets.txt \
-	ECO_SCRATCH_DEF=$(ECO_DIR)/scratch_$(2).def ECO_DRC=$(ECO_DIR)/scratch_$(2)_drc.rpt \
-	$(call run-layout-check,flow/eco2_route.tcl) > $(ECO_DIR)/scratch_$(2).log 2>&1 \
-	  || { tail -5 $(ECO_DIR)/scratch_$(2).log; exit 1; }; \
-	$(call router_clean,$(ECO_DIR)/scratch_$(2)_drc.rpt) || { echo "eco: violations left in the scratch route"; exit 1; }
-
-.PHONY: eco-stage eco-finish
-eco-stage:
-	@test -f $(RELEASE_BUILD)/final/$(DESIGN).def || { echo "eco: release 1.3's routed layout is missing (make final)"; exit 1; }
-	$(call stamp,eco2,sha256sum $(ECO_STAGE_INPUTS),$(ORFS_RESULTS)/6_1_fill.odb)
-	if [ ! -f $(ORFS_RESULTS)/6_1_fill.odb ]; then \
-	  rm -rf $(ECO_DIR) $(ORFS_LOGS)/6_report.log && mkdir -p $(ECO_DIR) $(ORFS_RESULTS); \
-	  $(LAYOUT_ENV_RELEASE) CORNER=SS LEAF_ARRIVALS=$(ECO_DIR)/leaf_arrivals.txt $(STA) flow/eco2_arrivals.tcl \
-	    > $(ECO_DIR)/leaf_arrivals.log 2>&1 || { tail -5 $(ECO_DIR)/leaf_arrivals.log; exit 1; }; \
-	  python3 flow/eco2_logic.py --netlist $(RELEASE_RESULTS)/6_final.v --def $(RELEASE_BUILD)/final/$(DESIGN).def \
-	    --spares $(RELEASE_RESULTS)/3_3_spares.txt --arrivals $(ECO_DIR)/leaf_arrivals.txt --platform $(PLATFORM_DIR) \
-	    --eco $(ECO_DIR)/eco2.txt || exit 1; \
-	  python3 flow/eco2_wires.py edit --start $(RELEASE_BUILD)/final/$(DESIGN).def --eco $(ECO_DIR)/eco2.txt \
-	    --lef $(ECO_LEFS) --out $(ECO_DIR)/eco2_cut.def --nets $(ECO_DIR)/eco2_nets.txt > $(ECO_DIR)/edit.log || exit 1; \
-	  $(call eco-route,$(ECO_DIR)/eco2_cut.def,route); \
-	  python3 flow/eco2_wires.py splice --cut $(ECO_DIR)/eco2_cut.def --scratch $(ECO_DIR)/scratch_route.def \
-	    --nets $(ECO_DIR)/eco2_nets.txt --out $(ECO_DIR)/eco2_routed.def > $(ECO_DIR)/splice.log || exit 1; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTER_TCL=$(ECO_ROUTER_TCL) ECO_ROUTED_DEF=$(ECO_DIR)/eco2_routed.def ECO_RELEASE_SDC=$(RELEASE_RESULTS)/6_final.sdc ECO_FILE=$(ECO_DIR)/eco2.txt \
-	    ECO_DB=$(ORFS_RESULTS)/6_1_fill.odb ECO_DB_SDC=$(ORFS_RESULTS)/6_1_fill.sdc ECO_DRC=$(ECO_DIR)/eco2_drc.rpt \
-	    $(call run-layout-check,flow/eco2_load.tcl) > $(ECO_DIR)/load.log 2>&1 || { grep -E 'FAIL|Error' $(ECO_DIR)/load.log; exit 1; }; \
-	fi
-	tail -1 $(ECO_DIR)/edit.log
-	cat $(ECO_DIR)/splice.log
-	grep 'ECO 2 layout' $(ECO_DIR)/load.log
-
-# Final report, netlist, parasitics and GDS, as for release 1.3
-eco-finish:
-	if [ ! -f $(ORFS_LOGS)/6_report.log ]; then cp $(ORFS_RESULTS)/6_1_fill.sdc $(ORFS_RESULTS)/6_final.sdc && \
-	  $(ORFS) do-6_report do-gds; fi
-	mkdir -p $(FINAL)
-	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
-	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
-
-# Own checks on the ECO layout. The spare check reads the ECO file, the pins are compared
-# with release 1.3's LEF, and the chains with the order that release 1.3's tree stage wrote.
-ECO_RESULTS = $(abspath $(ECO_BUILD))/orfs/results/asap7/$(DESIGN)/base
-ECO_LOGS = $(abspath $(ECO_BUILD))/orfs/logs/asap7/$(DESIGN)/base
-RELEASE_LOGS = $(abspath $(RELEASE_BUILD))/orfs/logs/asap7/$(DESIGN)/base
-ECO_FILE = $(ECO_BUILD)/eco2/eco2.txt
-ECO_CHECK_SETTINGS = SPARE_CHECK=check-spares-eco SPARE_CASES=check-spares-eco-cases \
-	SPARE_PLAN=$(RELEASE_RESULTS)/3_3_spares.txt PINS_REFERENCE=37a1708:views/rfi_canceller.lef \
-	ORDER_REPORT=$(RELEASE_LOGS)/4_1_cts.log
-
-.PHONY: ci-eco eco-signoff eco-chain-check eco-cell-count eco-mutants
-
-eco-chain-check:
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CTS_ODB=$(ECO_RESULTS)/6_final.odb \
-	  SCAN_ORDER=$(RELEASE_RESULTS)/4_1_scan_order.txt chain-check chain-check-case
-
-# Cells by kind with the used spares in a row of their own: release 1.3's stages up to fill,
-# then the ECO's finish
-ECO_CELLS = $(ECO_BUILD)/checks/own/cell_count
-ECO_CELL_RECORD ?= $(ECO_CELLS)/record.rst
-ECO_RUN ?= eco2
-
-eco-cell-count:
-	mkdir -p $(ECO_CELLS)
-	for stage in $(CELL_STAGES); do \
-	  results=$(RELEASE_RESULTS); case $$stage in 6_*) results=$(ECO_RESULTS);; esac; \
-	  nets=$$([ $$stage = 6_final ] && echo $(ECO_CELLS)/$$stage.nets); \
-	  LAYOUT_DB=$$results/$$stage.odb CELL_LIST=$(ECO_CELLS)/$$stage.cells CELL_NETS=$$nets \
-	    $(call run-layout-check,checks/cell_list.tcl) > $(ECO_CELLS)/$$stage.log 2>&1 \
-	    || { tail -5 $(ECO_CELLS)/$$stage.log; exit 1; }; \
-	done
-	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(ECO_RESULTS)/6_final.v SDC=$(ECO_SOURCE)/constraints/func.sdc \
-	  SPEF=$(ECO_RESULTS)/6_final.spef CORNER=FF CLOCK_ARRIVALS=$(ECO_CELLS)/clock_arrivals_FF.txt $(STA) \
-	  checks/clock_arrival.tcl > $(ECO_CELLS)/clock_arrival.log 2>&1 || { tail -5 $(ECO_CELLS)/clock_arrival.log; exit 1; }
-	test -f $(ECO_CELL_RECORD) || cp runs/cell_count.rst $(ECO_CELL_RECORD)
-	python3 checks/cell_count.py --netlist $(SYNTH_NETLIST) \
-	  $(foreach stage,$(CELL_STAGES),--stage $(stage)=$(ECO_CELLS)/$(stage).cells) \
-	  --nets $(ECO_CELLS)/6_final.nets --arrivals $(ECO_CELLS)/clock_arrivals_FF.txt \
-	  $(addprefix --log ,$(wildcard $(RELEASE_LOGS)/[1-5]_*.log) $(wildcard $(ECO_LOGS)/6_*.log)) \
-	  --run $(ECO_RUN) --eco $(ECO_FILE) --metrics $(ECO_LOGS)/6_report.json \
-	  --tables $(ECO_CELLS)/tables.rst --record $(ECO_CELL_RECORD)
-
-# CI: the ECO's sources against its bench, its stage, equivalence, spare and chain checks
-ci-eco: eco-source
-	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench --out $(ECO_BUILD)/signoff-bench
-	$(MAKE) --no-print-directory eco
-	$(ECO_MAKE) $(ECO_CHECK_SETTINGS) check-spares-eco check-spares-eco-cases
-	$(MAKE) --no-print-directory eco-chain-check
-
-# Sign-off of ECO 2: its views, the command, the own checks, the hand mutants and the
-# checks' failing cases
-eco-signoff: ci-eco
-	$(MAKE) --no-print-directory eco-mutants
-	$(ECO_MAKE) views
-	signoff run signoff/$(DESIGN)_eco2.toml $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff
-	$(ECO_MAKE) $(ECO_CHECK_SETTINGS) check-own
-	$(MAKE) --no-print-directory eco-cell-count
-	$(ECO_MAKE) $(ECO_CHECK_SETTINGS) check-cases-own
-
-# Picture of the ECO: the used spares and the nets that gained pins in yellow over the dimmed
-# layout of the area: make eco-picture
-ECO_PICTURE ?= runs/eco2_spares.png
-ECO_PICTURE_AREA = 60 206 200 246
-ECO_PICTURE_OUT = $(ECO_BUILD)/checks/eco_picture
-
-define eco-picture-of
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ECO_BUILD)/final/$(DESIGN).def \
-	  PICTURE=$(ECO_PICTURE_OUT)/$(1).png PICTURE_MODE=$(1) PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_RESOLUTION=0.02 \
-	  ECO_FILE=$(ECO_FILE) ECO_NETS=$(ECO_BUILD)/eco2/eco2_nets.txt \
-	  $(PICTURE_EXE) -no_init -exit -threads $(THREADS) checks/eco2_picture.tcl > $(ECO_PICTURE_OUT)/$(1).log 2>&1 \
-	  || { tail -5 $(ECO_PICTURE_OUT)/$(1).log; exit 1; }
-endef
-
-.PHONY: eco-picture
-eco-picture:
-	mkdir -p $(ECO_PICTURE_OUT)
-	$(call eco-picture-of,layout)
-	$(call eco-picture-of,eco)
-	convert $(ECO_PICTURE_OUT)/eco.png -fill white -fuzz 10% +opaque black -morphology Dilate Disk:1 \
-	  -fill yellow -opaque white -transparent black $(ECO_PICTURE_OUT)/mask.png
-	convert $(ECO_PICTURE_OUT)/layout.png -modulate 60,30 $(ECO_PICTURE_OUT)/mask.png -composite \
-	  -resize 1400x -colors 48 $(ECO_PICTURE)
-
-# The ECO file as tables for the run record: make eco-table RUN=name
-.PHONY: eco-table
-eco-table:
-	@test -n "$(RUN)" || { echo "FAIL ECO table: no run named, give RUN="; exit 1; }
-	python3 checks/eco2_table.py $(ECO_FILE) $(RUN) runs/eco2_file.rst
-
-# Hand mutants of the ECO's sources: each must fail the patched bench, and a mutant that
-# changes nothing must survive, so that the check is seen to fail on it
-ECO_MUTANTS_OUT = $(ECO_BUILD)/mutants
-
-eco-mutants: eco-source
-	if checks/eco2_mutants.sh $(ECO_SOURCE) $(ECO_MUTANTS_OUT) eco/mutants/*.patch tests/cases/eco2_noop.patch \
-	  > $(ECO_MUTANTS_OUT).log 2>&1; then cat $(ECO_MUTANTS_OUT).log; echo "eco mutants: the no-op mutant was killed"; exit 1; fi
-	cat $(ECO_MUTANTS_OUT).log
-	for name in $(basename $(notdir $(wildcard eco/mutants/*.patch))); do \
-	  grep -q "^$$name: killed by" $(ECO_MUTANTS_OUT).log || { echo "eco mutants: $$name is not killed"; exit 1; }; done
-	grep -q '^clean copy: [0-9]* passed' $(ECO_MUTANTS_OUT).log
-	grep -q '^eco2_noop: SURVIVES' $(ECO_MUTANTS_OUT).log && echo "eco mutants: the check fails on the no-op mutant, as expected"
+.PHONY: hand-mutants
+hand-mutants:
+	if checks/hand_mutants.sh . $(MUTANTS_OUT) tests/mutants/*.patch tests/cases/noop_mutant.patch \
+	  > $(MUTANTS_OUT).log 2>&1; then cat $(MUTANTS_OUT).log; echo "hand mutants: the no-op mutant was killed"; exit 1; fi
+	cat $(MUTANTS_OUT).log
+	for name in $(basename $(notdir $(wildcard tests/mutants/*.patch))); do \
+	  grep -q "^$$name: killed by" $(MUTANTS_OUT).log || { echo "hand mutants: $$name is not killed"; exit 1; }; done
+	grep -q '^clean copy: [0-9]* passed' $(MUTANTS_OUT).log
+	grep -q '^noop_mutant: SURVIVES' $(MUTANTS_OUT).log && echo "hand mutants: the check fails on the no-op mutant, as expected"

@@ -9,7 +9,7 @@ SPARE_CASE_INPUT ?= spare_a0_nand0/A
 
 spare-check = python3 checks/spares.py --def $(1) --plan $(2) $(SPARE_LEFS)
 
-.PHONY: check-spares check-spares-cases check-spares-eco check-spares-eco-cases spare-table
+.PHONY: check-spares check-spares-cases spare-table
 
 # The layout is not a prerequisite, so that no check starts the flow
 check-spares:
@@ -28,34 +28,6 @@ check-spares-cases:
 	rm $(CHECKS_OUT)/cases/spares_input_moved.def
 	sed '$$a module $(SPARE_CASE_MODULE) -' $(SPARE_PLAN) > $(CHECKS_OUT)/cases/spares_plan_broken.txt
 	$(call expect-failure,$(call spare-check,$(SPARE_DEF),$(CHECKS_OUT)/cases/spares_plan_broken.txt),spares_plan,^FAIL spares: .* cannot be read)
-
-# Spares after a metal-only ECO, on the ECO's build with the plan of the layout it changed:
-# make check-spares-eco BUILD=build/rfi_canceller-eco2 SPARE_PLAN=<release 1.3's 3_3_spares.txt>
-ECO_FILE ?= $(BUILD)/eco2/eco2.txt
-SPARE_ECO_CASE_USED ?= spare_b304_nand0/A
-SPARE_ECO_CASE_UNUSED ?= spare_a0_nand0/A
-SPARE_ECO_CASE_CLOCK ?= spare_b304_dff0/CLK
-SPARE_ECO_CASE_LEAF ?= spare_a3_dff0/CLK
-
-spare-eco-check = $(call spare-check,$(1),$(SPARE_PLAN)) --eco $(ECO_FILE)
-
-check-spares-eco:
-	mkdir -p $(CHECKS_OUT)
-	set -o pipefail; $(call spare-eco-check,$(SPARE_DEF)) | tee $(CHECKS_OUT)/spares_eco.txt
-
-# A taken spare's listed input back on its tie net, an unused spare's input on a logic net and
-# an unused spare flop's clock on the leaf of the taken flops
-check-spares-eco-cases:
-	mkdir -p $(CHECKS_OUT)/cases
-	python3 checks/spare_damage.py --move-input $(SPARE_ECO_CASE_USED) --to-tie $(SPARE_DEF) $(CHECKS_OUT)/cases/spares_eco_used.def
-	$(call expect-failure,$(call spare-eco-check,$(CHECKS_OUT)/cases/spares_eco_used.def),spares_eco_used,^FAIL ECO spares: .* is not connected as the ECO lists .$(SPARE_ECO_CASE_USED) is on net spare_[a-z0-9]*_lo and not on net .* that the ECO lists)
-	rm $(CHECKS_OUT)/cases/spares_eco_used.def
-	python3 checks/spare_damage.py --move-input $(SPARE_ECO_CASE_UNUSED) $(SPARE_DEF) $(CHECKS_OUT)/cases/spares_eco_unused.def
-	$(call expect-failure,$(call spare-eco-check,$(CHECKS_OUT)/cases/spares_eco_unused.def),spares_eco_unused,^FAIL ECO spares: .* differs from release 1.3 .$(SPARE_ECO_CASE_UNUSED) is on net .* and not on its tie net)
-	rm $(CHECKS_OUT)/cases/spares_eco_unused.def
-	python3 checks/spare_damage.py --move-input $(SPARE_ECO_CASE_CLOCK) --to-net-of $(SPARE_ECO_CASE_LEAF) $(SPARE_DEF) $(CHECKS_OUT)/cases/spares_eco_clock.def
-	$(call expect-failure,$(call spare-eco-check,$(CHECKS_OUT)/cases/spares_eco_clock.def),spares_eco_clock,^FAIL spare isolation: .* the first: $(SPARE_ECO_CASE_CLOCK) on clock net)
-	rm $(CHECKS_OUT)/cases/spares_eco_clock.def
 
 # Module table for the run record: make spare-table RUN=name
 spare-table:

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Hand mutants of the ECO 2 sources against the patched testbench: a clean copy and one copy
+# Hand mutants of the sources against the testbench: a clean copy and one copy
 # for each patch are built side by side, and every run of tb/runs.txt is run on each.
 # Exits non-zero if the clean copy fails, a patch does not apply or build, or a mutant survives.
 set -u
