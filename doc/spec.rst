@@ -310,6 +310,24 @@ from the file's address register through the decoder and an AND-OR multiplexer
 to the lane's operand register. The passed-tone read takes four lines' samples
 a cycle.
 
+The storage is written through write clock gates (`Clocking`_), so a storage
+flop is clocked only on the edges that write it and has no hold multiplexer. A
+beat writes the lines of one slot and one beat index, which at LANES = 2 are
+two rows of each slice (48 flops), and a windowed tone's coefficients write
+every row of one slot on one edge (256 flops a slice at LANES = 2). Each slice
+therefore has one sample gate for every slot and beat index and one
+coefficient gate for every slot, 40 in all at any LANES, because every beat
+holds at least one line of every slice. Every beat that the input stage
+keeps is written, a passed tone's included, and the beats it discards after a
+core reset are not. Only a windowed tone writes coefficients. At LANES = 2 a
+kept beat therefore opens one sample gate in each slice, and a windowed tone
+one coefficient gate in each slice. The sample gates decode
+``beat_valid``, ``beat_slot`` and ``beat_index``, which the input stage
+registers, and the coefficient gates take the ``coef_write`` bits that each
+slice decodes a cycle ahead from the front. With the workload's mix (4,096
+tones in 24,576 cycles, half of them windowed) a slice writes on average about
+32 sample flops and 21 coefficient flops a cycle, 1.5% of its storage.
+
 Slots and admission
 ~~~~~~~~~~~~~~~~~~~
 
@@ -464,8 +482,13 @@ Test
 
 There are 16 scan chains, 15 on ``clk`` and one on ``hclk``, with
 ``scan_in[15:0]`` and ``scan_out[15:0]`` on the west edge. ``scan_en``
-selects shift and ``test_mode`` holds the core reset inactive and enables every
-clock gate. The scan shift mode runs both clocks at 10 ns. All flops but the
+selects shift and opens every write gate, and ``test_mode`` holds the core
+reset inactive and opens every unit gate. In capture a write gate therefore
+follows its enable, and a storage flop loads only where its group's write
+condition holds. A write enable stuck at 1 or at 0 is thus seen by the chains,
+where a gate opened by ``test_mode`` would pass every capture edge and hide it.
+Both modes hold ``scan_en`` constant, so their timing does not change. The
+scan shift mode runs both clocks at 10 ns. All flops but the
 core reset synchronizer's and the spare flops (`Spare cells`_) are scan flops. The chains hold no lockup latches,
 and the shift paths meet hold with hold buffers only.
 
@@ -480,9 +503,9 @@ order once the tree is built (``flow/scan_reorder.tcl``). This runs in the
 clock-tree stage after the SRAM clock leaves are hung and before the first
 hold repair. The 16,890 ``clk`` flops are put in one sequence:
 
-- unit gate by unit gate, in 26 groups (the 25 gates, and the free ``clk``
-  flops as one group), the groups ordered by nearest neighbour and then by
-  2-opt on their centres;
+- clock gate by clock gate, in 106 groups (the 25 unit gates, the 80 write
+  gates, and the free ``clk`` flops as one group), the groups ordered by
+  nearest neighbour and then by 2-opt on their centres;
 - inside a gate, leaf buffer by leaf buffer in nearest-neighbour order;
 - inside a leaf, the nearest flop next.
 
@@ -490,7 +513,7 @@ hold repair. The 16,890 ``clk`` flops are put in one sequence:
 Chains   Clock Flops      Order
 ======== ===== ========== ====================================================
 0 to 14  clk   1,126 each the ``clk`` sequence, cut into 15 equal parts
-15       hclk  765        the ``hclk`` flops, leaf by leaf
+15       hclk  767        the ``hclk`` flops, leaf by leaf
 ======== ===== ========== ====================================================
 
 No chain ends on a synchronizer flop. Where a cut would, the last plain flop
@@ -502,18 +525,26 @@ by flop to ``4_1_scan_order.txt`` in the flow's results, and the chain lengths
 to the clock-tree stage's log. In run rel12 (release 1.2) the chains change
 gate on 25 links and pass between two leaves of one gate on 636, 459 old link
 cells were removed, and 90 hold buffers serve shift paths only
-(runs/scan_order.rst).
+(runs/scan_order.rst). With the 105 gates the chains change gate on about 120
+links, and at most 125 are allowed. Chain 15 holds 767 flops since the count
+clear added two ``hclk`` registers (``count_clear_waiting`` and
+``held_count_clear`` in ``u_config``).
 
 Two checks cover the chains:
 
 - The scan chain check (``make chain-check``) traces every chain on the
   clock-tree database and classes each link as on one leaf, on one gate or a
-  gate change. It fails above 50 gate changes, on a latch in a chain path, and
+  gate change. It fails above 125 gate changes, on a latch in a chain path, and
   where a chain differs flop by flop from the reorder's order file. Its case
   (``make chain-check-case``) swaps two chain ends in memory and must fail.
 - The scan shift check (``make check-scan``) shifts through the chains of the
   routed netlist and compares their lengths with the reorder's report in the
-  clock-tree stage's log.
+  clock-tree stage's log. Its capture case shifts in a pattern whose bits in
+  the flops behind the write gates' enables (``beat_valid`` and every
+  ``coef_write`` bit, found in the netlist) hold every enable low, gives one
+  capture edge with ``scan_en`` low, and shifts out. All 7,168 storage flops
+  must keep their shifted values. A copy of the netlist with one write gate's
+  test enable on ``test_mode`` must fail it (``make check-cases-own``).
 
 Size
 ----
@@ -521,7 +552,8 @@ Size
 The standard-cell count follows from each unit's registers and arithmetic. The
 kit's scan flops have a QN output only, so a register bit that loads on an
 enable takes three cells (the flop, the inverter of its output and the hold
-multiplexer in front of it). A radix-4 Booth product of 12 by 12 bits, with
+multiplexer in front of it). From release 2.0 the register file's storage
+flops are clocked through write gates and have no hold multiplexer. A radix-4 Booth product of 12 by 12 bits, with
 its share of the 4:2 tree and of the carry-save result register, takes about
 600 cells, and a reciprocal (28-bit power to the 16-bit scale word) about
 2,700. The plan below is for LANES = 2. The early estimate is the plan of
@@ -657,11 +689,16 @@ with 5 mW for each bank and 3 mW for the scale memory.
 Clocking
 ~~~~~~~~
 
-The clock pin is at the north centre. Clock gating is by unit only. At
-LANES = 2 the RTL has 25 instances of ``rfi_clock_gate``, each the kit's ICG
-cell. A gate opens while its unit may load a register and throughout the core
-reset, and ``test_mode`` opens every gate. No register group inside a unit
-has a gate of its own, and synthesis infers no further gates.
+The clock pin is at the north centre. Every clock gate is an instance of
+``rfi_clock_gate``, the kit's ICG cell, and synthesis infers no further gates.
+There are two kinds. A unit gate is fed from ``clk`` and opens while its unit
+may load a register and throughout the core reset. A write gate is fed from
+its register-file slice's gated clock and opens exactly on the edges that
+write its group of storage flops (`Register file`_). ``test_mode`` opens every
+unit gate. A write gate's test enable is ``scan_en`` instead, so it is open
+through shift and follows its enable in capture (`Test`_). At LANES = 2 the
+RTL has 25 unit gates and 80 write gates, 105 in all, and in general
+5 + 2 x LANES + 16 + 40 x LANES.
 
 =================================== ===== =========================================
 Instance                            Count Registers
@@ -676,6 +713,24 @@ Instance                            Count Registers
 ``g_lane_clock[i].u_gate_datapath`` 2     datapath of lane ``i``
 ``g_bank_clock[l].u_gate``          16    logic of bank ``l``
 =================================== ===== =========================================
+
+The write gates of slice ``i`` stand under ``u_lane[i].u_slice``.
+
+================================================== ===== ==================================
+Instance                                           Count Enable and registers
+================================================== ===== ==================================
+``g_write_gate[s].g_beat[b].u_sample_gate``        32    ``beat_valid``, ``beat_slot`` = s
+                                                         and ``beat_index`` = b: the
+                                                         samples of the slice's lines of
+                                                         beat b in slot s
+``g_write_gate[s].u_coef_gate``                    8     ``coef_write[s]``: the
+                                                         coefficients of every row of
+                                                         slot s
+================================================== ===== ==================================
+
+The slice gate is open on every write, so a write gate below it sees the edge
+it needs. Through an idle stretch every gate is closed, the write gates
+included, since no beat and no coefficient write comes.
 
 The rest of the input stage, the core reset synchronizer and the core side of
 the configuration crossing run on ``clk`` without a gate, and the AHB side on
@@ -702,15 +757,19 @@ the next in_sym tone, so the gate then stays open. Loading the configuration
 one cycle later would move the commit-carrying tone's timing at the ports, so
 this is accepted.
 
-The unit gates stand next to their loads, where the tree builder puts them,
-and the input gate is placed like the other 24 (``CLOCK_GATES_AT_ROOT`` is 0).
+The gates stand next to their loads, where the tree builder puts them, and
+the input gate is placed like the other unit gates (``CLOCK_GATES_AT_ROOT`` is
+0). A write gate's small group lies inside its slice's region, so the write
+gates' clock paths part below the slice gate.
 A gate's enable comes from registers, so the time by which the gate is
 clocked ahead of them is lost from the enable path. In run lanes2-r2, before
 the freeze (runs/lanes2_route.rst), gates held at the root lost about 350 ps
 on every enable. In run signoff-c46f6b6, also before the freeze, an input-stage
 gate clocked about 195 ps ahead of the registers that drive its enable missed
 by 120 ps on ``match_valid`` (runs/first_signoff.rst), while ECO 1's gate,
-168 ps ahead of its registers, met it (runs/eco1.rst). Each SRAM is clocked
+168 ps ahead of its registers, met it (runs/eco1.rst). A write gate is clocked
+ahead of its flops by the subtree below it, so the write gates' enable paths
+are timed at SS with OCV after the tree and reported as a class. Each SRAM is clocked
 by a leaf buffer of its own, fed beside the leaf of the registers that read
 and write it.
 
@@ -727,7 +786,7 @@ the root, and the path missed by 24.5 ps at sign-off
 (runs/repair_settings.rst). A gate for them at leaf level was not tried. In
 ECO 1's layout the stage's 208 free registers hang on 54 leaves, so such
 gating would take a gate at each of many leaves, where the bench's idle gate
-count of 25 allows no further gate. Each would also need ``in_valid`` at its
+count allows no further gate. Each would also need ``in_valid`` at its
 enable ahead of the leaf's clock, and the worst ``in_valid`` path there has
 34.3 ps of setup slack at SS (runs/eco1.rst). The saving would be at most the
 0.45 mW idle of the stage's free registers and part of their leaves' 0.31 mW
@@ -806,3 +865,43 @@ spare flops are plain flops outside the scan chains, so a flop that a change
 takes is not scan-tested. The clock tree does not reach them, and a change
 that uses one connects its CLK to the nearest leaf net of the right clock and
 must check hold and the clocks again.
+
+Release 2.0
+-----------
+
+Release 2.0 is a power and area recovery on new base layers. Its function,
+ID, ports, pin positions, outline, macro placement, spare grid and scan and
+clock plans are those of release 1.4. It differs from release 1.4 in two
+ways, both RTL changes after freeze:
+
+- The count clear of ECO 2 (`ECC counts`_) is in the RTL. Its reason is ECO 2's
+  record (runs/eco2.rst). The held count-clear bit is a register of
+  ``u_config`` again, part of the held configuration copy and of its
+  crossing, and the two new ``hclk`` registers are scan flops.
+- The register file's storage is clocked through write gates (`Register
+  file`_, `Clocking`_). Its reason is the power record (runs/idle_power.rst).
+
+In the power groups of runs rel12 and rel13 each slice takes about 6.27 mW
+of register power and 2.55 mW of gated tree at full load, 17.6 mW of the
+57.6 mW standard-cell figure for 7,168 storage flops. Every storage flop was
+clocked on each edge on which its slice gate was open, nearly every edge at
+full load, and kept its value through a hold multiplexer. With write gates a
+storage flop is clocked on about 1.5% of the edges, so nearly all of its
+clock-pin power and that of the leaves below the write gates goes, while the
+slice gate, the tree down to the 40 write gates of each slice and the gates
+themselves stay clocked. We expect each slice to fall from about 8.8 mW to
+between 1.5 and 2.5 mW, which puts full-load standard-cell power at about 42
+to 44 mW against the target of at most 46.0 mW. Idle power barely moves,
+because the slice gates are closed in an idle stretch either way.
+
+The hold multiplexers (7,168 cells of the file's 15,869 write-side cells and
+1,305 um2 in run rel13, runs/register_file.rst) go, and 80 write gates and
+their decode come in. We expect the file's footprint to fall from 5,118.6 um2
+to about 4,200 um2 (target at most 4,700 um2), and the placed cells by about
+7,000, with the tree's new leaves below the write gates taken off (target at
+least 5,000 fewer than release 1.4's 114,505, spares included). The read
+paths, the pipeline and the latency do not change, and the read stays a
+single cycle.
+
+These figures are estimates from release 1.4's records. The trial layout's
+figures are in runs/write_gates.rst.

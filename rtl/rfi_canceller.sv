@@ -486,6 +486,7 @@ module rfi_canceller #(
       .clk         (clk_slice[lane]),
       .rst_n       (core_rst_n),
       .hold        (hold),
+      .scan_en     (scan_en),
       .beat_write  (beat_valid),
       .beat_slot   (beat_slot),
       .beat_index  (beat_index),

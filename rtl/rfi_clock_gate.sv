@@ -1,4 +1,4 @@
-// Unit clock gate, the kit's integrated clock gating cell
+// Clock gate, the kit's integrated clock gating cell
 module rfi_clock_gate (
   input  logic clk,
   input  logic enable,

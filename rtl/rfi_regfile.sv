@@ -4,7 +4,9 @@
 // renormalized. The combine and cancel ports each read one line in one cycle, from their
 // address register through a decoder and an AND-OR multiplexer into the lane. Passed tones
 // are read as samples only, four lines a cycle across the slices, and registered so that
-// they reach the output stage at the windowed tones' latency.
+// they reach the output stage at the windowed tones' latency. The storage is clocked through
+// write gates, one for each slot and beat index and one for each slot's coefficients, so a
+// storage flop sees only the edges that write it.
 module rfi_regfile #(
   parameter int LANES = 4,
   parameter int LANE  = 0
@@ -12,6 +14,7 @@ module rfi_regfile #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             hold,
+  input  logic             scan_en,
 
   // Sample write, one beat of four lines
   input  logic             beat_write,
@@ -85,21 +88,48 @@ module rfi_regfile #(
     end
   end
 
+  // Write gates
+  // The test enable is scan_en, not test_mode: the gates are open through shift and follow
+  // their enables in capture, so the chains observe the write decode.
+  logic [SLOTS-1:0][3:0] sample_clock;
+  logic [SLOTS-1:0]      coef_clock;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_write_gate
+    for (genvar beat = 0; beat < 4; beat++) begin : g_beat
+      rfi_clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (beat_write && (beat_slot == 3'(slot)) && (beat_index == 2'(beat))),
+        .test_enable (scan_en),
+        .gated_clock (sample_clock[slot][beat])
+      );
+    end
+
+    rfi_clock_gate u_coef_gate (
+      .clk         (clk),
+      .enable      (coef_write[slot]),
+      .test_enable (scan_en),
+      .gated_clock (coef_clock[slot])
+    );
+  end
+
+  // Storage
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar row = 0; row < ROWS; row++) begin : g_row
       localparam int LINE = row * LANES + LANE;
 
-      always_ff @(posedge clk) begin
-        if (beat_write && (beat_slot == 3'(slot)) && (beat_index == 2'(LINE / 4))) begin
-          sample[slot][row] <= beat_data[24 * (LINE % 4) +: 24];
-        end
+      logic [23:0] sample_row;
+      logic [31:0] coef_row;
+
+      always_ff @(posedge sample_clock[slot][LINE / 4]) begin
+        sample_row <= beat_data[24 * (LINE % 4) +: 24];
       end
 
-      always_ff @(posedge clk) begin
-        if (coef_write[slot]) begin
-          coef[slot][row] <= incoming[row];
-        end
+      always_ff @(posedge coef_clock[slot]) begin
+        coef_row <= incoming[row];
       end
+
+      assign sample[slot][row] = sample_row;
+      assign coef[slot][row] = coef_row;
     end
   end
 

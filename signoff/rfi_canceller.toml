@@ -90,8 +90,8 @@ top = "rfi_commit_traffic_tb"
 files = ["model/rfi_model_pkg.sv", "tests/units/rfi_commit_traffic_tb.sv"]
 plusargs = ["+seed=1"]
 
-# Latency and symbol time unchanged, and full-load standard-cell power at most release 1.1's
-# 57.65 mW (power_mw less macro_power_mw)
+# Latency and symbol time unchanged, and full-load standard-cell power at most release 2.0's
+# 46.0 mW (power_mw less macro_power_mw)
 [[goal]]
 figure = "bench_min_latency_cycles"
 min = 30
@@ -110,4 +110,4 @@ max = 24576
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 57.65
+max = 46.0
