@@ -17,10 +17,11 @@ class CountError(Exception):
 
 INSTANCE = re.compile(r'^\s+([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(')
 
-# Units by the first part of the cell name, in table order
+# Units by the first part of the cell name, in table order. The write gates stand under their
+# slices but take a row of their own.
 UNITS = [
     (r'u_lane\[(\d+)\]\.u_datapath\.', 'lane {0} datapath'),
-    (r'u_lane\[(\d+)\]\.u_slice\.', 'lane {0} file slice'),
+    (r'u_lane\[(\d+)\]\.u_slice\.(?!g_write_gate\[)', 'lane {0} file slice'),
     (r'u_bank\[\d+\]\.', '16 bank wrappers'),
     (r'u_reference\.', 'reference unit'),
     (r'u_control\.', 'control'),
@@ -29,6 +30,7 @@ UNITS = [
     (r'u_(ahb|config)\.', 'AHB registers and crossings'),
     (r'u_scale\.', 'scale memory wrapper'),
     (r'(g_lane_clock|g_bank_clock)\[\d+\]\.|u_gate_', 'unit clock gates'),
+    (r'u_lane\[\d+\]\.u_slice\.g_write_gate\[', 'write clock gates'),
     (r'u_core_reset\.', 'core reset synchronizer'),
     (r'[^.]*$', 'top level'),
 ]

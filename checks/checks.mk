@@ -5,6 +5,7 @@
 
 CHECKS_OUT ?= $(BUILD)/checks/own
 KIT_VERILOG ?= $(PLATFORM_DIR)/verilog/stdcell
+KIT_LIBERTY ?= $(PLATFORM_DIR)/lib/NLDM
 SRAM_MODELS = rtl/sim/fakeram7_2048x39.sv rtl/sim/fakeram_256x128.sv
 
 # Inputs, by stage
@@ -22,11 +23,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FINAL_NETLIST) SDC=$(FUNC_SD
 
 .PHONY: check-own check-reset-rtl check-reset-netlist check-scan check-power check-regfile check-clocks check-pins check-slvt check-cases-own
 
-# The spare check and its cases, which ECO 2 replaces with those that read its ECO file
-SPARE_CHECK ?= check-spares
-SPARE_CASES ?= check-spares-cases
-
-check-own: check-reset-rtl check-reset-netlist check-scan check-clocks check-power check-regfile check-pins check-slvt $(SPARE_CHECK)
+check-own: check-reset-rtl check-reset-netlist check-scan check-clocks check-power check-regfile check-pins check-slvt check-spares
 
 # Cell models, four-state and two-state
 $(CHECKS_OUT)/cells.v: checks/cell_models.py
@@ -53,7 +50,9 @@ check-reset-netlist: $(CHECKS_OUT)/cells.v
 	grep -q '^PASS reset' $(CHECKS_OUT)/reset_netlist.log
 
 # Scan shift through every chain of the layout, against the chain lengths that the reorder
-# reported. An empty ORDER_REPORT leaves the lengths out.
+# reported. An empty ORDER_REPORT leaves the lengths out. With a pattern file as the third
+# argument, a capture case follows: the pattern holds every write gate's enable low, one edge
+# with scan_en low passes, and every storage flop must unload the bit it was loaded with.
 $(CHECKS_OUT)/scan_netlist.v: $(SCAN_DB) checks/write_netlist.tcl
 	mkdir -p $(@D)
 	LAYOUT_DB=$(SCAN_DB) LAYOUT_NETLIST=$@ $(CHECK_LAYOUT) checks/write_netlist.tcl > $@.log 2>&1 \
@@ -62,14 +61,16 @@ $(CHECKS_OUT)/scan_netlist.v: $(SCAN_DB) checks/write_netlist.tcl
 define scan-shift
 	$(if $(ORDER_REPORT),test -f $(ORDER_REPORT) || { echo "FAIL scan shift: no reorder report $(ORDER_REPORT)"; exit 1; })
 	python3 checks/cell_models.py $(KIT_VERILOG) $(CHECKS_OUT)/cells.v --netlist $(1)
+	$(if $(3),python3 checks/scan_chains.py --netlist $(1) --liberty $(KIT_LIBERTY) --write-pattern $(3))
 	cycles=$$(python3 checks/scan_chains.py --cycles --netlist $(1) $(if $(ORDER_REPORT),--order-report $(ORDER_REPORT))) || exit 1; \
 	$(CHECK_SIM) $(CHECKS_OUT)/cells.v $(SRAM_MODELS) $(1) checks/scan_shift_tb.sv --top scan_shift_tb +cycles=$$cycles \
-	  > $(2) 2>&1 || { tail -5 $(2); exit 1; }
-	python3 checks/scan_chains.py $(2) --netlist $(1) $(if $(ORDER_REPORT),--order-report $(ORDER_REPORT))
+	  $(if $(3),+capture=$(3)) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+	python3 checks/scan_chains.py $(2) --netlist $(1) $(if $(ORDER_REPORT),--order-report $(ORDER_REPORT)) \
+	  $(if $(3),--capture --liberty $(KIT_LIBERTY))
 endef
 
 check-scan: $(CHECKS_OUT)/scan_netlist.v $(CHECKS_OUT)/cells.v
-	$(call scan-shift,$(CHECKS_OUT)/scan_netlist.v,$(CHECKS_OUT)/scan.log)
+	$(call scan-shift,$(CHECKS_OUT)/scan_netlist.v,$(CHECKS_OUT)/scan.log,$(CHECKS_OUT)/scan_pattern.txt)
 
 # Idle against full-load power, from the workload on the final netlist at the typical corner
 POWER_OUT = $(CHECKS_OUT)/power
@@ -140,10 +141,12 @@ power-groups: $(FINAL_NETLIST) $(FINAL_SPEF)
 	  GROUPS_RUN="$(GROUPS_RUN)" $(STA) checks/power_groups.tcl > $(POWER_GROUPS_OUT)/groups.txt 2>&1; status=$$?; \
 	grep -E '^(FIGURE|PASS|FAIL)' $(POWER_GROUPS_OUT)/groups.txt || tail -5 $(POWER_GROUPS_OUT)/groups.txt; exit $$status
 
-# Register file area and read slack at the slow corner
+# Register file area, read slack and the write gates' enable slack at the slow corner
+WRITE_GATES ?= u_lane*.u_slice.g_write_gate*.u_cell
+
 check-regfile: $(FINAL_NETLIST) $(FINAL_SPEF)
 	mkdir -p $(CHECKS_OUT)
-	$(LAYOUT_ENV) CORNER=SS $(STA) checks/regfile.tcl > $(CHECKS_OUT)/regfile.txt 2>&1; status=$$?; \
+	$(LAYOUT_ENV) CORNER=SS WRITE_GATES='$(WRITE_GATES)' $(STA) checks/regfile.tcl > $(CHECKS_OUT)/regfile.txt 2>&1; status=$$?; \
 	grep -E '^(FIGURE|PASS|FAIL)' $(CHECKS_OUT)/regfile.txt || tail -5 $(CHECKS_OUT)/regfile.txt; exit $$status
 
 # Insertion delay and skew of both clocks at every corner, and of the registers behind the
@@ -165,8 +168,8 @@ check-slvt: $(ROUTED_ODB)
 	mkdir -p $(CHECKS_OUT)
 	LAYOUT_DB=$(ROUTED_ODB) $(call run-layout-check,flow/checks/slvt_share.tcl) 2>&1 | tee $(CHECKS_OUT)/slvt.txt
 
-# The built abstract's outline and pins against release 1.2's LEF, which release 1.3 must keep
-PINS_REFERENCE ?= a38e115:views/rfi_canceller.lef
+# The built abstract's outline and pins against release 1.4's LEF, which release 2.0 must keep
+PINS_REFERENCE ?= ce1964a:views/rfi_canceller.lef
 
 check-pins: $(VIEWS)/$(DESIGN).lef
 	mkdir -p $(CHECKS_OUT)
@@ -180,12 +183,14 @@ expect-failure = if $(1) > $(CHECKS_OUT)/cases/$(2).log 2>&1; then \
 	  tail -5 $(CHECKS_OUT)/cases/$(2).log; echo "$(2): failed on its bad input without '$(3)'"; exit 1; \
 	else echo "$(2): failed on its bad input, as expected"; fi
 
-check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF) check-pins $(SPARE_CASES)
+check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF) check-pins check-spares-cases
 	mkdir -p $(CHECKS_OUT)/cases
 	$(call expect-failure,LAYOUT_DB=$(ROUTED_ODB) SLVT_SHARE_LIMIT=1 $(call run-layout-check,flow/checks/slvt_share.tcl),slvt,SLVT share over 1.0%)
 	$(call expect-failure,$(CHECK_SIM) $(CHECKS_OUT)/cells.v tests/cases/reset_unknown_ready.v checks/reset_x_tb.sv --top reset_x_tb,reset,FAIL reset)
 	python3 checks/scan_cut.py $(CHECKS_OUT)/scan_netlist.v $(CHECKS_OUT)/cases/scan_cut.v
 	$(call expect-failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_OUT=$(CHECKS_OUT) ORDER_REPORT= scan-cut,scan,^FAIL scan shift)
+	python3 checks/scan_open_gate.py $(CHECKS_OUT)/scan_netlist.v $(CHECKS_OUT)/cases/scan_open_gate.v
+	$(call expect-failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_OUT=$(CHECKS_OUT) scan-open-gate,scan_capture,^FAIL scan capture: [0-9]* of [0-9]* storage flops changed)
 	$(call expect-failure,python3 checks/figures.py tests/cases/workload_without_idle.log load_start_ns load_end_ns idle_start_ns idle_end_ns,power_windows,idle_start_ns idle_end_ns not in)
 	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_BRANCH=u_no_such_gate $(STA) checks/clock_latency.tcl,clock_branch,^FAIL clock latency at SS: no clock gate)
 	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_SKEW_LIMIT=1 $(STA) checks/clock_latency.tcl,clock_skew,register skew .* over the limit of 1.0 ps)
@@ -196,13 +201,17 @@ check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF
 	$(call expect-failure,$(LAYOUT_ENV) SPEF= CORNER=TT SAIF_SCOPE=$(POWER_SCOPE) SAIF_LOAD=tests/cases/activity_without_nets.saif \
 	  SAIF_IDLE=tests/cases/activity_without_nets.saif $(STA) checks/power.tcl,power,^FAIL idle power: the load activity)
 	$(call expect-failure,$(LAYOUT_ENV) SPEF=tests/cases/parasitics_without_nets.spef CORNER=SS $(STA) checks/regfile.tcl,regfile,^FAIL: the parasitics)
+	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS WRITE_GATES=u_no_such_gate $(STA) checks/regfile.tcl,write_gates,^FAIL register file: no write gate)
 	$(call expect-failure,$(LAYOUT_ENV) SPEF=tests/cases/parasitics_without_nets.spef CORNER=SS $(STA) checks/clock_latency.tcl,clocks,^FAIL: the parasitics)
 	awk '/^\*D_NET/ && ++nets > 1000 {exit} {print}' $(FINAL_SPEF) > $(CHECKS_OUT)/cases/parasitics_partial.spef
 	$(call expect-failure,$(LAYOUT_ENV) SPEF=$(CHECKS_OUT)/cases/parasitics_partial.spef CORNER=SS $(STA) checks/clock_latency.tcl,clocks_partial,^FAIL: the parasitics do not cover)
 
-.PHONY: scan-cut
+.PHONY: scan-cut scan-open-gate
 scan-cut:
 	$(call scan-shift,$(CHECKS_OUT)/cases/scan_cut.v,$(CHECKS_OUT)/cases/scan_cut_shift.log)
+
+scan-open-gate:
+	$(call scan-shift,$(CHECKS_OUT)/cases/scan_open_gate.v,$(CHECKS_OUT)/cases/scan_open_gate_shift.log,$(CHECKS_OUT)/cases/scan_open_gate_pattern.txt)
 
 # Cells by unit and what each layout step adds, from every database of the flow, written into
 # runs/cell_count.rst under the name of the run: make cell-count RUN=name
@@ -217,7 +226,7 @@ CELL_METRICS ?= $(ORFS_LOGS)/6_report.json
 cell-count-args = --netlist $(SYNTH_NETLIST) \
 	$(foreach stage,$(1),--stage $(stage)=$(CELL_COUNT_OUT)/$(stage).cells) \
 	--nets $(CELL_COUNT_OUT)/6_final.nets --arrivals $(CELL_COUNT_OUT)/clock_arrivals_FF.txt \
-	$(addprefix --log ,$(wildcard $(ORFS_LOGS)/*.log)) --run $(RUN) $(if $(CELL_ECO),--eco $(CELL_ECO))
+	$(addprefix --log ,$(wildcard $(ORFS_LOGS)/*.log)) --run $(RUN)
 
 .PHONY: cell-count cell-count-cases
 cell-count: $(FINAL_NETLIST) $(FINAL_SPEF)

@@ -54,9 +54,24 @@ if {[info exists power(idle_commit)]} {
   puts [format "FIGURE idle_commit_power_pct %.1f" [expr {100.0 * $power(idle_commit) / $power(load)}]]
 }
 
+# Release 2.0's limits
+set failed 0
+if {$power(load) <= 46.0} {
+  puts [format "PASS full-load power: %.3f mW, limit 46.0 mW" $power(load)]
+} else {
+  puts [format "FAIL full-load power: %.3f mW, limit 46.0 mW" $power(load)]
+  set failed 1
+}
+if {$power(idle) <= 2.45} {
+  puts [format "PASS idle power: %.3f mW, limit 2.45 mW" $power(idle)]
+} else {
+  puts [format "FAIL idle power: %.3f mW, limit 2.45 mW" $power(idle)]
+  set failed 1
+}
 if {$ratio <= 15.0} {
   puts [format "PASS idle power: %.1f%% of full load, limit 15%%" $ratio]
 } else {
   puts [format "FAIL idle power: %.1f%% of full load, limit 15%%" $ratio]
-  exit 1
+  set failed 1
 }
+exit $failed

@@ -1,4 +1,4 @@
-# Full-load and idle power of the standard cells by group, clock tree split at the unit gates
+# Full-load and idle power of the standard cells by group, clock tree split at the clock gates
 
 foreach name {SAIF_SCOPE SAIF_LOAD SAIF_IDLE POWER_REPORT GROUPS_TABLE GROUPS_DETAIL GROUPS_RUN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -48,6 +48,17 @@ proc unit_name {gate} {
   return $gate
 }
 
+# Write gates by kind, from rtl/rfi_regfile.sv
+proc write_gate_kind {gate} {
+  if {[regexp {\.g_write_gate\[\d+\]\.g_beat\[\d+\]\.u_sample_gate\.} $gate]} {
+    return "sample gates"
+  }
+  if {[regexp {\.g_write_gate\[\d+\]\.u_coef_gate\.} $gate]} {
+    return "coefficient gates"
+  }
+  return ""
+}
+
 # Tree cells are those whose every output carries a clock, as in the timer's own clock group
 proc drives_clock_only {instance} {
   set outputs [get_pins -of_objects $instance -filter "direction == output"]
@@ -62,8 +73,11 @@ proc drives_clock_only {instance} {
   return 1
 }
 
-# Walk each clock from its port. A cell behind a unit gate takes that gate's unit. Every other
-# tree cell is ahead of the gates: a leaf if it clocks a register or SRAM itself, else trunk.
+# Walk each clock from its port. A cell behind a unit gate takes that gate's unit, and a cell
+# behind a write gate, which hangs below a slice gate, takes the unit and the kind of write gate,
+# so that each cell is counted once. Every other tree cell is ahead of the gates: a leaf if it
+# clocks a register or SRAM itself, else trunk. The nearest gate above each cell is kept for the
+# list of instances.
 set instances [get_cells *]
 foreach instance $instances {
   set name [get_full_name $instance]
@@ -82,10 +96,10 @@ foreach clock [all_clocks] {
       puts "FAIL power groups: no net at the source [get_full_name $source] of $clock_name"
       exit 1
     }
-    lappend queue [list $net "$clock_name ungated" ""]
+    lappend queue [list $net "$clock_name ungated" "" ""]
   }
   while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] net unit driver
+    lassign [lindex $queue 0] net unit driver above
     set queue [lrange $queue 1 end]
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set instance [$load instance]
@@ -93,20 +107,33 @@ foreach clock [all_clocks] {
       if {[info exists tree($name)]} {
         continue
       }
-      if {[string match ICG* $master($name)]} {
+      if {[string match ICG* $master($name)] && $above eq ""} {
         set tree($name) [unit_name $name]
         set gate($name) 1
+        set nearest_gate($name) $name
+      } elseif {[string match ICG* $master($name)]} {
+        set kind [write_gate_kind $name]
+        if {$kind eq ""} {
+          puts "FAIL power groups: the clock gate $name behind $above is no write gate"
+          exit 1
+        }
+        set tree($name) "$unit $kind"
+        set gate($name) 1
+        set write_gate($name) 1
+        set nearest_gate($name) $name
       } elseif {[drives_clock_only $instance]} {
         set tree($name) $unit
+        set nearest_gate($name) $above
       } else {
         set sink($name) $unit
+        set nearest_gate($name) $above
         if {$driver ne ""} {
           set clocks_sink($driver) 1
         }
         continue
       }
       foreach output [get_pins -of_objects $instance -filter "direction == output"] {
-        lappend queue [list [get_nets -of_objects $output] $tree($name) $name]
+        lappend queue [list [get_nets -of_objects $output] $tree($name) $name $nearest_gate($name)]
       }
     }
   }
@@ -157,8 +184,10 @@ foreach name [array names is_register] {
     incr unclocked
   }
 }
-puts "classified [llength $instances] instances: [array size tree] tree cells, [array size gate] of them unit gates;\
- [array size is_register] registers and SRAMs, $unclocked on no clock's walk"
+set write_gates [array size write_gate]
+set unit_gates [expr {[array size gate] - $write_gates}]
+puts "classified [llength $instances] instances: [array size tree] tree cells, $unit_gates of them unit gates\
+ and $write_gates write gates; [array size is_register] registers and SRAMs, $unclocked on no clock's walk"
 
 # A value rounded to single precision
 proc single {value} {
@@ -206,7 +235,7 @@ foreach window {load idle} {
   }
 
   # Dynamic power by group, leakage apart, in mW
-  foreach key {ahead gated gates register combinational leakage sram sram_leakage cells} {
+  foreach key {ahead gated gates write_gates register combinational leakage sram sram_leakage cells} {
     set sum($window,$key) 0.0
   }
   foreach instance $instances {
@@ -219,7 +248,9 @@ foreach window {load idle} {
       continue
     }
     set sum($window,$cell_group($name)) [expr {$sum($window,$cell_group($name)) + $dynamic}]
-    if {[info exists gate($name)]} {
+    if {[info exists write_gate($name)]} {
+      set sum($window,write_gates) [expr {$sum($window,write_gates) + $dynamic}]
+    } elseif {[info exists gate($name)]} {
       set sum($window,gates) [expr {$sum($window,gates) + $dynamic}]
     }
     set sum($window,leakage) [expr {$sum($window,leakage) + $leakage * 1e3}]
@@ -276,7 +307,7 @@ set standard_cells [expr {[llength $instances] - [dict get $count sram]}]
 dict set count leakage $standard_cells
 set labels {
   ahead         "Clock tree ahead of the unit gates"
-  gated         "Gated tree, unit gates included"
+  gated         "Gated tree, clock gates included"
   register      "Registers"
   combinational "Combinational logic"
   leakage       "Leakage, all standard cells"
@@ -300,20 +331,27 @@ lappend lines [row $widths [list "SRAMs, leakage (Liberty)" [dict get $count sra
                               [format %.3f $sum(idle,sram_leakage)] ""]]
 lappend lines [rule $widths]
 set ratio [expr {100.0 * $sum(idle,check) / $sum(load,check)}]
-lappend lines "" [format "The %d unit gates are counted in the gated tree: %.3f mW at full load, %.3f mW idle." \
-                    [array size gate] $sum(load,gates) $sum(idle,gates)]
+if {$write_gates == 0} {
+  lappend lines "" [format "The %d unit gates are counted in the gated tree: %.3f mW at full load, %.3f mW idle." \
+                      $unit_gates $sum(load,gates) $sum(idle,gates)]
+} else {
+  lappend lines "" [format "The %d unit gates and %d write gates are counted in the gated tree. The unit gates take\
+ %.3f mW at full load and %.3f mW idle, the write gates %.3f and %.3f mW." $unit_gates $write_gates \
+                      $sum(load,gates) $sum(idle,gates) $sum(load,write_gates) $sum(idle,write_gates)]
+}
 lappend lines [format "The power check gives %.3f mW at full load and %.3f mW idle, %.1f%% against the limit of 15%%.\
  It adds up in single precision, the groups in double." $sum(load,check) $sum(idle,check) $ratio]
 
-# Per unit: tree cells behind its gate (the gate included) and the registers it clocks
-set widths {15 10 9 10 15 10 15}
-lappend lines "" "Clock tree and registers by unit gate, $::env(GROUPS_RUN), dynamic power in mW." ""
-lappend lines [rule $widths]
-lappend lines [row $widths {Unit "Tree cells" Registers "Tree, load" "Registers, load" "Tree, idle" "Registers, idle"}]
-lappend lines [rule $widths]
+# Per unit: tree cells behind its gate (the gate included) and the registers it clocks. A slice's
+# write gates of each kind take rows of their own, and the slice's row keeps the rest.
 set units [lsort -dictionary [dict keys $members]]
 set units [concat [lsearch -all -inline -regexp $units { (trunk|ungated)$}] \
              [lsearch -all -inline -not -regexp $units { (trunk|ungated)$}]]
+set widths [list [tcl::mathfunc::max 15 {*}[lmap unit $units {string length $unit}]] 10 9 10 15 10 15]
+lappend lines "" "Clock tree and registers by clock gate, $::env(GROUPS_RUN), dynamic power in mW." ""
+lappend lines [rule $widths]
+lappend lines [row $widths {Unit "Tree cells" Registers "Tree, load" "Registers, load" "Tree, idle" "Registers, idle"}]
+lappend lines [rule $widths]
 foreach unit $units {
   set tree_cells 0
   set registers 0
@@ -339,8 +377,22 @@ foreach unit $units {
   lappend lines [row $widths [list $unit $tree_cells $registers \
                                 [format %.3f $unit_power(load,tree)] [format %.3f $unit_power(load,register)] \
                                 [format %.3f $unit_power(idle,tree)] [format %.3f $unit_power(idle,register)]]]
+  if {[regexp {^lane (\d+) slice} $unit -> lane]} {
+    foreach window {load idle} {
+      if {![info exists slice_power($lane,$window)]} {
+        set slice_power($lane,$window) 0.0
+      }
+      set slice_power($lane,$window) [expr {$slice_power($lane,$window) + $unit_power($window,tree)
+                                            + $unit_power($window,register)}]
+    }
+  }
 }
 lappend lines [rule $widths]
+if {$write_gates > 0} {
+  lappend lines "" "A slice's own row holds its slice gate, the tree from there down to the write gates and the\
+ registers that the slice gate clocks directly. The rows of its sample and coefficient gates hold\
+ those gates, the tree below them and the storage flops that they clock."
+}
 
 set channel [open $::env(GROUPS_TABLE) w]
 puts $channel [join $lines "\n"]
@@ -349,7 +401,7 @@ puts [join $lines "\n"]
 
 # One line an instance, for comparing layouts
 set channel [open $::env(GROUPS_DETAIL) w]
-puts $channel "# instance cell group unit load_internal load_switching load_leakage idle_internal idle_switching idle_leakage (W)"
+puts $channel "# instance cell group unit gate load_internal load_switching load_leakage idle_internal idle_switching idle_leakage (W)"
 foreach instance $instances {
   set name [get_full_name $instance]
   set unit "-"
@@ -358,7 +410,11 @@ foreach instance $instances {
   } elseif {[info exists sink($name)]} {
     set unit $sink($name)
   }
-  puts $channel [concat [list $name $master($name) $cell_group($name) [string map {" " _} $unit]] \
+  set above "-"
+  if {[info exists nearest_gate($name)] && $nearest_gate($name) ne ""} {
+    set above $nearest_gate($name)
+  }
+  puts $channel [concat [list $name $master($name) $cell_group($name) [string map {" " _} $unit] $above] \
                    $power(load,$name) $power(idle,$name)]
 }
 close $channel
@@ -366,6 +422,9 @@ close $channel
 foreach window {load idle} {
   foreach key {ahead gated register combinational leakage cells} {
     puts [format "FIGURE power_%s_%s_mw %.3f" $key $window $sum($window,$key)]
+  }
+  foreach key [lsort -dictionary [array names slice_power *,$window]] {
+    puts [format "FIGURE power_slice%s_clock_%s_mw %.3f" [lindex [split $key ,] 0] $window $slice_power($key)]
   }
 }
 puts [format "PASS power groups: the groups add up to the check's totals, idle %.1f%% of full load" $ratio]

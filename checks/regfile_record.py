@@ -11,16 +11,18 @@ from cell_count import REGISTER, CountError, Layout, number, read_cell_list, rea
 
 SLICE = re.compile(r'u_lane\[(\d+)\]\.u_slice\.')
 DATAPATH = re.compile(r'u_lane\[(\d+)\]\.u_datapath\.')
-STORAGE = re.compile(r'u_lane\[\d+\]\.u_slice\.(sample|coef)\[')
+STORAGE = re.compile(r'u_lane\[\d+\]\.u_slice\.g_slot\[\d+\]\.g_row\[\d+\]\.(sample|coef)_row\[')
+WRITE_GATE = re.compile(r'u_lane\[\d+\]\.u_slice\.g_write_gate\[\d+\]\.(g_beat\[\d+\]\.u_sample_gate|u_coef_gate)\.u_cell$')
 WRITE_DECODE = re.compile(r'u_lane\[\d+\]\.u_slice\.coef_write\[')
 PASS_CAPTURE = re.compile(r'u_lane\[\d+\]\.u_slice\..*\.captured\[')
 REPAIR = re.compile(r'(rebuffer|load_slew|split|wire|max_length|remap|clone|gate_clone|hold)\d+$')
 
 ROLES = [
     ('storage', 'Storage flops, 8 slots x 8 lines x 56 bits'),
+    ('gates', 'Write clock gates (ICGx1): 4 sample gates and 1 coefficient gate a slot'),
     ('registers', 'Other flops: read addresses, write decode, samples-only port'),
     ('read', 'Read multiplexers: address decode and AND-OR trees'),
-    ('write', 'Write enables: hold multiplexer and QN inverter of each storage flop, decode, halving'),
+    ('write', 'Write side: write gate enables, write decode, halving'),
     ('other', 'Other cells'),
 ]
 
@@ -39,6 +41,22 @@ def cone(layout, pins):
         found.add(inst)
         pending += [layout.drivers.get(net) for pin, net in layout.inputs[inst]]
     return found
+
+
+def holds_own_value(layout, inst):
+    """Whether a flop's own output comes back to its D pin, as through a hold multiplexer."""
+    seen = set()
+    pending = [layout.drivers.get(layout.pin_net.get((inst, 'D')))]
+    while pending:
+        driver = pending.pop()
+        if driver is None or driver[0] == 'port' or driver[0] in seen:
+            continue
+        if driver[0] == inst:
+            return True
+        seen.add(driver[0])
+        if driver[0] in layout.cells and not REGISTER.match(layout.cells[driver[0]][0]):
+            pending += [layout.drivers.get(net) for _, net in layout.inputs[driver[0]]]
+    return False
 
 
 def repair_neighbours(layout, members):
@@ -109,6 +127,7 @@ def main():
                  if REGISTER.match(master) and (DATAPATH.match(name) or PASS_CAPTURE.match(name))]
     write_ends = [(name, 'D') for name, (master, *_) in cells.items()
                   if REGISTER.match(master) and (STORAGE.match(name) or WRITE_DECODE.match(name))]
+    write_ends += [(name, 'ENA') for name in cells if WRITE_GATE.match(name)]
     read_cone = cone(layout, read_ends)
     write_cone = cone(layout, write_ends)
 
@@ -121,6 +140,8 @@ def main():
         lane = match.group(1)
         if STORAGE.match(name) and REGISTER.match(master):
             role = 'storage'
+        elif WRITE_GATE.match(name):
+            role = 'gates'
         elif REGISTER.match(master):
             role = 'registers'
         elif name in read_cone:
@@ -137,6 +158,10 @@ def main():
     lanes = sorted({lane for counts in roles.values() for lane in counts}, key=int)
     if not lanes:
         raise CountError('no cells under u_lane*.u_slice')
+    if not roles['storage']:
+        raise CountError('no storage flops g_slot*.g_row*.sample_row or coef_row under u_lane*.u_slice')
+    storage = [name for name, (master, *_) in cells.items() if STORAGE.match(name) and REGISTER.match(master)]
+    holding = sum(1 for name in storage if holds_own_value(layout, name))
     total_cells = sum(sum(counts.values()) for counts in roles.values())
     total_area = sum(area.values())
 
@@ -145,8 +170,8 @@ def main():
     out.append(f'Cells named under ``u_lane*.u_slice`` in the routed layout of run {args.run}, '
                'with the footprint of each cell. Read multiplexers are the slice\'s cells behind '
                'the D pins of the lane datapath registers and of the samples-only port\'s '
-               'registers. Write enables are the rest of its cells behind the D pins of the '
-               'storage flops and of the write decode.\n')
+               'registers. The write side is the rest of its cells behind the D pins of the '
+               'storage flops and of the write decode and behind the enables of the write gates.\n')
     rows = []
     for role, label in ROLES:
         rows.append([label] + [number(roles[role][lane]) for lane in lanes]
@@ -154,7 +179,9 @@ def main():
     rows.append(['Total'] + [number(sum(roles[role][lane] for role, _ in ROLES)) for lane in lanes]
                 + [number(total_cells), f'{total_area:,.1f}'])
     out.append(table(['Cells'] + [f'Slice {lane}' for lane in lanes] + ['Both', 'Area um2'], rows))
-    out.append(f'\nThe repairs put {number(sum(repairs.values()))} cells of their own next to the '
+    out.append(f'\n{number(holding)} of the {number(len(storage))} storage flops take their own output back '
+               'at D, as through a hold multiplexer.\n')
+    out.append(f'The repairs put {number(sum(repairs.values()))} cells of their own next to the '
                f'slices: {number(repairs["read"])} that the slices drive and {number(repairs["write"])} '
                f'that drive them ({repair_area:,.1f} um2). Their names do not place them under '
                '``u_slice``, so the area above leaves them out.\n')
@@ -208,6 +235,8 @@ def main():
 
     print(f'FIGURE regfile_cells {total_cells}')
     print(f'FIGURE regfile_area_um2 {total_area:.1f}')
+    print(f'FIGURE regfile_write_gate_cells {sum(roles["gates"].values())}')
+    print(f'FIGURE regfile_holding_storage_flops {holding}')
     print(f'FIGURE regfile_read_slack_ps {ends[0][0]:.1f}')
     print(f'PASS register file record of run {args.run}')
 
