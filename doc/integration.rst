@@ -12,15 +12,32 @@ the behaviour in :doc:`spec`.
 The layout described here is release 1.4, run rel14. It is release 1.3
 with ECO 2, a metal-only change made with release 1.3's spare cells: COMMIT
 bit 2 asks a commit to clear both ECC counts, and the ID register's version
-field (bits 7 to 4) reads 2 (:doc:`interface`, Registers, in the patched copy
-that ``make eco-source`` writes). Release 1.3's cells, their places, the fill,
+field (bits 7 to 4) reads 2 (:doc:`interface`, Registers). Release 1.3's cells, their places, the fill,
 the ports, the pin positions, the outline, the macro placement and every mask
 from V5 up are unchanged. The parent takes the ECO's GDS, routed netlist and
-Liberty models (``views/eco2/``) and a LEF whose pins equal those of release
-1.3, and the driver software may use COMMIT bit 2 once it reads version 2.
+Liberty models (``views/eco2/`` at commit ce1964a) and a LEF whose pins equal
+those of release 1.3, and the driver software may use COMMIT bit 2 once it reads version 2.
 Its full sign-off gives setup slack +15.2 ps at SS and hold slack +9.5 ps at
 worst over SS and FF, as in release 1.3. Every measured figure below names the
 report it comes from, and those that ECO 2 leaves as they were name run rel13.
+
+Release 2.0, in progress
+------------------------
+
+The head of the repository is release 2.0 in progress and is not signed off.
+It re-implements the block from the RTL with ECO 2's count clear in the RTL
+and with write clock gates in the register file (:doc:`spec`, Release 2.0),
+to save power and area. For the parent nothing changes at the pins. The
+ports, pin positions, outline, macro placement and spare grid are those of
+release 1.4, and its LEF must have the same pins. The ID register reads the
+same value as in release 1.4 (version 2), and COMMIT bit 2 works as in release
+1.4. The parent will take new base layers, a new GDS, routed netlist, Liberty
+models and LEF. The held count-clear bit and its waiting copy, which release
+1.4 keeps in two spare flops outside the chains, become scan flops of chain
+15, which then holds 767 flops. In scan capture the write gates follow their
+enables (their test enable is ``scan_en``, not ``test_mode``), so a pattern
+must load the write enables' registers with the write it intends. The trial
+layout's figures are in runs/write_gates.rst.
 
 Earlier releases
 ----------------
@@ -40,7 +57,10 @@ Release Commit  Evidence  Contents
 Release 1.1 kept the pins, their order and shapes, the outline and the supply
 of release 1.0, and its LEF differed only in the DEF checksum of its header.
 Both releases are rebuilt at their own commits, because the ECO's patch,
-stage and views are no longer in the repository. Check out the commit, link
+stage and views are no longer in the repository. Release 1.4 (commit ce1964a,
+run rel14) is rebuilt the same way: at that commit ``make signoff`` builds
+release 1.3 and then ECO 2 on it, since ECO 2's patch, stage, configuration
+and views left the head when the count clear went into the RTL. Check out the commit, link
 ``build/`` to an empty folder so that nothing is taken from an earlier build,
 and run ``make signoff``. At either commit the lock group of that sign-off now
 finds one line of the bench that differs from the present locked bench, the
@@ -270,12 +290,12 @@ shift simulation of the routed netlist
 (``build/rfi_canceller/checks/own/scan.log``, read by
 ``checks/scan_chains.py``), compares them with the reorder's report.
 
-======== ===== ========================== ============ ===============
-Chains   Clock Ports                      Flops        Inverting
-======== ===== ========================== ============ ===============
-0 to 14  clk   scan_in[i], scan_out[i]    1,126 each   no
-15       hclk  scan_in[15], scan_out[15]  765          yes
-======== ===== ========================== ============ ===============
+======== ===== ========================== ================ =========
+Chains   Clock Ports                      Flops            Inverting
+======== ===== ========================== ================ =========
+0 to 14  clk   scan_in[i], scan_out[i]    1,126 each       no
+15       hclk  scan_in[15], scan_out[15]  765 (767 in 2.0) yes
+======== ===== ========================== ================ =========
 
 Every scan flop of the kit has only an inverted output, so a chain with an
 odd number of flops inverts from scan_in to scan_out.
