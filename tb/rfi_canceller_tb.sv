@@ -6,10 +6,11 @@
 //
 // Every run also judges the commit timing of doc/interface.rst at the ports, so on the netlists too:
 // in_ready around a commit taken at once, and STATUS[0] in every STATUS read after a commit (see
-// commit_window_step and status_bound_check). The workload run judges the unit clock gates in its
-// idle stretch (check_idle_gates) where tb/rfi_gate_probe.sv is built in: tb/run.sh and the
-// sign-off's extra bench add it, and the design's own bench leaves it out, because the design
-// check allows no bind there. Without probes the run prints that the gate check was not run.
+// commit_window_step and status_bound_check). The workload run judges every clock gate in its
+// idle stretch (check_idle_gates) and counts the write gates' openings (check_write_gates) where
+// tb/rfi_gate_probe.sv is built in: tb/run.sh and the sign-off's extra bench add it, and the
+// design's own bench leaves it out, because the design check allows no bind there. Without
+// probes the run prints that neither gate check was run.
 module rfi_canceller_tb;
 
   import rfi_model_pkg::*;
@@ -1773,11 +1774,24 @@ module rfi_canceller_tb;
     realtime idle_start;
     int expected_symbol;
     int bad;
+    config_t written;
+    logic [2:0] window;
+    logic [10:0] addr;
+    int tones_sent;
+    int tones_windowed;
 
     r = workload_windows();
     configure(r, 0);
     wait_core_idle();
 
+    // Writes the stimulus asks for: two symbols and the first 16 tones of a third
+    written = to_config(r);
+    tones_sent = 2 * 4096 + 16;
+    tones_windowed = 0;
+    for (int i = 0; i < tones_sent; i++)
+      if (window_lookup(written.windows, 12'(i % 4096), window, addr)) tones_windowed++;
+
+    rfi_tb_pkg::write_window = 1;
     latency_claim = 1;
     contiguous_rule = 1;
     log_accepts = 1;
@@ -1822,17 +1836,19 @@ module rfi_canceller_tb;
     rfi_tb_pkg::idle_window = 1;
     repeat (29375 + 25) @(posedge clk);
     rfi_tb_pkg::idle_window = 0;
+    rfi_tb_pkg::write_window = 0;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
     if (out_valid !== 1'b0) fail("out_valid high in the idle stretch");
     check_idle_gates();
+    check_write_gates(tones_sent, tones_windowed);
   endtask
 
-  // Every unit clock gate closed on every clk edge of the idle stretch: input, control, reference,
-  // scale, output, each lane's slice and datapath gate, and each bank's gate. RTL only: the
-  // probes come from tb/rfi_gate_probe.sv, which only tb/run.sh builds with the bench.
+  // Every clock gate closed on every clk edge of the idle stretch: input, control, reference,
+  // scale, output, each lane's slice and datapath gate, each bank's gate, and the 40 write gates
+  // of each slice. The probes come from tb/rfi_gate_probe.sv, which the design's own bench leaves out.
   function automatic void check_idle_gates();
     int expected;
-    expected = 5 + 2 * lanes + 16;
+    expected = 5 + 2 * lanes + 16 + 40 * lanes;
     if (rfi_tb_pkg::gate_probes == 0) begin
       $display("idle clock-gate check not run: this build has no gate probe (tb/rfi_gate_probe.sv, RTL runs of tb/run.sh only)");
       return;
@@ -1845,6 +1861,42 @@ module rfi_canceller_tb;
                      rfi_tb_pkg::first_open_gate));
     else
       $display("idle clock gates: all %0d closed on every clk edge of the idle stretch", rfi_tb_pkg::gate_probes);
+  endfunction
+
+  // Write gate openings on clk edges from the first beat to the end of the idle stretch. No tone
+  // is discarded in this run, so every sent beat is kept and opens the sample gate of its slot and
+  // beat index in each slice, and every windowed tone one coefficient gate in each slice.
+  function automatic void check_write_gates(int tones_sent, int tones_windowed);
+    int sample_total;
+    int coef_total;
+    if (rfi_tb_pkg::gate_probes == 0) begin
+      $display("write gate count not run: this build has no gate probe (tb/rfi_gate_probe.sv, RTL runs of tb/run.sh only)");
+      return;
+    end
+    if (rfi_tb_pkg::sample_gate_probes != 32 * lanes || rfi_tb_pkg::coef_gate_probes != 8 * lanes ||
+        rfi_tb_pkg::write_gates_unplaced != 0) begin
+      fail($sformatf("write gates probed: %0d sample and %0d coefficient gates, %0d without slice or beat index; expected %0d and %0d",
+                     rfi_tb_pkg::sample_gate_probes, rfi_tb_pkg::coef_gate_probes, rfi_tb_pkg::write_gates_unplaced,
+                     32 * lanes, 8 * lanes));
+      return;
+    end
+
+    sample_total = 0;
+    coef_total = 0;
+    for (int slice = 0; slice < lanes; slice++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        sample_total += rfi_tb_pkg::sample_gate_edges[slice][beat];
+        if (rfi_tb_pkg::sample_gate_edges[slice][beat] != tones_sent)
+          fail($sformatf("slice %0d: sample gates of beat %0d opened on %0d clk edges, expected %0d, one for each kept beat",
+                         slice, beat, rfi_tb_pkg::sample_gate_edges[slice][beat], tones_sent));
+      end
+      coef_total += rfi_tb_pkg::coef_gate_edges[slice];
+      if (rfi_tb_pkg::coef_gate_edges[slice] != tones_windowed)
+        fail($sformatf("slice %0d: coefficient gates opened on %0d clk edges, expected %0d, one for each windowed tone",
+                       slice, rfi_tb_pkg::coef_gate_edges[slice], tones_windowed));
+    end
+    $display("write gates: sample gates opened %0d times (expected %0d, %0d kept beats in %0d slices), coefficient gates %0d times (expected %0d, %0d windowed tones)",
+             sample_total, 4 * tones_sent * lanes, 4 * tones_sent, lanes, coef_total, tones_windowed * lanes, tones_windowed);
   endfunction
 
   // ------------------------------------------------------------------

@@ -142,4 +142,62 @@ package rfi_tb_pkg;
   int          gates_open = 0;
   string       first_open_gate = "";
 
+  // Write gate openings while the bench holds write_window high, by slice and beat index
+  bit          write_window = 0;
+  int          sample_gate_probes = 0;
+  int          coef_gate_probes = 0;
+  int          write_gates_unplaced = 0;
+  int          sample_gate_edges [4][4];
+  int          coef_gate_edges [4];
+
+  localparam int UNIT_GATE   = 0;
+  localparam int SAMPLE_GATE = 1;
+  localparam int COEF_GATE   = 2;
+
+  // The probe's path helpers stay out of line. A larger probe keeps the simulator from
+  // flattening the 105 clock gates, and every run then takes about a quarter longer.
+  function automatic int find(string path, string key); /*verilator no_inline_task*/
+    for (int i = 0; i + key.len() <= path.len(); i++)
+      if (path.substr(i, i + key.len() - 1) == key) return i;
+    return -1;
+  endfunction
+
+  // Decimal index that follows key in the path, or -1
+  function automatic int index_after(string path, string key); /*verilator no_inline_task*/
+    int position;
+    int value;
+    position = find(path, key);
+    if (position < 0) return -1;
+    position += key.len();
+    value = -1;
+    while (position < path.len() && path.getc(position) >= "0" && path.getc(position) <= "9") begin
+      value = (value < 0 ? 0 : 10 * value) + int'(path.getc(position) - "0");
+      position++;
+    end
+    return value;
+  endfunction
+
+  // Counts a probe and returns the class of its gate. Write gates are told apart by instance
+  // name, which the flattened netlists keep.
+  function automatic int register_gate(string path, output int slice, output int beat);
+    int kind;
+    gate_probes++;
+    kind = UNIT_GATE;
+    slice = index_after(path, "u_lane[");
+    beat = index_after(path, "g_beat[");
+    if (find(path, "u_sample_gate") >= 0) begin
+      kind = SAMPLE_GATE;
+      sample_gate_probes++;
+    end else if (find(path, "u_coef_gate") >= 0) begin
+      kind = COEF_GATE;
+      coef_gate_probes++;
+    end
+    if (kind != UNIT_GATE && (slice < 0 || slice > 3 || (kind == SAMPLE_GATE && (beat < 0 || beat > 3)))) begin
+      write_gates_unplaced++;
+      $display("write gate %s: no slice or beat index in its path", path);
+      kind = UNIT_GATE;
+    end
+    return kind;
+  endfunction
+
 endpackage
