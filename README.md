@@ -18,6 +18,41 @@ parent are in [doc/integration.rst](doc/integration.rst), and the review
 findings with the runs that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
+## Head: release 2.0 in progress, not signed off
+
+The head of the repository is not a release. It folds ECO 2's count clear into
+the RTL and clocks the register file's storage through 80 write clock gates,
+so that a storage flop is clocked only on the edges that write it and loses
+its hold multiplexer ([doc/spec.rst](doc/spec.rst), Release 2.0). Function,
+ID, ports, pin positions, outline, macro placement and the spare grid stay
+release 1.4's. Run wg1 is its trial layout, through routing, on commit
+a92d4e0, with the own checks of commit 6fd07a2 and a sign-off run of the
+layout's groups; the bench, coverage and mutant figures are from commit
+95af185, whose bench is now fixed for the closure ([runs/write_gates.rst](runs/write_gates.rst),
+[runs/signoff_wg1.txt](runs/signoff_wg1.txt)).
+
+![routed layout of trial run wg1](runs/routed_wg1.png)
+
+| Target (release 2.0) | Required | Run wg1 | State |
+|---|---|---|---|
+| Function | release 1.4's, ID version 2; the bench with the root-clock probe and write-gate counts passes; the count clear's hand mutants fail it; survivors 102 and 104 killed | 12 runs pass; the four hand mutants fail the ECC run; 102 caught by the opening count, 104 by the idle probe and the count (scratch build); sign-off bench, coverage (100.0% lines, 99.7% branches) and mutants (28 of 30, 18 of 20 by the own bench) pass on commit 95af185 | met |
+| Full-load standard-cell power | at most 46.0 mW | 41.648 mW (release 1.4: 57.587) | met in the trial |
+| Idle standard-cell power | at most 2.45 mW and 15% | 2.503 mW, 6.0%; 3.821 mW, 9.2% with a commit pending | open (`signoff/pending`) |
+| Register file | at most 4,700 um2, single-cycle read | 4,033.0 um2; read +32.4 ps, write-gate enables +103.2 ps at SS | met in the trial |
+| Placed standard cells | at least 5,000 fewer than 114,505 | 99,729, spares (1,691) included | met in the trial |
+| Setup and hold, both modes, SS/TT/FF | met | setup +26.4 ps, hold +9.7 ps | met in the trial |
+| `clk` register skew, SS and FF | at most 20 ps | 20.9 and 14.8 ps | open (`signoff/pending`) |
+| Scan | 16 chains, chain 15 of 767, shift and capture simulated, at most 1,000 shift-path hold buffers and 125 gate changes | 767; shift and capture pass; 154 buffers; 105 changes | met in the trial |
+| `in_valid`, `in_sym` | met at their budgets | setup +29.0 and +36.5 ps at SS, hold +33.5 and +38.5 ps at FF | met in the trial |
+| Outline, pins, macros, spares | release 1.4's, LEF pins equal | equal (348 pins), spare check passes | met in the trial |
+| Equivalence | routed netlist proved against the RTL | EQUIVALENT | met in the trial |
+| Views, sign-off, release | rebuilt views, `make signoff` SIGNOFF PASS, `--release` | not run | open |
+
+Closed: the fold, the write gates in the RTL and the specification, the bench
+changes, the capture case and review rows W1 to W3. Open: idle power and the
+SS register skew of the trial, and the views, the full sign-off and the
+release, which follow the closure of the layout.
+
 ## Release 1.4
 
 Release 1.4 is release 1.3 with ECO 2, a metal-only change on release 1.3's
@@ -98,9 +133,9 @@ Runs rel1, rel11 and rel12 stand as those releases' evidence.
 `make views` builds from the routed layout, into `build/rfi_canceller/views`,
 the GDS, an abstract LEF, Liberty models at SS, TT and FF, the routed netlist
 with and without supply pins, the SPEF of each corner and the SDC of each
-mode with resolved values. Release 1.4's are built from the ECO's layout into
-`build/rfi_canceller-eco2/views` and committed under `views/eco2/`; release
-1.3's stay under `views/`. Every full sign-off holds the committed LEF and
+mode with resolved values. Release 1.4's are committed under `views/eco2/` at
+commit ce1964a, and release 1.3's stay under `views/` until release 2.0's
+replace them. Every full sign-off holds the committed LEF and
 Liberty files equal to a rebuild. Paths through the SRAMs are estimates,
 because their Liberty views are typical only.
 [doc/integration.rst](doc/integration.rst) gives the pins, the supply, the
@@ -108,9 +143,12 @@ clocks, the resets, the port budgets, scan and what was not checked.
 
 ## What comes next
 
-1,669 spare cells remain for later metal-only changes. The input stage's port
-samples and admitted tone (208 registers) still run on the free clock
-(doc/spec.rst, Clocking). The order of the 26 gate groups in the scan chains is
+Release 2.0's layout is closed next, on the RTL and the bench as they now
+stand: idle power and the SS register skew of the trial, then the views, the
+full sign-off and the release. Release 1.4's 1,669 unused spare cells remain
+for metal-only changes to it, and release 2.0 keeps the same spare grid. The
+input stage's port samples and admitted tone (208 registers) still run on the
+free clock (doc/spec.rst, Clocking). The order of the 106 gate groups in the scan chains is
 a nearest-neighbour tour, and the chains are not matched to the nearest scan
 port pair, so the scan-in links keep their hold buffers. Whether the tree
 builder gives the same gated tree twice on one placement was not tried; its
@@ -129,12 +167,7 @@ mutants), the flow at full size to GDS (the setup repairs at placement, the
 scan reorder after the tree and the routed ECO included), the early sign-off
 on the placed layout, the floorplan and constraint checks, the scan chain
 check on the tree database and its bad cases, and the equivalence proof of the
-routed netlist. For ECO 2 it then runs the sign-off's lock, design and bench
-groups on the patched sources, the patched synthesis, the ECO stage on the
-routed layout it has just built, the ECO's equivalence proof, the spare check
-with the ECO file and its bad cases, and the chain check on the ECO layout.
-CI leaves to `make signoff` ECO 2's hand mutants, views, full sign-off, own
-checks and cell count. Other targets: `make synth`, `make place`, `make cts`,
+routed netlist. Other targets: `make synth`, `make place`, `make cts`,
 `make early`, `make floorplan-check`, `make chain-check`, `make views` (the
 hand-off views of the routed layout), `make check-own` (the project's own
 checks of the targets that sign-off does not measure), `make check-cases-own`
@@ -143,10 +176,11 @@ checks of the targets that sign-off does not measure), `make check-cases-own`
 `make regfile-record`, `make power-groups` and `make spare-table` (the
 generated parts of runs/cell_count.rst, runs/register_file.rst,
 runs/idle_power.rst and runs/spare_table.rst), `make pictures`,
-`make spare-picture`, the ECO's `make eco` (stage, finish and equivalence),
-`make eco-mutants`, `make eco-cell-count`, `make eco-table` and
-`make eco-picture`, and `make signoff` (both configurations from a clean
-checkout; `SIGNOFF_FLAGS=--release` adds the release bars). A fresh clone of commit 5ab995f passed
+`make spare-picture`, `make hand-mutants` (the count clear's four hand
+mutants against the bench, and a no-op mutant that must survive), and
+`make signoff` (from a clean checkout, with the views, the own checks, their
+bad cases and the hand mutants; `SIGNOFF_FLAGS=--release` adds the release
+bars). Release 1.4 and earlier releases are rebuilt at their own commits. A fresh clone of commit 5ab995f passed
 `.ci/run` with an empty HOME in 1,179 seconds, and its two routed DEFs were
 run rel14's, bit for bit.
 
