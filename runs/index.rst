@@ -96,6 +96,7 @@ eco2-b          2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)
 rel14           2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)    15,902         release_1.4.rst; README
 ci-069b57f      2     final      not read  not read   not read not read  0          not read       release_1.2.rst (same DEF)
 wg1             2     final      +26.4     0          +9.7     none      0          14,756         write_gates.rst; README
+ci-01df53a      2     final      not read  not read   not read not read  0          not read       write_gates.rst (same DEF)
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -176,4 +177,6 @@ in 1,179 seconds with run rel14's two routed DEFs.
 Run wg1 is release 2.0's trial layout: ``make ci-flow`` on the sources of
 commit a92d4e0 (ECO 2 in the RTL and write clock gates in the register file)
 through routing, with its own checks and a sign-off run of the layout's groups
-(write_gates.rst). DRC is the router's count; the sign-off's DRC did not run.
+(write_gates.rst). DRC is the router's count; the sign-off's DRC did not run. Run ci-01df53a is ``.ci/run`` on a fresh clone
+of commit 01df53a with an empty HOME, which passed in 793 seconds with run
+wg1's routed DEF, bit for bit.

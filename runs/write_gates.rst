@@ -19,7 +19,9 @@ same registers and two more (17,660). Each storage flop loses its hold
 multiplexer, and synthesis also drops the inverter behind its QN output, which
 the read multiplexer now absorbs, so the file's write side falls from 15,869
 cells to 1,738. The routed DEF's SHA-256 is
-``999a69efc0b94ec51fdb2ecb407dadcf3aea741cdfec95ae4ab90224aaf8184a``.
+``999a69efc0b94ec51fdb2ecb407dadcf3aea741cdfec95ae4ab90224aaf8184a``. CI's run on a fresh clone
+of commit 01df53a (``.ci/run`` with an empty HOME, 793 s, run ci-01df53a)
+built the same DEF, bit for bit, and passed.
 
 Before and after
 ----------------

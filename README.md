@@ -28,7 +28,9 @@ ID, ports, pin positions, outline, macro placement and the spare grid stay
 release 1.4's. Run wg1 is its trial layout, through routing, on commit
 a92d4e0, with the own checks of commit 6fd07a2 and a sign-off run of the
 layout's groups; the bench, coverage and mutant figures are from commit
-95af185, whose bench is now fixed for the closure ([runs/write_gates.rst](runs/write_gates.rst),
+95af185, whose bench is now fixed for the closure. `.ci/run` on a fresh clone
+of commit 01df53a with an empty HOME passed in 793 seconds and built run wg1's
+routed DEF bit for bit ([runs/write_gates.rst](runs/write_gates.rst),
 [runs/signoff_wg1.txt](runs/signoff_wg1.txt)).
 
 ![routed layout of trial run wg1](runs/routed_wg1.png)
@@ -68,7 +70,10 @@ bench and document changes are one patch, `eco/count_clear.patch`, that
 version 2, and two new flops outside the scan chains, the waiting and the
 held copy of bit 2 on `hclk` ([doc/integration.rst](doc/integration.rst)).
 
-Release 1.4 is commit ce1964a. Run rel14 is `make signoff
+Release 1.4 is commit ce1964a. ECO 2's patch, stage, configuration and views
+have since left the head, so release 1.4 is rebuilt at that commit: clone the
+repository, check out ce1964a, link `build/` to an empty folder and run `make
+signoff`, which builds release 1.3 and then ECO 2 on it. Run rel14 is `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit, with `build/`
 linked to an empty folder: release 1.3's flow to GDS and its sign-off, then
 ECO 2's stage, equivalence, hand mutants, views, sign-off and own checks, with
