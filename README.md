@@ -35,20 +35,20 @@ routed DEF bit for bit ([runs/write_gates.rst](runs/write_gates.rst),
 
 ![routed layout of trial run wg1](runs/routed_wg1.png)
 
-| Target (release 2.0) | Required | Run wg1 | State |
-|---|---|---|---|
-| Function | release 1.4's, ID version 2; the bench with the root-clock probe and write-gate counts passes; the count clear's hand mutants fail it; survivors 102 and 104 killed | 12 runs pass; the four hand mutants fail the ECC run; 102 caught by the opening count, 104 by the idle probe and the count (scratch build); sign-off bench, coverage (100.0% lines, 99.7% branches) and mutants (28 of 30, 18 of 20 by the own bench) pass on commit 95af185 | met |
-| Full-load standard-cell power | at most 46.0 mW | 41.648 mW (release 1.4: 57.587) | met in the trial |
-| Idle standard-cell power | at most 2.45 mW and 15% | 2.503 mW, 6.0%; 3.821 mW, 9.2% with a commit pending | open (`signoff/pending`) |
-| Register file | at most 4,700 um2, single-cycle read | 4,033.0 um2; read +32.4 ps, write-gate enables +103.2 ps at SS | met in the trial |
-| Placed standard cells | at least 5,000 fewer than 114,505 | 99,729, spares (1,691) included | met in the trial |
-| Setup and hold, both modes, SS/TT/FF | met | setup +26.4 ps, hold +9.7 ps | met in the trial |
-| `clk` register skew, SS and FF | at most 20 ps | 20.9 and 14.8 ps | open (`signoff/pending`) |
-| Scan | 16 chains, chain 15 of 767, shift and capture simulated, at most 1,000 shift-path hold buffers and 125 gate changes | 767; shift and capture pass; 154 buffers; 105 changes | met in the trial |
-| `in_valid`, `in_sym` | met at their budgets | setup +29.0 and +36.5 ps at SS, hold +33.5 and +38.5 ps at FF | met in the trial |
-| Outline, pins, macros, spares | release 1.4's, LEF pins equal | equal (348 pins), spare check passes | met in the trial |
-| Equivalence | routed netlist proved against the RTL | EQUIVALENT | met in the trial |
-| Views, sign-off, release | rebuilt views, `make signoff` SIGNOFF PASS, `--release` | not run | open |
+| Target (release 2.0) | Required | Measured | Source | State |
+|---|---|---|---|---|
+| Function | release 1.4's, ID version 2; the bench with the root-clock probe and write-gate counts passes; the count clear's hand mutants fail it; survivors 102 and 104 killed | 12 runs pass; the four hand mutants fail the ECC run; 102 caught by the opening count, 104 by the idle probe and the count (scratch build); sign-off bench, coverage (100.0% lines, 99.7% branches) and mutants (28 of 30, 18 of 20 by the own bench) pass on commit 95af185 | commit 95af185: `tb/run.sh`, `make bench-signoff`, `make hand-mutants`; scratch mutants in [runs/write_gates.rst](runs/write_gates.rst) | met |
+| Full-load standard-cell power | at most 46.0 mW | 41.648 mW (release 1.4: 57.587) | run wg1, layout of a92d4e0, own power check of 6fd07a2 ([runs/own_checks_wg1.txt](runs/own_checks_wg1.txt)) | met in the trial |
+| Idle standard-cell power | at most 2.45 mW and 15% | 2.503 mW, 6.0%; 3.821 mW, 9.2% with a commit pending | run wg1, layout of a92d4e0, own power check of 6fd07a2 | open (`signoff/pending`) |
+| Register file | at most 4,700 um2, single-cycle read | 4,033.0 um2; read +32.4 ps, write-gate enables +103.2 ps at SS | run wg1, layout of a92d4e0, `make check-regfile` of 6fd07a2 | met in the trial |
+| Placed standard cells | at least 5,000 fewer than 114,505 | 99,729, spares (1,691) included | run wg1, layout of a92d4e0, `make cell-count` of 6fd07a2 | met in the trial |
+| Setup and hold, both modes, SS/TT/FF | met | setup +26.4 ps, hold +9.7 ps | run wg1, layout of a92d4e0, sign-off slack ([runs/signoff_wg1.txt](runs/signoff_wg1.txt)) | met in the trial |
+| `clk` register skew, SS and FF | at most 20 ps | 20.9 and 14.8 ps | run wg1, layout of a92d4e0, `checks/clock_latency.tcl` of 6fd07a2 | open (`signoff/pending`) |
+| Scan | 16 chains, chain 15 of 767, shift and capture simulated, at most 1,000 shift-path hold buffers and 125 gate changes | 767; shift and capture pass; 154 buffers; 105 changes | run wg1, layout of a92d4e0, `make chain-check`, `make check-scan` of 6fd07a2 | met in the trial |
+| `in_valid`, `in_sym` | met at their budgets | setup +29.0 and +36.5 ps at SS, hold +33.5 and +38.5 ps at FF | run wg1, layout of a92d4e0, `make views` port reports | met in the trial |
+| Outline, pins, macros, spares | release 1.4's, LEF pins equal | equal (348 pins), spare check passes | run wg1, layout of a92d4e0, `make check-pins`, `make check-spares` of 6fd07a2, sign-off macros | met in the trial |
+| Equivalence | routed netlist proved against the RTL | EQUIVALENT | run wg1 (`make equiv` on a92d4e0); run ci-01df53a | met in the trial |
+| Views, sign-off, release | rebuilt views, `make signoff` SIGNOFF PASS, `--release` | not run | none | open |
 
 Closed: the fold, the write gates in the RTL and the specification, the bench
 changes, the capture case and review rows W1 to W3. Open: idle power and the
