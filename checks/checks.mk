@@ -153,13 +153,20 @@ check-regfile: $(FINAL_NETLIST) $(FINAL_SPEF)
 # clock gate CLOCK_BRANCH, by default the input stage's
 CLOCK_BRANCH ?= u_gate_input.u_cell
 
+# Every corner runs. A corner passes only with a zero exit and its PASS line.
 check-clocks: $(FINAL_NETLIST) $(FINAL_SPEF)
 	mkdir -p $(CHECKS_OUT)
+	failed=""; \
 	for corner in SS TT FF; do \
 	  $(LAYOUT_ENV) CORNER=$$corner CLOCK_BRANCH=$(CLOCK_BRANCH) $(STA) checks/clock_latency.tcl > $(CHECKS_OUT)/clocks_$$corner.txt 2>&1; status=$$?; \
-	  grep -E '^(FIGURE|PASS|FAIL)' $(CHECKS_OUT)/clocks_$$corner.txt || tail -5 $(CHECKS_OUT)/clocks_$$corner.txt; \
-	  [ $$status -eq 0 ] || exit $$status; \
-	done
+	  grep -E '^(FIGURE|EARLY|LATE|PASS|FAIL)' $(CHECKS_OUT)/clocks_$$corner.txt || tail -5 $(CHECKS_OUT)/clocks_$$corner.txt; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS clock latency at $$corner:" $(CHECKS_OUT)/clocks_$$corner.txt; then \
+	    failed="$$failed $$corner"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "FAIL clock latency at $$(echo $$failed | wc -w) of 3 corners:$$failed"; exit 1; \
+	fi
 
 # SLVT share of the routed layout, with every cell that the tree and the repairs added
 ROUTED_ODB ?= $(ORFS_RESULTS)/6_final.odb
@@ -192,8 +199,14 @@ check-cases-own: $(CHECKS_OUT)/cells.v $(CHECKS_OUT)/scan_netlist.v $(FINAL_SPEF
 	python3 checks/scan_open_gate.py $(CHECKS_OUT)/scan_netlist.v $(CHECKS_OUT)/cases/scan_open_gate.v
 	$(call expect-failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_OUT=$(CHECKS_OUT) scan-open-gate,scan_capture,^FAIL scan capture: [0-9]* of [0-9]* storage flops changed)
 	$(call expect-failure,python3 checks/figures.py tests/cases/workload_without_idle.log load_start_ns load_end_ns idle_start_ns idle_end_ns,power_windows,idle_start_ns idle_end_ns not in)
-	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_BRANCH=u_no_such_gate $(STA) checks/clock_latency.tcl,clock_branch,^FAIL clock latency at SS: no clock gate)
-	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_SKEW_LIMIT=1 $(STA) checks/clock_latency.tcl,clock_skew,register skew .* over the limit of 1.0 ps)
+	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_BRANCH=u_no_such_gate $(STA) checks/clock_latency.tcl,clock_branch,^FAIL clock latency at SS: .*no clock gate u_no_such_gate)
+	$(call expect-failure,$(LAYOUT_ENV) CORNER=SS CLOCK_SKEW_LIMIT=1 $(STA) checks/clock_latency.tcl,clock_skew,^FAIL clock latency at SS: clk register skew [0-9.]* ps over the limit of 1.0 ps)
+	awk '!done && /^ *(DFF|SDF)[A-Za-z0-9]*_ASAP7/ && !/spare/ && sub(/\.CLK\([^)]*\)/, ".CLK()") {done = 1} {print} END {exit !done}' \
+	  $(FINAL_NETLIST) > $(CHECKS_OUT)/cases/clock_unconnected.v
+	$(call expect-failure,$(LAYOUT_ENV) NETLIST=$(CHECKS_OUT)/cases/clock_unconnected.v CORNER=TT $(STA) checks/clock_latency.tcl,clock_unconnected,^FAIL clock latency at TT: 1 clock pin not measured (first: [^ ]*/CLK))
+	rm -f $(CHECKS_OUT)/cases/corners/clocks_*.txt
+	$(call expect-failure,CLOCK_SKEW_LIMIT=1 $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_OUT=$(CHECKS_OUT)/cases/corners check-clocks,clock_corners,^FAIL clock latency at 2 of 3 corners: SS FF$$)
+	for corner in SS TT FF; do grep -H -E '^(PASS|FAIL) clock latency at' $(CHECKS_OUT)/cases/corners/clocks_$$corner.txt || exit 1; done
 	sed '0,/^\( *\)RECT \([0-9.]*\) \([0-9.]*\) /s//\1RECT \2 1\3 /' $(CHECKS_OUT)/pins_reference.lef > $(CHECKS_OUT)/cases/pin_moved.lef
 	$(call expect-failure,python3 checks/lef_pins.py $(VIEWS)/$(DESIGN).lef $(CHECKS_OUT)/cases/pin_moved.lef,pins,^FAIL LEF pins: 1 differences)
 	$(call expect-failure,python3 checks/saif_window.py tests/cases/activity_without_nets.saif $(CHECKS_OUT)/cases/empty.saif 0 10,power_activity,no nets)
