@@ -90,6 +90,12 @@ top = "rfi_commit_traffic_tb"
 files = ["model/rfi_model_pkg.sv", "tests/units/rfi_commit_traffic_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Each write gate's openings and the stored rows of register file slices at LANES = 2 and 4, edge by edge
+[[extra_bench]]
+top = "rfi_regfile_write_tb"
+files = ["tests/units/rfi_regfile_write_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Latency and symbol time unchanged, and full-load standard-cell power at most release 2.0's
 # 46.0 mW (power_mw less macro_power_mw)
 [[goal]]
