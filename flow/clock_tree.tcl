@@ -94,3 +94,59 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Clock tree: [llength $::spare_flops] spare flops released for the tree builder"
+
+# Free registers under buffers of their own
+# The 251 clk registers that no clock gate serves (the input stage's capture registers, the
+# configuration's held copies and the core reset) sit at the west and north edges, far from
+# the root. The tree builder padded them to the gated branches' latency with a chain of its
+# own for each cluster of five or six registers: 52 leaves and 30 padding buffers, 1.197 mW
+# of idle power ahead of the unit gates in run wg1, against 19 leaves in run rel13. One
+# buffer for each tile of FREE_CLOCK_TILE um that holds FREE_CLOCK_MIN free registers or more
+# takes them off the root net. The builder then pads the way to that buffer once and splits
+# its load into leaves of 11 to 14 registers (runs/release_2.0.rst).
+set clock_net [[$block findBTerm clk] getNet]
+set tile [expr {$::env(FREE_CLOCK_TILE) * $micron}]
+set groups [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm GCLK] ne "NULL"
+      || [string match $::env(SPARE_PATTERN) [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend groups "[expr {int($x / $tile)}] [expr {int($y / $tile)}]" $iterm
+}
+
+set master [[ord::get_db] findMaster $::env(FREE_CLOCK_BUFFER)]
+set count 0
+dict for {key iterms} $groups {
+  if {[llength $iterms] < $::env(FREE_CLOCK_MIN)} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set net [odb::dbNet_create $block clknet_free_$count]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master clkbuf_free_$count]
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+      $pin connect $clock_net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  utl::report "Clock tree: clkbuf_free_$count clocks [llength $iterms] free registers of tile $key"
+  incr count
+}
+detailed_placement
