@@ -17,7 +17,7 @@ PLACED_ODB = $(ORFS_RESULTS)/3_place.odb
 PLACED_DEF = $(BUILD)/place/$(DESIGN).def
 STAMPS = $(BUILD)/stamps
 
-.PHONY: synth floorplan place cts route final equiv early floorplan-check check-cases constraints regfile pictures ci-flow stamps
+.PHONY: synth floorplan place cts route final equiv early floorplan-check check-cases constraints regfile clock-tree pictures ci-flow stamps
 
 synth: $(SYNTH_NETLIST)
 
@@ -151,6 +151,18 @@ regfile: $(PLACED_ODB)
 	LAYOUT_DB=$(PLACED_ODB) LAYOUT_SDC=$(ORFS_RESULTS)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call run-layout-check,flow/checks/regfile.tcl) | tee $(BUILD)/checks/regfile.txt
 
+# The clk tree by part on the routed layout at TT: free trunk and leaves with their power,
+# unit gates, write gates and the registers below each (runs/release_2.0.rst)
+CLOCK_TREE_DB ?= $(ORFS_RESULTS)/6_final.odb
+CLOCK_TREE_SPEF ?= $(ORFS_RESULTS)/6_final.spef
+
+clock-tree: $(CLOCK_TREE_DB)
+	mkdir -p $(BUILD)/checks
+	LAYOUT_DB=$(CLOCK_TREE_DB) LAYOUT_SDC=constraints/func.sdc SPEF=$(CLOCK_TREE_SPEF) CORNER=TT PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run-layout-check,flow/checks/clock_tree.tcl) > $(BUILD)/checks/clock_tree.txt 2>&1 \
+	  || { tail -20 $(BUILD)/checks/clock_tree.txt; exit 1; }
+	grep -E '^(free tree|FIGURE|registers under|write gate CLK)' $(BUILD)/checks/clock_tree.txt
+
 # Each check must fail on a damaged input
 check-cases: $(PLACED_ODB)
 	mkdir -p $(BUILD)/checks
@@ -256,6 +268,7 @@ signoff:
 	$(MAKE) --no-print-directory check-own
 	$(MAKE) --no-print-directory check-cases-own
 	$(MAKE) --no-print-directory hand-mutants
+	$(MAKE) --no-print-directory unit-mutants
 
 # Hand mutants of the count clear: each must fail the bench, and a mutant that changes
 # nothing must survive, so that the check is seen to fail on it
@@ -270,3 +283,21 @@ hand-mutants:
 	  grep -q "^$$name: killed by" $(MUTANTS_OUT).log || { echo "hand mutants: $$name is not killed"; exit 1; }; done
 	grep -q '^clean copy: [0-9]* passed' $(MUTANTS_OUT).log
 	grep -q '^noop_mutant: SURVIVES' $(MUTANTS_OUT).log && echo "hand mutants: the check fails on the no-op mutant, as expected"
+
+# Register-file mutants against the slice's unit bench, judged as the hand mutants are
+UNIT_MUTANTS = $(wildcard tests/units/regfile_mutants/*.patch)
+UNIT_MUTANTS_OUT = $(BUILD)/unit_mutants
+UNIT_MUTANTS_LOG = $(UNIT_MUTANTS_OUT)/summary.log
+
+.PHONY: unit-mutants
+unit-mutants:
+	@test -n "$(UNIT_MUTANTS)" || { echo "unit mutants: no patch in tests/units/regfile_mutants"; exit 1; }
+	mkdir -p $(UNIT_MUTANTS_OUT)
+	if checks/unit_mutants.sh . $(UNIT_MUTANTS_OUT) rfi_regfile_write_tb tests/units/rfi_regfile_write_tb.sv \
+	  $(UNIT_MUTANTS) tests/cases/noop_regfile_mutant.patch > $(UNIT_MUTANTS_LOG) 2>&1; then \
+	  cat $(UNIT_MUTANTS_LOG); echo "unit mutants: the no-op mutant was killed"; exit 1; fi
+	cat $(UNIT_MUTANTS_LOG)
+	for name in $(basename $(notdir $(UNIT_MUTANTS))); do \
+	  grep -q "^$$name: killed (" $(UNIT_MUTANTS_LOG) || { echo "unit mutants: $$name is not killed"; exit 1; }; done
+	grep -q '^clean copy: BENCH PASS' $(UNIT_MUTANTS_LOG)
+	grep -q '^noop_regfile_mutant: SURVIVES' $(UNIT_MUTANTS_LOG) && echo "unit mutants: the check fails on the no-op mutant, as expected"
