@@ -84,6 +84,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Routed ECO: hold repair on the routed database, ahead of the fillers
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = 5
+export SRAM_READ_NET_DERATE = 1.6
 export GATED_HOLD_INPUTS = in_valid in_sym in_data* out_ready ahb_h*
 export GATED_HOLD_MARGIN = 6
 export GATED_HOLD_BUFFER = BUFx2_ASAP7_75t_L

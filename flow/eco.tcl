@@ -215,6 +215,35 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 global_route -start_incremental
+
+# SRAM read wires
+# The SRAMs' read pins face the channels, and some read nets run far to their first gate. In
+# trial run cl1 the sign-off timed the wire from bank 4's rd_out[3] to the ECC check about
+# 50 ps longer than this stage's extraction (192 against 140 ps through the first XOR) and
+# the ECC status register missed setup by 0.7 ps at SS, where the flow read +49.5 ps. The
+# SRAMs' output nets are timed here with their late wire delay raised to
+# SRAM_READ_NET_DERATE, and setup is repaired by buffers and sizes on whatever then misses.
+set read_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend read_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set read_nets [get_nets $read_nets]
+set_timing_derate -late -net_delay $::env(SRAM_READ_NET_DERATE) $read_nets
+utl::report [format "Routed ECO: %d SRAM output nets at a late wire derate of %s, worst setup %.1f ps" \
+  [llength $read_nets] $::env(SRAM_READ_NET_DERATE) [eco_slack max]]
+if {[eco_slack max] < 0} {
+  repair_timing -setup -setup_margin 0 -sequence "buffer,size" -verbose
+}
+utl::report [format "Routed ECO: worst setup %.1f ps with the SRAM read wires derated" [eco_slack max]]
+set_timing_derate -late -net_delay 1.05 $read_nets
+
 set margin $::env(ECO_HOLD_MARGIN)
 if {[eco_slack min] < $margin} {
   repair_timing -hold -hold_margin $margin -verbose
