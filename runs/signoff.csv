@@ -5,20 +5,20 @@ rfi_canceller,bench_latency_cycles,30
 rfi_canceller,bench_load_end_ns,36523.2
 rfi_canceller,bench_load_start_ns,19074.2
 rfi_canceller,bench_symbol_cycles,24576
-rfi_canceller,cell_area_um2,15902.3
-rfi_canceller,cell_power_mw,56.3976
+rfi_canceller,cell_area_um2,14764.5
+rfi_canceller,cell_power_mw,41.3738
 rfi_canceller,core_area_um2,76098.5
 rfi_canceller,die_area_um2,120099
-rfi_canceller,excepted_endpoints,1542
+rfi_canceller,excepted_endpoints,1670
 rfi_canceller,exceptions,15
-rfi_canceller,hold_slack_ns,0.009515
+rfi_canceller,hold_slack_ns,0.009874
 rfi_canceller,max_delays_ns,0.709
 rfi_canceller,period_ns,0.709
-rfi_canceller,power_mw,181.151
-rfi_canceller,setup_slack_ns,0.01518
-rfi_canceller,synth_cells,98281
-rfi_canceller,timed_endpoints,72921
-rfi_canceller,wire_length_um,1.02933e+06
+rfi_canceller,power_mw,165.422
+rfi_canceller,setup_slack_ns,0.003981
+rfi_canceller,synth_cells,82708
+rfi_canceller,timed_endpoints,73089
+rfi_canceller,wire_length_um,993935
 rfi_canceller-eco1,bench_idle_end_ns,57508.7
 rfi_canceller-eco1,bench_idle_start_ns,36634.7
 rfi_canceller-eco1,bench_latency_cycles,30
