@@ -51,6 +51,7 @@ KINDS = [
     ('ties', r'.*_\d+$', FLOORPLAN, 'Tie cells, one for each load'),
     ('ports', r'(input|output)\d+$', PLACEMENT, 'Port buffers'),
     ('memory_leaves', r'clkbuf_memory_\d+$', TREE, 'SRAM leaf buffers'),
+    ('free_leaves', r'(clone_\d+_)?clkbuf_free_\d+$', TREE, 'Buffers of the free clk registers and their copies'),
     ('tree', r'clkbuf_', TREE, 'Clock tree buffers and inverters'),
     ('hold', r'hold\d+$', REPAIR_STAGES, 'Hold buffers'),
     ('port_hold', r'port_hold\d+$', ECO, 'Input hold buffers into gated registers'),
