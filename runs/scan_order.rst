@@ -137,6 +137,30 @@ and the own checks, and they are in runs/index.rst.
   skew. It resized one buffer (bank 9's branch, BUFx4f to BUFx6f), and the
   skew fell to 17.8 ps at SS and 16.5 ps at FF.
 
+Release 2.0
+-----------
+
+Release 2.0 (run rel20, commit df6bf6b) keeps the reorder. The write gates
+make 80 more gate groups, 106 in all, so links that change gate rose to 105
+(limit 125), and the held count-clear bit and its waiting copy joined chain
+15. From ``make chain-check`` and ``make cell-count`` on run rel20's build:
+
+=================================== ==============
+Figure                              rel20
+=================================== ==============
+Hold buffers on shift paths only    130
+Links under one leaf buffer         16,575
+Links between leaves of one gate    961
+Links that change gate              105
+Chains                              15 x 1,126 +
+                                    767
+``clk`` register skew, SS / FF      17.4 / 15.4 ps
+Placed standard cells, taps         99,741
+=================================== ==============
+
+The links that change gate hold 74 hold buffers and those between leaves of
+one gate 49, at a mean effective skew of 12.0 and 3.9 ps at FF.
+
 What was not checked
 --------------------
 
