@@ -97,6 +97,9 @@ rel14           2     sign-off   +15.2     0          +9.5     n/a       0 (DRC)
 ci-069b57f      2     final      not read  not read   not read not read  0          not read       release_1.2.rst (same DEF)
 wg1             2     final      +26.4     0          +9.7     none      0          14,756         write_gates.rst; README
 ci-01df53a      2     final      not read  not read   not read not read  0          not read       write_gates.rst (same DEF)
+cl1             2     sign-off   -0.7      -0.0007    +9.9     n/a       not read   14,764         release_2.0.rst
+cl2             2     sign-off   +4.0      0          +9.9     n/a       0 (DRC)    14,764         release_2.0.rst
+rel20           2     sign-off   +4.0      0          +9.9     n/a       0 (DRC)    14,764         release_2.0.rst; README
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -180,3 +183,18 @@ through routing, with its own checks and a sign-off run of the layout's groups
 (write_gates.rst). DRC is the router's count; the sign-off's DRC did not run. Run ci-01df53a is ``.ci/run`` on a fresh clone
 of commit 01df53a with an empty HOME, which passed in 793 seconds with run
 wg1's routed DEF, bit for bit.
+
+Runs cl1 and cl2 are release 2.0's closing trials in the working tree, both
+from wg1's placement (release_2.0.rst). cl1 hangs the free ``clk`` registers
+on buffers of their own before the tree. Its own power and clock checks
+passed, idle power 2.384 mW and ``clk`` register skew 17.4 and 15.5 ps at SS
+and FF, and its
+sign-off failed one setup check at SS by 0.7 ps, on an SRAM read path, while
+the flow read +49.5 ps. The sign-off of cl1 ran while the flow rebuilt the
+layout as cl2, so of its groups only the slack result above is cl1's. cl2 adds
+the routed ECO's setup repair on the SRAM read nets with their wires derated.
+Its full sign-off with ``--record`` ended in SIGNOFF PASS and wrote
+runs/signoff.csv, and its routed DEF (8e4de176...) is run rel20's. Run rel20 is
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit df6bf6b
+(release_2.0.rst).
+
