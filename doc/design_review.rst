@@ -231,31 +231,32 @@ Release 2.0 review
 
 Release 2.0 (ECO 2 in the RTL and write clock gates in the register file,
 :doc:`spec`, Release 2.0) was read against release 1.4's RTL, bench,
-constraints, sign-off configuration and scan plan before the work began. The
-covering runs are named in runs/write_gates.rst.
+constraints, sign-off configuration and scan plan before the work began. Run
+rel20, the release run of release 2.0 (runs/release_2.0.rst), closes all
+three; the trial runs are in runs/write_gates.rst.
 
 ===== ======== ============================================== ============================================ ==============================
 ID    Severity Failing case                                   Fix                                          Covered by
 ===== ======== ============================================== ============================================ ==============================
-W1    medium   After the fold ``u_config.held_count_clear``   The held bit joins the qualified crossing    Sign-off ``crossings`` on the
-               is a plain ``hclk`` flop that drives the       of ``signoff/rfi_canceller.toml``; chain 15  trial layout; the chain check
+W1    medium   After the fold ``u_config.held_count_clear``   The held bit joins the qualified crossing    Run rel20: sign-off
+               is a plain ``hclk`` flop that drives the       of ``signoff/rfi_canceller.toml``; chain 15  ``crossings``, the chain check
                ``clk`` counters, and the qualified crossing   is stated as 767 flops in :doc:`spec` and    and the scan shift check
                lists only the other held bits, so the         :doc:`integration`.                          (chain 15 of 767)
                crossing check fails at release while the
                lock, design and bench groups stay green.
                Its two new ``hclk`` flops become scan flops,
                so chain 15 grows from 765 to 767.
-W2    low      The idle probe samples on the cell's own       The probe samples every gate's enable on     The bench's ``workload`` run
-               clock pin, which for a write gate is the       the root ``clk``. The workload counts each   with the probe (tb/run.sh and
-               slice's gated clock, stopped through the       write gate's openings against the kept       the sign-off's extra bench);
-               idle stretch, so a write gate left open there  beats and windowed tones that the bench      the sign-off's ``mutants``
-               is never seen. Survivors 102 and 104 of        drives, two of each at LANES = 2.
-               release 1.4 rewrite the slot being filled
-               before any read, and with write gates they
-               cost power only.
-W3    medium   With ``test_mode`` on the write gates, every   The write gates' test enable is ``scan_en``  The scan shift check through
-               gate passes every capture edge, so a write     (open in shift, following the enable in      every chain and its capture
-               enable stuck at 1 passes every pattern, and    capture). Both modes hold ``scan_en``        case; the capture case's
-               in the field its 48 flops reload on every      constant, so their timing is unchanged.      variant with one write gate
-               open edge and corrupt two lines of the slot.                                                on ``test_mode`` must fail it
+W2    low      The idle probe samples on the cell's own       The probe samples every gate's enable on     Run rel20: the bench's
+               clock pin, which for a write gate is the       the root ``clk``. The workload counts each   ``workload`` run with the probe
+               slice's gated clock, stopped through the       write gate's openings against the kept       (the sign-off's extra bench),
+               idle stretch, so a write gate left open there  beats and windowed tones that the bench      the sign-off's ``mutants``,
+               is never seen. Survivors 102 and 104 of        drives, two of each at LANES = 2. The unit   the unit bench
+               release 1.4 rewrite the slot being filled      bench of one slice compares every gate's     ``rfi_regfile_write_tb`` and
+               before any read, and with write gates they     opening and every stored row edge by edge,   ``make unit-mutants``
+               cost power only.                               discarded beats included.
+W3    medium   With ``test_mode`` on the write gates, every   The write gates' test enable is ``scan_en``  Run rel20: the scan shift
+               gate passes every capture edge, so a write     (open in shift, following the enable in      check through every chain and
+               enable stuck at 1 passes every pattern, and    capture). Both modes hold ``scan_en``        its capture case; the capture
+               in the field its 48 flops reload on every      constant, so their timing is unchanged.      case's variant with one write
+               open edge and corrupt two lines of the slot.                                                gate on ``test_mode`` fails it
 ===== ======== ============================================== ============================================ ==============================

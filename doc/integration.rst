@@ -9,35 +9,25 @@ clocks and the resets are on the north edge. The supply is taken on M9 over
 the whole block. Ports, registers and stream rules are in :doc:`interface`,
 the behaviour in :doc:`spec`.
 
-The layout described here is release 1.4, run rel14. It is release 1.3
-with ECO 2, a metal-only change made with release 1.3's spare cells: COMMIT
-bit 2 asks a commit to clear both ECC counts, and the ID register's version
-field (bits 7 to 4) reads 2 (:doc:`interface`, Registers). Release 1.3's cells, their places, the fill,
-the ports, the pin positions, the outline, the macro placement and every mask
-from V5 up are unchanged. The parent takes the ECO's GDS, routed netlist and
-Liberty models (``views/eco2/`` at commit ce1964a) and a LEF whose pins equal
-those of release 1.3, and the driver software may use COMMIT bit 2 once it reads version 2.
-Its full sign-off gives setup slack +15.2 ps at SS and hold slack +9.5 ps at
-worst over SS and FF, as in release 1.3. Every measured figure below names the
-report it comes from, and those that ECO 2 leaves as they were name run rel13.
-
-Release 2.0, in progress
-------------------------
-
-The head of the repository is release 2.0 in progress and is not signed off.
-It re-implements the block from the RTL with ECO 2's count clear in the RTL
-and with write clock gates in the register file (:doc:`spec`, Release 2.0),
-to save power and area. For the parent nothing changes at the pins. The
-ports, pin positions, outline, macro placement and spare grid are those of
-release 1.4, and its LEF must have the same pins. The ID register reads the
-same value as in release 1.4 (version 2), and COMMIT bit 2 works as in release
-1.4. The parent will take new base layers, a new GDS, routed netlist, Liberty
-models and LEF. The held count-clear bit and its waiting copy, which release
-1.4 keeps in two spare flops outside the chains, become scan flops of chain
-15, which then holds 767 flops. In scan capture the write gates follow their
-enables (their test enable is ``scan_en``, not ``test_mode``), so a pattern
-must load the write enables' registers with the write it intends. The trial
-layout's figures are in runs/write_gates.rst.
+The layout described here is release 2.0, run rel20. The block is
+implemented again from the RTL, which now holds ECO 2's count clear and 80
+write clock gates in the register file (:doc:`spec`, Release 2.0 and
+Clocking). COMMIT bit 2 asks a commit to clear both ECC counts, and the ID
+register's version field (bits 7 to 4) reads 2, as in release 1.4
+(:doc:`interface`, Registers). For the parent nothing changes at the pins.
+The ports, the pin positions, the outline, the macro placement and the spare
+grid are those of release 1.4, and the LEF's 348 pins equal release 1.4's.
+The parent takes new base layers with a new GDS, routed netlist, Liberty
+models and LEF (`Views`_). Standard-cell power at full load falls from
+57.587 mW in release 1.4 (run rel14) to 41.697 mW (`Power`_). The held
+count-clear bit and its waiting copy, which release 1.4 keeps in two spare
+flops outside the chains, are scan flops of chain 15, which now holds 767
+flops. The write gates take ``scan_en`` as their test enable, not
+``test_mode``, and pattern generation must model them that way (`Scan`_).
+Run rel20's full sign-off gives setup slack +4.0 ps at SS, on a path from a
+bank SRAM's read data and so an estimate (`SRAMs`_), and hold slack +9.9 ps
+at worst over SS and FF. Every measured figure below names the report it
+comes from.
 
 Earlier releases
 ----------------
@@ -52,34 +42,40 @@ Release Commit  Evidence  Contents
                           clock-tree order
 1.3     37a1708 run rel13 1,691 spare cells in the base layers, views in
                           ``views/``; the layout that ECO 2 starts from
+1.4     ce1964a run rel14 release 1.3 with ECO 2 as a metal-only change
+                          with 22 spare cells, views in ``views/eco2/``
+                          there
 ======= ======= ========= ===============================================
 
 Release 1.1 kept the pins, their order and shapes, the outline and the supply
 of release 1.0, and its LEF differed only in the DEF checksum of its header.
-Both releases are rebuilt at their own commits, because the ECO's patch,
-stage and views are no longer in the repository. Release 1.4 (commit ce1964a,
-run rel14) is rebuilt the same way: at that commit ``make signoff`` builds
-release 1.3 and then ECO 2 on it, since ECO 2's patch, stage, configuration
-and views left the head when the count clear went into the RTL. Check out the commit, link
-``build/`` to an empty folder so that nothing is taken from an earlier build,
-and run ``make signoff``. At either commit the lock group of that sign-off now
-finds one line of the bench that differs from the present locked bench, the
-idle gate count (24 there, 25 now). Runs rel1 and rel11 therefore stand as the
-evidence of the two releases (runs/signoff_rel1.txt, runs/release_1.0.rst,
-runs/signoff_rel11.txt and runs/release_1.1.rst). Release 1.2 kept release
-1.1's pins and is rebuilt the same way at a38e115, where its sign-off matches
-the present lock; run rel12 is its evidence (runs/signoff_rel12.txt,
-runs/release_1.2.rst).
+Every release in the table is rebuilt at its own commit, because the head
+builds release 2.0 alone. ECO 1's patch, stage and views, which releases 1.0
+and 1.1 need, are no longer in the repository, and neither are ECO 2's patch,
+stage, configuration and views, which left the head when the count clear went
+into the RTL. Releases 1.2 and 1.3 are built from RTL without the count clear
+and the write gates. Check out the commit, link ``build/`` to an empty folder
+so that nothing is taken from an earlier build, and run ``make signoff``. At
+ce1964a this builds release 1.3 and then ECO 2 on it. The lock now holds
+release 2.0's bench (105 gates in the idle count, the probe on the root
+``clk`` and the write-gate counts), so the lock group of a sign-off at an
+earlier commit finds that commit's bench changed. The runs in the table
+therefore stand as the evidence of their releases (runs/signoff_rel1.txt and
+runs/release_1.0.rst, runs/signoff_rel11.txt and runs/release_1.1.rst,
+runs/signoff_rel12.txt and runs/release_1.2.rst, runs/signoff_rel13.txt and
+runs/release_1.3.rst, runs/signoff_rel14.txt and runs/release_1.4.rst).
 
 Views
 -----
 
 ``make views`` builds the views of the routed layout into
-``build/rfi_canceller/views``. The LEF and the Liberty of release 1.3 are
+``build/rfi_canceller/views``. The LEF and the Liberty of release 2.0 are
 committed under ``views/`` for the parent: ``views/rfi_canceller.lef`` and
 ``views/rfi_canceller_SS.lib``, ``views/rfi_canceller_TT.lib`` and
-``views/rfi_canceller_FF.lib``. The LEF's pins are those of releases 1.1 and
-1.2.
+``views/rfi_canceller_FF.lib``. The own pin check
+(``checks/lef_pins.py``) compares the LEF with ``views/rfi_canceller.lef`` at
+commit ce1964a, whose pins release 1.4 kept, and finds the outline and all
+348 pins equal.
 
 ==================== ========================================================
 View                 Contents
@@ -104,7 +100,7 @@ edges and 0.024 x 0.084 um on M5 on the north edge. Buses run most
 significant bit first, from the top of a side edge downwards and from the
 centre of the north edge outwards. The south edge has no pins.
 
-The pins are those of releases 1.0 and 1.1, and the counts below are taken
+The pins have not changed since release 1.0, and the counts below are taken
 from the routed DEF of run rel1.
 
 ====== ===== ==== ================================================== ==========================
@@ -152,8 +148,8 @@ The block's share of the static IR-drop budget is 3% of the supply on each
 rail. It was measured from an ideal supply on all 23 M9 straps of each net,
 with 5 mW for each bank and 3 mW for the scale memory, so the drop in the
 parent's grid up to the straps comes on top and is the parent's to budget.
-Run rel13 measured 0.73% (5.08 mV) on VDD and
-0.53% (3.70 mV) on VSS, static, at the full-load power below (IR
+Run rel20 measured 0.79% (5.51 mV) on VDD and
+0.53% (3.74 mV) on VSS, static, at the full-load power below (IR
 group of its full sign-off, reports ``ir/VDD.log`` and ``ir/VSS.log``). Both
 are estimates, because the SRAM power rests on their Liberty and the fixed
 figures above.
@@ -164,8 +160,9 @@ Clocks
 ============ ====== ========= ===============================================
 Clock        Port   Period    Gated inside
 ============ ====== ========= ===============================================
-core         clk    0.709 ns  by unit (25 gates), 208 registers of the input
-                                stage run free
+core         clk    0.709 ns  by unit (25 gates) and in the register file
+                                (80 write gates below the slice gates), 208
+                                registers of the input stage run free
 AHB          hclk   2.5 ns    not gated
 ============ ====== ========= ===============================================
 
@@ -179,16 +176,16 @@ block should see their clock at about the block's mean insertion delay.
 Insertion delay is the mean arrival at the register clock pins from the clock
 pin, and skew the spread over every clock pin of that clock, SRAMs included.
 They come from the project's own clock check on the routed netlist of run
-rel13, with the layout's parasitics, each corner's cells and
+rel20, with the layout's parasitics, each corner's cells and
 no OCV derates (``build/rfi_canceller/checks/own/clocks_SS.txt``,
 ``clocks_TT.txt`` and ``clocks_FF.txt``).
 
 ====== =================== ======== ==================== =========
 Corner clk insertion delay clk skew hclk insertion delay hclk skew
 ====== =================== ======== ==================== =========
-SS     324.9 ps            32.4 ps  211.6 ps             4.3 ps
-TT     241.7 ps            21.4 ps  162.0 ps             2.9 ps
-FF     194.5 ps            17.3 ps  133.3 ps             4.1 ps
+SS     337.1 ps            30.3 ps  228.1 ps             3.7 ps
+TT     247.8 ps            23.2 ps  171.2 ps             3.0 ps
+FF     197.2 ps            20.9 ps  138.8 ps             3.2 ps
 ====== =================== ======== ==================== =========
 
 Resets
@@ -275,58 +272,74 @@ holds for contiguous beats with ``out_ready`` high, under the conditions that
 Scan
 ----
 
-There are 16 chains on the same scan ports as in releases 1.0 and 1.1. They
-are stitched by location after placement and stitched again in clock-tree
-order once the tree is built (:doc:`spec`, Test), so their order changes with
-every layout and the tester's patterns must come from the same run. The flow
-writes each chain's flops in order to ``4_1_scan_order.txt`` among its
-results. ``scan_en`` high selects shift. ``test_mode`` high holds the core reset
-inactive and opens every clock gate. Both are low in the functional mode. All
-flops but the three of the core reset synchronizer and the spare flops
-(`Spare cells`_) are on a chain.
+There are 16 chains on the same scan ports as in every release since 1.0.
+They are stitched by location after placement and stitched again in
+clock-tree order once the tree is built (:doc:`spec`, Test), so their order
+changes with every layout and the tester's patterns must come from the same
+run. The flow writes each chain's flops in order to ``4_1_scan_order.txt``
+among its results. ``scan_en`` high selects shift and opens every write gate.
+``test_mode`` high holds the core reset inactive and opens every unit gate.
+Both are low in the functional mode. All flops but the three of the core
+reset synchronizer and the spare flops (`Spare cells`_) are on a chain,
+17,657 in all.
+
+The block has 105 clock gates. The 25 unit gates are opened by ``test_mode``,
+as in earlier releases. The 80 write gates of the register file take
+``scan_en`` as their test enable instead, so they are open through shift and
+follow their enables in capture. A capture pattern must therefore load the
+registers behind the write enables with the write it intends. These are
+``u_input.beat_valid``, ``beat_slot`` and ``beat_index`` for the sample gates
+and each slice's ``coef_write`` bits for the coefficient gates. A storage
+flop whose group is not written keeps its value on the capture edge, and
+pattern generation must model the write gates as gates whose enable is live
+in capture.
 
 The chain lengths are set by the reorder. The project's own scan check, a
 shift simulation of the routed netlist
 (``build/rfi_canceller/checks/own/scan.log``, read by
-``checks/scan_chains.py``), compares them with the reorder's report.
+``checks/scan_chains.py``), compares them with the reorder's report and
+reports whether each chain inverts. Its capture case shifts in a pattern that
+holds every write-gate enable low, gives one capture edge with ``scan_en``
+low and shifts out. In run rel20 all 7,168 storage flops kept their values.
 
-======== ===== ========================== ================ =========
-Chains   Clock Ports                      Flops            Inverting
-======== ===== ========================== ================ =========
-0 to 14  clk   scan_in[i], scan_out[i]    1,126 each       no
-15       hclk  scan_in[15], scan_out[15]  765 (767 in 2.0) yes
-======== ===== ========================== ================ =========
+======== ===== ========================== ========== =========
+Chains   Clock Ports                      Flops      Inverting
+======== ===== ========================== ========== =========
+0 to 5   clk   scan_in[i], scan_out[i]    1,126 each no
+6 to 9   clk   scan_in[i], scan_out[i]    1,126 each yes
+10 to 14 clk   scan_in[i], scan_out[i]    1,126 each no
+15       hclk  scan_in[15], scan_out[15]  767        yes
+======== ===== ========================== ========== =========
 
-Every scan flop of the kit has only an inverted output, so a chain with an
-odd number of flops inverts from scan_in to scan_out.
+Every scan flop of the kit has only an inverted output, and a link between
+two flops may hold an inverter, so which chains invert depends on the layout
+and is taken from the scan check of the same run.
 
 Spare cells
 -----------
 
-Release 1.3 adds 1,691 spare cells in 89 modules to the base layers, so that
-a later functional fix can be made as a metal-only change (:doc:`spec`, Spare
-cells). Its RTL, function, ports, pin positions, outline and macro placement
-are those of release 1.2. The parent takes a new netlist and new Liberty
-models, and a LEF whose pins equal those of release 1.2.
+Release 1.3 put 1,691 spare cells in 89 modules into the base layers, so
+that a later functional fix can be made as a metal-only change (:doc:`spec`,
+Spare cells). Release 2.0 places the same grid on its new base layers, and
+none of its spares is in use.
 
 The spares are the netlist's instances named ``spare_<module>_<cell>``. Their
 inputs are tied low and their outputs left open, so their leakage is the only
 power they add. A later change that uses them alters metal and via layers
 only, and the cells and their places, fill included, stay as they are.
 
-The spare flops are plain flops outside the 16 scan chains, and a flop that a
-later change takes is not scan-tested. Their clock pins are tied, so the clock
-tree does not reach them. A change that uses one connects its clock pin to the
-nearest leaf net of the right clock, and hold and the clock checks must then
-be run again.
+The 178 spare flops, two in each module, are plain flops outside the 16 scan
+chains, and a flop that a later change takes is not scan-tested. Their clock
+pins are tied, so the clock tree does not reach them. A change that uses one
+connects its clock pin to the nearest leaf net of the right clock, and hold
+and the clock checks must then be run again.
 
-ECO 2 takes 22 spares (runs/eco2.rst): 20 gates and two ``DFFHQNx1``,
-``spare_a3_dff0`` and ``spare_a3_dff1``, which hold the waiting and the held
-copy of COMMIT bit 2 on ``hclk``. These two flops are outside the scan chains,
-so a scan test of the parent does not reach them, and they have no reset, like
-the rest of the held copy. ``spare_a3_dff1`` belongs to the held copy's
-crossing into ``clk`` (see `Clocks`_). The other 1,669 spares stay
-tied as in release 1.3.
+ECO 2 took 22 of release 1.3's spares (runs/eco2.rst), among them two
+``DFFHQNx1`` for the waiting and the held copy of COMMIT bit 2 on ``hclk``,
+which release 1.4 keeps outside the scan chains. In release 2.0 these two
+bits are registers of ``u_config`` in the RTL (``count_clear_waiting`` and
+``held_count_clear``) and scan flops of chain 15, so a scan test of the
+parent reaches them.
 
 SRAMs
 -----
@@ -353,17 +366,21 @@ Full load is the workload symbol (4,096 tones, 2,048 windowed) at TT, and
 idle is a symbol's time with no input and both clocks running.
 
 =========================================== ========= ============================
-Figure (run rel14, release 1.4)             Value     Report
+Figure (run rel20, release 2.0)             Value     Report
 =========================================== ========= ============================
-block at full load, estimate                181.15 mW sign-off record (power_mw)
-standard cells at full load, limit 57.65 mW 57.587 mW own checks (power/power.txt)
-standard cells idle                         2.376 mW  own checks (power/power.txt)
-idle against full load, limit 15%           4.1%      own checks (power/power.txt)
+block at full load, estimate                165.42 mW sign-off record (power_mw)
+standard cells at full load, limit 46.0 mW  41.697 mW own checks (power/power.txt)
+standard cells idle, limit 2.45 mW          2.384 mW  own checks (power/power.txt)
+idle against full load, limit 15%           5.7%      own checks (power/power.txt)
+standard cells idle with a commit pending   3.732 mW  own checks (power/power.txt)
+the same against full load                  9.0%      own checks (power/power.txt)
 =========================================== ========= ============================
 
 The block figure is an estimate, because the SRAMs' share rests on their
 Liberty. The activity comes from a simulation without cell delays, so glitch
-power is left out. Idle power with the SRAMs was not measured.
+power is left out. A commit written while the block idles holds the input
+gate open until the next tone with ``in_sym`` set (:doc:`spec`, Clocking),
+which the last two rows measure. Idle power with the SRAMs was not measured.
 
 Not checked
 -----------
@@ -374,13 +391,15 @@ Not checked
   and vias to the cells' pins without extracting devices, and no antenna
   check was made.
 - DRC ran on 245 of the die's 1,225 windows, and
-  141,835 markers in 16 rules that the kit's stock blocks
+  140,479 markers in 16 rules that the kit's stock blocks
   break too were not judged.
 - One set of RC rules serves the slow and the fast corner.
 - Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` low
   only, and the scan outputs were not compared.
-- Of the test modes only scan shift is constrained and simulated. Capture
-  was neither timed nor simulated, and the project has no test patterns.
+- Of the test modes only scan shift is constrained and timed. Capture was
+  simulated only by the own scan check, without cell delays and with one
+  pattern that holds every write-gate enable low. It was not timed, and the
+  project has no test patterns.
 - The crossings were checked for structure. Their pulse widths and data
   stability rest on the bench.
 - IR drop is static. Dynamic drop was not analysed.
@@ -389,27 +408,31 @@ Not checked
 Figures and their reports
 -------------------------
 
-Each figure above is from run rel13 (commit 37a1708) or, where ECO 2 moves
-it (power, and the slack of the ECO's sign-off, which equals release 1.3's),
-from run rel14 (commit ce1964a), and is read from one report, except the pin
-counts, which are those of run rel1. Run rel14 rebuilt release 1.3's layout
-bit for bit, so its own checks of release 1.3 give run rel13's figures
-(runs/own_checks_rel14.txt).
+Each figure above is from run rel20, the release run on a clean clone of the
+release commit, and is read from one report. The exceptions are the pin
+counts, which are those of run rel1, and release 1.4's full-load power in the
+introduction, which is run rel14's (runs/own_checks_rel14.txt). The files
+under runs/ are excerpts of the run's consoles, and the full reports are
+under ``build/rfi_canceller/`` of that run.
 
 ================================== ==============================================================
 Figures                            Report
 ================================== ==============================================================
-setup and hold slack               runs/signoff_rel13.txt (setup_slack_ns,
-                                   hold_slack_ns)
-block power at full load           runs/signoff_rel13.txt (power_mw)
-standard-cell power and idle share runs/own_checks_rel14.txt (power/power.txt of
-                                   build/rfi_canceller-eco2)
-clock insertion delay and skew     runs/own_checks_rel13.txt (clocks_SS.txt,
-                                   clocks_TT.txt, clocks_FF.txt)
-scan chain lengths                 build/rfi_canceller/checks/own/scan.log, read by
-                                   checks/scan_chains.py
+setup and hold slack               runs/signoff_rel20.txt (setup_slack_ns, hold_slack_ns),
+                                   slack group of build/rfi_canceller/signoff
+block power at full load           runs/signoff_rel20.txt (power_mw)
+IR drop                            build/rfi_canceller/signoff/ir/VDD.log and ir/VSS.log
+DRC markers not judged             runs/signoff_rel20.txt (drc group)
+standard-cell power and idle share runs/own_checks_rel20.txt
+                                   (build/rfi_canceller/checks/own/power/power.txt)
+clock insertion delay and skew     runs/own_checks_rel20.txt (build/rfi_canceller/checks/own/
+                                   clocks_SS.txt, clocks_TT.txt, clocks_FF.txt)
+scan chains and capture            runs/own_checks_rel20.txt (build/rfi_canceller/checks/own/
+                                   scan.log, read by checks/scan_chains.py)
 scan chain order                   ``4_1_scan_order.txt`` in the flow's results
-IR drop                            ir/VDD.log and ir/VSS.log of the full sign-off's output
+LEF pins against release 1.4's     runs/own_checks_rel20.txt
+                                   (build/rfi_canceller/checks/own/pins.txt)
+spare cells                        build/rfi_canceller/checks/own/spares.txt
 pin counts and positions           routed DEF of run rel1 (build/rfi_canceller/final/rfi_canceller.def)
 supply strap positions             routed DEF, from ``flow/pdn.tcl``
 ================================== ==============================================================
