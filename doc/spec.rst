@@ -903,5 +903,10 @@ least 5,000 fewer than release 1.4's 114,505, spares included). The read
 paths, the pipeline and the latency do not change, and the read stays a
 single cycle.
 
-These figures are estimates from release 1.4's records. The trial layout's
-figures are in runs/write_gates.rst.
+These figures are estimates from release 1.4's records. Run rel20, the
+release run, measured each slice at about 1.26 mW, full-load standard-cell
+power at 41.697 mW, the file's footprint at 4,025.7 um2 and 99,741 placed
+cells, 14,764 fewer than release 1.4's (runs/release_2.0.rst). The free
+``clk`` registers needed buffers of their own ahead of the tree to keep idle
+power at 2.384 mW, because the deeper gated branches had made the tree pad
+them cluster by cluster.

@@ -100,6 +100,7 @@ ci-01df53a      2     final      not read  not read   not read not read  0      
 cl1             2     sign-off   -0.7      -0.0007    +9.9     n/a       not read   14,764         release_2.0.rst
 cl2             2     sign-off   +4.0      0          +9.9     n/a       0 (DRC)    14,764         release_2.0.rst
 rel20           2     sign-off   +4.0      0          +9.9     n/a       0 (DRC)    14,764         release_2.0.rst; README
+ci-03dc46a      2     final      not read  not read   not read not read  0          not read       README (same DEF)
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -197,4 +198,6 @@ Its full sign-off with ``--record`` ended in SIGNOFF PASS and wrote
 runs/signoff.csv, and its routed DEF (8e4de176...) is run rel20's. Run rel20 is
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit df6bf6b
 (release_2.0.rst).
-
+Run ci-03dc46a is ``.ci/run`` on a fresh clone of commit 03dc46a (release 2.0
+with its records) with an empty HOME, which passed in 807 seconds with run
+rel20's routed DEF, bit for bit.

@@ -133,9 +133,9 @@ mutants against the bench, and a no-op mutant that must survive),
 `make unit-mutants` (three register-file mutants against the write-gate unit
 bench, and a no-op mutant that must survive), and `make signoff` (from a
 clean checkout, with the views, the own checks, their bad cases and both sets
-of mutants; `SIGNOFF_FLAGS=--release` adds the release bars). Release 1.4 and earlier releases are rebuilt at their own commits. A fresh clone of commit 5ab995f passed
-`.ci/run` with an empty HOME in 1,179 seconds, and its two routed DEFs were
-run rel14's, bit for bit.
+of mutants; `SIGNOFF_FLAGS=--release` adds the release bars). Release 1.4 and earlier releases are rebuilt at their own commits. A fresh
+clone of commit 03dc46a passed `.ci/run` with an empty HOME in 807 seconds,
+and its routed DEF was run rel20's, bit for bit.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
