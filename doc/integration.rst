@@ -201,6 +201,8 @@ hresetn  AHB, released in step with hclk, synchronous    2 hclk cycles
 
 Both clocks must run while their resets are low, because the core reset
 takes effect on ``clk`` edges and ``hresetn`` is a synchronous reset.
+``hclk`` may stop between AHB transfers while ``hresetn`` is high. A commit's
+handshake finishes once ``hclk`` runs again.
 The two resets may come alone or together, in any order and with any
 overlap, each for at least its own minimum (bench run ``both_resets``). The
 first AHB transfer may follow the release of ``hresetn`` at once.

@@ -131,7 +131,10 @@ Offset        Name           Access Reset                   Contents
                                                             [2] count clear
 0x00C         STEP           RW     0x4                     [3:0] LMS step exponent s
 0x010         INIT_COEF      RW     0x0000_2000             [15:0] I, [31:16] Q of the
-                                                            initial coefficient
+                                                            initial coefficient. I[15:4] and
+                                                            Q[15:4] must not both be 0. With
+                                                            c12 = 0 on every line r is 0, and
+                                                            no tone is cancelled or updated.
 0x014         INJECT_BANKS   RW     0                       [15:0] one bit a bank
 0x018         INJECT_BITS    RW     0                       [5:0] first bit, [6] first enable,
                                                             [13:8] second bit, [14] second
@@ -165,26 +168,27 @@ Error injection
 ~~~~~~~~~~~~~~~
 
 When a commit is taken with INJECT_BANKS not zero, each chosen bank arms a
-one-shot injection. The next word written to that bank, by a sweep or an
-update, has the enabled bit positions (0 to 38, see :doc:`spec`) inverted
-after encoding, and the bank then disarms. Two equal enabled positions flip
-that bit once. Every commit replaces the injection bits, and a commit with
-INJECT_BANKS zero leaves armed banks armed, so a bank still armed uses the
-bits of the latest commit. Positions above 38 are ignored. The sweep writes
-addresses in ascending order, so a bank armed before a sweep takes its error
-at address 0.
+one-shot injection, and banks armed before stay armed. The next word written to
+that bank, by a sweep or an update, has the enabled bit positions (0 to 38, see
+:doc:`spec`) inverted after encoding, and the bank then disarms. Two equal
+enabled positions flip that bit once. Every commit replaces the injection bits,
+and a commit with INJECT_BANKS zero leaves armed banks armed, so a bank still
+armed uses the bits of the latest commit. Positions above 38 are ignored. The
+sweep writes addresses in ascending order, so a bank armed before a sweep takes
+its error at address 0.
 
 Count reads
 ~~~~~~~~~~~
 
 A read of ECC_CORR or ECC_UNCORR takes a snapshot of both counts in the core,
-through a request and acknowledge, and holds ahb_hreadyout low until it
-returns (three to five hclk cycles). Both counts are from the same core cycle.
-The request rises on the hclk edge that ends the read's address phase, and the
-core captures the snapshot on the fourth clk edge after it, with the counts
-left by the third. A clk edge that falls on that hclk edge may count as the
-first or not. This holds when the previous count read completed at least eight
-hclk cycles before, so that its handshake is idle again.
+through a request and acknowledge, and holds ahb_hreadyout low for three or
+four hclk cycles (wait states) at the functional clocks, until it returns.
+Both counts are from the same core cycle. The request rises on the hclk edge
+that ends the read's address phase, and the core captures the snapshot on the
+fourth clk edge after it, with the counts left by the third. A clk edge that
+falls on that hclk edge may count as the first or not. This holds when the
+previous count read completed at least eight hclk cycles before, so that its
+handshake is idle again.
 
 The counts are cleared by the core reset and by a commit with COMMIT bit 2,
 which sets both to 0 on the clk edge that acknowledges it (see
@@ -216,6 +220,7 @@ Commit taken               Take and acknowledge              in_ready
 ========================== ================================= ===================================
 With an in_sym tone        Taken on the clk edge that        High through the tone, as for any
                            accepts the tone's first beat,    tone.
+                           if that is edge 5 or later, and
                            acknowledged on the next.
 At once, core idle         Request after edge 3, taken on    Falls on edge 6. Low for one cycle,
                            edge 5, acknowledged on edge 6.   or until the sweep of a clear ends.
@@ -241,10 +246,10 @@ Where requests meet
 Case                                     Outcome
 ======================================== ===================================================
 Commit against traffic                   The core takes the commit at the first tone with
-                                         in_sym that is admitted after the request arrives,
-                                         or at once if no beat was accepted since the core
-                                         reset. Tones before it finish with the old
-                                         configuration.
+                                         in_sym whose first beat is accepted on edge 5 or
+                                         later (`Commit timing`_), or at once if no beat
+                                         was accepted since the core reset. Tones before it
+                                         finish with the old configuration.
 Commit with clear against a symbol start The in_sym tone is accepted and waits. Every earlier
                                          tone finishes its writes, the sweep runs with the
                                          new initial coefficient, then the in_sym tone reads

@@ -343,8 +343,9 @@ and never corrupts data, but the latency bound assumes contiguous beats.
 The front admits a tone only when the back can start it on its scheduled
 cycle, that is eight cycles after its first beat. in_ready is therefore held
 low between tones until the back's backlog has drained. This keeps the
-latency of every admitted tone at the figure above once output stalls end,
-and at two and three lanes it paces windowed tones to the back's rate.
+latency of every admitted tone that does not wait at the front at the figure
+above once output stalls end, and at two and three lanes it paces windowed
+tones to the back's rate.
 The admission decision is registered, so it counts the hold of its own cycle
 but cannot see a hold that out_ready low in that same cycle raises one cycle
 later. A tone whose first beat is accepted in the cycle after out_ready was
@@ -359,7 +360,10 @@ enable falls.
 
 The latency bound of 32 cycles holds for tones that see out_ready high from
 their first beat to their first output beat, whose beats are contiguous, in
-symbols of at least 16 tones whose windows have disjoint address ranges.
+symbols of at least 16 tones whose windows have disjoint address ranges, apart
+from a tone whose coefficient address one of the 16 tones before it used, and
+the in_sym tone of a commit with clear. These wait at the front (`Hazards`_,
+`Configuration`_) and leave later.
 
 Hazards
 ~~~~~~~
@@ -406,14 +410,14 @@ count read. ``hresetn`` must stay low for at least 2 ``hclk`` cycles.
 A core reset alone
 ~~~~~~~~~~~~~~~~~~
 
-The core pipeline, slots, write buffers, counters and the active
-configuration return to their reset values, and the initialization sweep runs
-again with the reset value of the initial coefficient. Tones in flight are
-lost, and their coefficient updates may or may not have been written.
-in_ready stays low until the sweep ends. Then the input stage accepts and
-discards beats until one with in_sym set, so a source that was not reset and
-was in the middle of a tone is realigned at the next symbol. Commits and count
-reads on the AHB side see the core in reset as :doc:`interface` describes.
+The core pipeline, slots, write buffers, counters, armed injections and the
+active configuration return to their reset values, and the initialization sweep
+runs again with the reset value of the initial coefficient. Tones in flight are
+lost, and their coefficient updates may or may not have been written. in_ready
+stays low until the sweep ends. Then the input stage accepts and discards beats
+until one with in_sym set, so a source that was not reset and was in the middle
+of a tone is realigned at the next symbol. Commits and count reads on the AHB
+side see the core in reset as :doc:`interface` describes.
 
 An AHB reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -437,11 +441,12 @@ the core. The core takes the held copy into its active configuration:
 - or at once, if no beat has been accepted since the core reset ended;
 - never during a sweep.
 
-A commit request applies to an in_sym tone if it reaches the core (after its
-three synchronizer stages) no later than the cycle in which that tone's first
-beat is accepted. Every tone carries its own step and initial coefficient
-from admission to write-back, so tones of the previous symbol still in flight
-finish with the old values.
+A commit request applies to an in_sym tone whose first beat is accepted at
+least one cycle after the request reaches the core (after its three
+synchronizer stages), that is on edge 5 or later (:doc:`interface`, Commit
+timing). Every tone carries its own step and initial coefficient from
+admission to write-back, so tones of the previous symbol still in flight finish
+with the old values.
 
 A commit with the clear request runs the sweep with the newly committed
 initial coefficient before the symbol's first tone reads a bank. The sweep
