@@ -197,6 +197,52 @@ chain-check-case: $(CTS_ODB)
 	$(call expect-failure,$(call scan-chain-check,SCAN_DAMAGE=mix),scan_mix,^scan_chains  *FAIL .*chain 0 holds .* of hclk)
 	$(call expect-failure,$(call scan-chain-check,SCAN_DAMAGE=spare),scan_spare,^spare_flops  *FAIL .*reaches)
 
+# Worst setup and hold slack of the routed, extracted layout in each sign-off mode at each
+# corner, one session each, against signoff/pending
+SLACK_OUT = $(BUILD)/checks/slack
+SLACK_MODES = func scan_shift
+SLACK_CORNERS = SS TT FF
+SLACK_PENDING ?= signoff/pending
+slack_gate = python3 checks/slack_gate.py $(DESIGN) $(1) "$(SLACK_MODES)" "$(SLACK_CORNERS)" $(2)
+
+.PHONY: slack slack-cases
+slack: THREADS = 2
+slack:
+	@for file in $(ROUTED).odb $(ROUTED).spef; do \
+	  test -f $$file || { echo "slack: $$file is missing; the gate times a routed build (make final)"; exit 1; }; \
+	done
+	rm -rf $(SLACK_OUT) && mkdir -p $(SLACK_OUT)
+	for mode in $(SLACK_MODES); do for corner in $(SLACK_CORNERS); do \
+	  { LAYOUT_DB=$(ROUTED).odb SPEF=$(ROUTED).spef PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner \
+	    LAYOUT_SDC=$(SDC_DIR)/$$mode.sdc SLACK_REPORT=$(SLACK_OUT)/$${mode}_$$corner.txt \
+	    $(call run-layout-check,flow/checks/slack.tcl) > $(SLACK_OUT)/$${mode}_$$corner.log 2>&1 \
+	    || echo $${mode}_$$corner >> $(SLACK_OUT)/failed; } & \
+	done; done; wait
+	@if [ -f $(SLACK_OUT)/failed ]; then \
+	  for run in $$(cat $(SLACK_OUT)/failed); do tail -5 $(SLACK_OUT)/$$run.log; done; \
+	  echo "slack: no timing for $$(cat $(SLACK_OUT)/failed | tr '\n' ' ')"; exit 1; fi
+	$(call slack_gate,$(SLACK_PENDING),$(SLACK_OUT)/*_*.txt) | tee $(SLACK_OUT)/gate.txt
+
+# The gate on bad inputs: the routed layout with 100 ps more setup uncertainty on clk, and
+# report excerpts with a negative slack that no row lists, a row without the figure and a
+# missing corner. A listed miss must pass.
+SLACK_CASES = $(CHECKS_OUT)/cases/slack
+slack-cases: THREADS = 2
+slack-cases:
+	mkdir -p $(SLACK_CASES)
+	LAYOUT_DB=$(ROUTED).odb SPEF=$(ROUTED).spef PLATFORM_DIR=$(PLATFORM_DIR) MODE=func CORNER=SS \
+	  LAYOUT_SDC=tests/cases/slack_uncertainty.sdc SLACK_REPORT=$(SLACK_CASES)/uncertainty.txt \
+	  $(call run-layout-check,flow/checks/slack.tcl) > $(SLACK_CASES)/uncertainty.log 2>&1 \
+	  || { tail -5 $(SLACK_CASES)/uncertainty.log; exit 1; }
+	$(call expect-failure,python3 checks/slack_gate.py $(DESIGN) $(SLACK_PENDING) func SS $(SLACK_CASES)/uncertainty.txt,slack_uncertainty,^FAIL slack: setup/func/SS -[0-9.]* ps at .* not in)
+	$(call expect-failure,$(call slack_gate,tests/cases/no_such_pending,tests/cases/slack_negative.txt),slack_negative,^FAIL slack: setup/func/SS -3.2 ps at .* not in)
+	$(call expect-failure,$(call slack_gate,tests/cases/slack_pending_other_figure,tests/cases/slack_negative.txt),slack_other_figure,^FAIL slack: setup/func/SS -3.2 ps: .* without that figure)
+	grep -v '^hold scan_shift FF' tests/cases/slack_negative.txt > $(SLACK_CASES)/slack_missing.txt
+	$(call expect-failure,$(call slack_gate,tests/cases/slack_pending_listed,$(SLACK_CASES)/slack_missing.txt),slack_missing,^FAIL slack: hold/scan_shift/FF not timed)
+	$(call slack_gate,tests/cases/slack_pending_listed,tests/cases/slack_negative.txt) > $(SLACK_CASES)/slack_listed.log \
+	  || { cat $(SLACK_CASES)/slack_listed.log; echo "slack_listed: the gate failed a miss that its pending rows list"; exit 1; }
+	grep 'listed in' $(SLACK_CASES)/slack_listed.log && echo "slack_listed: passed with the miss listed, as expected"
+
 # Continuous integration: the flow at full size through detailed routing, and its checks
 ci-flow:
 	$(MAKE) --no-print-directory synth
@@ -204,6 +250,7 @@ ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory early floorplan-check check-cases constraints
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory slack slack-cases
 	$(MAKE) --no-print-directory chain-check chain-check-case
 	$(MAKE) --no-print-directory equiv
 

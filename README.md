@@ -116,9 +116,13 @@ The test command, which CI runs on every landing:
 It runs the sign-off command on the sources (lock, design, bench, coverage,
 mutants), the flow at full size to GDS (the setup repairs at placement, the
 scan reorder after the tree and the routed ECO included), the early sign-off
-on the placed layout, the floorplan and constraint checks, the scan chain
-check on the tree database and its bad cases, and the equivalence proof of the
-routed netlist. Other targets: `make synth`, `make place`, `make cts`,
+on the placed layout, the floorplan and constraint checks, the slack gate
+(`make slack`: worst setup and hold slack of the routed, extracted layout in
+both modes at SS, TT and FF), the scan chain check on the tree database, the
+bad cases of these checks, and the equivalence proof of the routed netlist. CI
+fails on an unconstrained endpoint, a constraint that matches nothing, a
+router violation or an unrouted net, and on negative setup or hold slack that
+signoff/pending does not list under its key with its figure. Other targets: `make synth`, `make place`, `make cts`,
 `make early`, `make floorplan-check`, `make chain-check`, `make views` (the
 hand-off views of the routed layout), `make check-own` (the project's own
 checks of the targets that sign-off does not measure), `make check-cases-own`
