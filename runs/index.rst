@@ -101,6 +101,8 @@ cl1             2     sign-off   -0.7      -0.0007    +9.9     n/a       not rea
 cl2             2     sign-off   +4.0      0          +9.9     n/a       0 (DRC)    14,764         release_2.0.rst
 rel20           2     sign-off   +4.0      0          +9.9     n/a       0 (DRC)    14,764         release_2.0.rst; README
 ci-03dc46a      2     final      not read  not read   not read not read  0          not read       README (same DEF)
+ci-94c61fd      2     final      +18.4     0          +10.0    not read  0          not read       this table (same DEF)
+ci-ee47ddd      2     final      +18.4     0          +10.0    not read  0          not read       README (same DEF)
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -201,3 +203,14 @@ runs/signoff.csv, and its routed DEF (8e4de176...) is run rel20's. Run rel20 is
 Run ci-03dc46a is ``.ci/run`` on a fresh clone of commit 03dc46a (release 2.0
 with its records) with an empty HOME, which passed in 807 seconds with run
 rel20's routed DEF, bit for bit.
+
+Run ci-94c61fd is ``.ci/run`` on a fresh clone of commit 94c61fd with an empty
+HOME, on the machine that replaced ci-03dc46a's. It passed in 1,410 seconds with
+run rel20's routed DEF, bit for bit. Its CI read no slack. ``make slack``, run
+afterwards on its routed layout with the scripts of commit ee47ddd, read setup
++18.4 ps at SS and hold +10.0 ps at FF in the functional mode, in the flow's
+own extraction, where run rel20's sign-off reads +4.0 and +9.9 ps. Run
+ci-ee47ddd is the same on commit ee47ddd, whose CI holds the slack gate. It
+passed in 1,296 seconds with the same DEF, the same twelve slack figures
+(worst: setup +18.4 ps at SS, +45.9 ps in scan shift; hold +10.0 ps at FF in
+both modes) and every bad case of the gate failing.

@@ -138,8 +138,9 @@ mutants against the bench, and a no-op mutant that must survive),
 bench, and a no-op mutant that must survive), and `make signoff` (from a
 clean checkout, with the views, the own checks, their bad cases and both sets
 of mutants; `SIGNOFF_FLAGS=--release` adds the release bars). Release 1.4 and earlier releases are rebuilt at their own commits. A fresh
-clone of commit 03dc46a passed `.ci/run` with an empty HOME in 807 seconds,
-and its routed DEF was run rel20's, bit for bit.
+clone of commit ee47ddd passed `.ci/run` with an empty HOME in 1,296 seconds
+(run ci-ee47ddd in runs/index.rst). Its routed DEF was run rel20's, bit for
+bit, and its slack gate read setup +18.4 ps at SS and hold +10.0 ps at FF.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
