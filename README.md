@@ -34,8 +34,9 @@ the unit bench. It ended in SIGNOFF PASS with every own check passing
 ([runs/release_2.0.rst](runs/release_2.0.rst),
 [runs/signoff_rel20.txt](runs/signoff_rel20.txt),
 [runs/own_checks_rel20.txt](runs/own_checks_rel20.txt)). The commits after
-df6bf6b hold records and documents only, and a fix of the cell count's
-classification that its record needed. Every figure below is from run rel20,
+df6bf6b hold records and documents, a fix of the cell count's classification
+that its record needed, and CI's slack gate (ee47ddd), which leaves the layout
+as it was: run ci-ee47ddd rebuilt rel20's routed DEF bit for bit. Every figure below is from run rel20,
 commit df6bf6b, unless the row names another run, and the before column is
 release 1.4's run rel14.
 
