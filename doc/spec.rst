@@ -776,7 +776,8 @@ by 120 ps on ``match_valid`` (runs/first_signoff.rst), while ECO 1's gate,
 ahead of its flops by the subtree below it, so the write gates' enable paths
 are timed at SS with OCV after the tree and reported as a class. Each SRAM is clocked
 by a leaf buffer of its own, fed beside the leaf of the registers that read
-and write it.
+and write it, and sized so that the edge at its output and at the SRAM's
+clock pin stays within the 60 ps clock-pin limit at every corner.
 
 The project's own clock check reads the input gate's enable path at SS with
 5% OCV on the routed netlist (``CLOCK_BRANCH`` in ``checks/checks.mk``,

@@ -11,11 +11,39 @@ foreach name $::spare_flops {
 }
 utl::report "Clock tree: [llength $::spare_flops] spare flops don't-touch again"
 
+# The next larger cell of the same function and Vt that no bar names, or NULL
+proc stronger_master {master} {
+  if {![regexp {^([A-Z0-9]+?)x[0-9p]+f?_(.*)$} [$master getName] -> function suffix]} {
+    return NULL
+  }
+  set best NULL
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${function}x\[0-9p\]+f?_${suffix}\$" $name] || [$candidate getArea] <= [$master getArea]} {
+        continue
+      }
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set name ""
+        }
+      }
+      if {$name eq ""} {
+        continue
+      }
+      if {$best eq "NULL" || [$candidate getArea] < [$best getArea]} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+
 # SRAM clock pins onto the register tree
 # Each SRAM set aside before the tree gets a leaf of its own: a buffer of the same cell as
 # the driver of the leaf net, on its own branch, whose driver is nearest the SRAM's clock pin,
 # fed from that driver's input, so that the SRAM is clocked with the flops that read and
-# write it. An SRAM's clock pin loads 25 fF, more than the 21 flops of a bank's leaf, and
+# write it, and then sized for the slew limit (below). An SRAM's clock pin loads 25 fF, more than the 21 flops of a bank's leaf, and
 # hung on that leaf net it took the leaf's slew at TT to 84 ps, against the limit of 60
 # (run fx8, runs/closure.rst).
 set block [ord::get_db_block]
@@ -108,6 +136,37 @@ foreach entry $::memory_clocks {
     [[$driver getMaster] getName] [$feed getName] [$driver getName]]
 }
 
+# SRAM leaves sized for the clock slew limit
+# An SRAM's clock pin loads 25 fF. Driven by the register leaf's cell, BUFx4f, it sees an
+# edge of 84 ps at SS on the routed layout, and 59 ps with BUFx6f (run rel20), against the
+# SDC's limit of 60 ps on clock pins at every corner. Each SRAM leaf is sized up, one cell at
+# a time, until the edge at its output and at the SRAM's clock pin is at most
+# MEMORY_CLOCK_SLEW ps at every corner of the flow, which leaves room for the routed wire. A
+# larger leaf clocks its SRAM a few ps earlier, which the SRAM's read paths gain; its input
+# paths keep over 280 ps of setup slack at SS (run rel20).
+estimate_parasitics -placement
+for {set index 0} {$index < $memory_leaves} {incr index} {
+  set inst [$block findInst clkbuf_memory_$index]
+  set output [get_pins clkbuf_memory_$index/Y]
+  set edges [list $output {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+  set first [[$inst getMaster] getName]
+  while {1} {
+    set slew [tcl::mathfunc::max {*}[lmap pin $edges { get_property $pin slew_max }]]
+    if {$slew <= $::env(MEMORY_CLOCK_SLEW)} {
+      break
+    }
+    set master [stronger_master [$inst getMaster]]
+    if {$master eq "NULL"} {
+      utl::warn FLW 934 [format "SRAM leaf clkbuf_memory_%d: %.1f ps with %s, the largest cell" $index $slew [[$inst getMaster] getName]]
+      break
+    }
+    $inst swapMaster $master
+    estimate_parasitics -placement
+  }
+  utl::report [format "Clock tree: clkbuf_memory_%d %s, was %s: %.1f ps at most" $index \
+    [[$inst getMaster] getName] $first $slew]
+}
+
 # Scan chains in the tree's order, before any hold repair
 source $::env(SCAN_REORDER_TCL)
 estimate_parasitics -placement
@@ -130,33 +189,6 @@ repair_timing_helper
 # cone, the SS model gave in_sym's setup 2.2 ps below the routed slack, and 0.35 ps with that
 # buffer at x6. Every driver between the stream inputs and their registers whose edge passes
 # 60 ps at the slow corner is sized up, twice at most.
-proc stronger_master {master} {
-  if {![regexp {^([A-Z0-9]+?)x[0-9p]+f?_(.*)$} [$master getName] -> function suffix]} {
-    return NULL
-  }
-  set best NULL
-  foreach library [[ord::get_db] getLibs] {
-    foreach candidate [$library getMasters] {
-      set name [$candidate getName]
-      if {![regexp "^${function}x\[0-9p\]+f?_${suffix}\$" $name] || [$candidate getArea] <= [$master getArea]} {
-        continue
-      }
-      foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $name]} {
-          set name ""
-        }
-      }
-      if {$name eq ""} {
-        continue
-      }
-      if {$best eq "NULL" || [$candidate getArea] < [$best getArea]} {
-        set best $candidate
-      }
-    }
-  }
-  return $best
-}
-
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set pending [lmap port [get_ports {in_valid in_sym in_tone[*] in_data[*]}] { get_nets [get_full_name $port] }]

@@ -69,6 +69,9 @@ export CLOCK_GATES_AT_ROOT = 0
 export FREE_CLOCK_TILE = 80
 export FREE_CLOCK_MIN = 16
 export FREE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Largest edge at an SRAM leaf's output and clock pin at placement, ps: the SDC's 60 ps
+# clock-pin limit, less 10 ps for the routed wire
+export MEMORY_CLOCK_SLEW = 50
 export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
