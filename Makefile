@@ -198,12 +198,18 @@ chain-check-case: $(CTS_ODB)
 	$(call expect-failure,$(call scan-chain-check,SCAN_DAMAGE=spare),scan_spare,^spare_flops  *FAIL .*reaches)
 
 # Worst setup and hold slack of the routed, extracted layout in each sign-off mode at each
-# corner, one session each, against signoff/pending
+# corner, one session each, against signoff/pending, and its pins over the slew and
+# capacitance limits against the known issues
 SLACK_OUT = $(BUILD)/checks/slack
 SLACK_MODES = func scan_shift
 SLACK_CORNERS = SS TT FF
 SLACK_PENDING ?= signoff/pending
-slack_gate = python3 checks/slack_gate.py $(DESIGN) $(1) "$(SLACK_MODES)" "$(SLACK_CORNERS)" $(2)
+KNOWN_ISSUES ?= signoff/known_issues
+slack_gate = python3 checks/slack_gate.py $(DESIGN) $(1) $(2) "$(SLACK_MODES)" "$(SLACK_CORNERS)" $(3)
+
+# One timing session of the routed layout: mode, corner, SDC, report
+slack-session = LAYOUT_DB=$(ROUTED).odb SPEF=$(ROUTED).spef PLATFORM_DIR=$(PLATFORM_DIR) MODE=$(1) CORNER=$(2) \
+	LAYOUT_SDC=$(3) SLACK_REPORT=$(4).txt $(call run-layout-check,flow/checks/slack.tcl) > $(4).log 2>&1
 
 .PHONY: slack slack-cases
 slack: THREADS = 2
@@ -213,35 +219,44 @@ slack:
 	done
 	rm -rf $(SLACK_OUT) && mkdir -p $(SLACK_OUT)
 	for mode in $(SLACK_MODES); do for corner in $(SLACK_CORNERS); do \
-	  { LAYOUT_DB=$(ROUTED).odb SPEF=$(ROUTED).spef PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner \
-	    LAYOUT_SDC=$(SDC_DIR)/$$mode.sdc SLACK_REPORT=$(SLACK_OUT)/$${mode}_$$corner.txt \
-	    $(call run-layout-check,flow/checks/slack.tcl) > $(SLACK_OUT)/$${mode}_$$corner.log 2>&1 \
+	  { $(call slack-session,$$mode,$$corner,$(SDC_DIR)/$$mode.sdc,$(SLACK_OUT)/$${mode}_$$corner) \
 	    || echo $${mode}_$$corner >> $(SLACK_OUT)/failed; } & \
 	done; done; wait
 	@if [ -f $(SLACK_OUT)/failed ]; then \
 	  for run in $$(cat $(SLACK_OUT)/failed); do tail -5 $(SLACK_OUT)/$$run.log; done; \
 	  echo "slack: no timing for $$(cat $(SLACK_OUT)/failed | tr '\n' ' ')"; exit 1; fi
-	$(call slack_gate,$(SLACK_PENDING),$(SLACK_OUT)/*_*.txt) | tee $(SLACK_OUT)/gate.txt
+	$(call slack_gate,$(SLACK_PENDING),$(KNOWN_ISSUES),$(SLACK_OUT)/*_*.txt) | tee $(SLACK_OUT)/gate.txt
 
 # The gate on bad inputs: the routed layout with 100 ps more setup uncertainty on clk, and
-# report excerpts with a negative slack that no row lists, a row without the figure and a
-# missing corner. A listed miss must pass.
+# with a clock-pin slew limit of 30 ps; report excerpts with a negative slack that no row
+# lists, a row without the figure and a missing corner; and run rel20's reports, whose SRAM
+# leaves were over the slew limit at SS, with no known issue, with that known issue, and with
+# a known issue under which nothing is over. A listed miss must pass.
 SLACK_CASES = $(CHECKS_OUT)/cases/slack
 slack-cases: THREADS = 2
 slack-cases:
-	mkdir -p $(SLACK_CASES)
-	LAYOUT_DB=$(ROUTED).odb SPEF=$(ROUTED).spef PLATFORM_DIR=$(PLATFORM_DIR) MODE=func CORNER=SS \
-	  LAYOUT_SDC=tests/cases/slack_uncertainty.sdc SLACK_REPORT=$(SLACK_CASES)/uncertainty.txt \
-	  $(call run-layout-check,flow/checks/slack.tcl) > $(SLACK_CASES)/uncertainty.log 2>&1 \
-	  || { tail -5 $(SLACK_CASES)/uncertainty.log; exit 1; }
-	$(call expect-failure,python3 checks/slack_gate.py $(DESIGN) $(SLACK_PENDING) func SS $(SLACK_CASES)/uncertainty.txt,slack_uncertainty,^FAIL slack: setup/func/SS -[0-9.]* ps at .* not in)
-	$(call expect-failure,$(call slack_gate,tests/cases/no_such_pending,tests/cases/slack_negative.txt),slack_negative,^FAIL slack: setup/func/SS -3.2 ps at .* not in)
-	$(call expect-failure,$(call slack_gate,tests/cases/slack_pending_other_figure,tests/cases/slack_negative.txt),slack_other_figure,^FAIL slack: setup/func/SS -3.2 ps: .* without that figure)
+	mkdir -p $(SLACK_CASES) && rm -f $(SLACK_CASES)/failed
+	{ $(call slack-session,func,SS,tests/cases/slack_uncertainty.sdc,$(SLACK_CASES)/uncertainty) || echo uncertainty >> $(SLACK_CASES)/failed; } & \
+	{ $(call slack-session,func,SS,tests/cases/slew_limit.sdc,$(SLACK_CASES)/slew_limit) || echo slew_limit >> $(SLACK_CASES)/failed; } & \
+	wait
+	@if [ -f $(SLACK_CASES)/failed ]; then \
+	  for run in $$(cat $(SLACK_CASES)/failed); do tail -5 $(SLACK_CASES)/$$run.log; done; exit 1; fi
+	$(call expect-failure,python3 checks/slack_gate.py $(DESIGN) $(SLACK_PENDING) $(KNOWN_ISSUES) func SS $(SLACK_CASES)/uncertainty.txt,slack_uncertainty,^FAIL slack: setup/func/SS -[0-9.]* ps at .* not in)
+	$(call expect-failure,python3 checks/slack_gate.py $(DESIGN) $(SLACK_PENDING) $(KNOWN_ISSUES) func SS $(SLACK_CASES)/slew_limit.txt,slew_limit,^FAIL slack: slew/func/SS [0-9.]* ps at .* not in)
+	$(call expect-failure,$(call slack_gate,tests/cases/no_such_pending,$(KNOWN_ISSUES),tests/cases/slack_negative.txt),slack_negative,^FAIL slack: setup/func/SS -3.2 ps at .* not in)
+	$(call expect-failure,$(call slack_gate,tests/cases/slack_pending_other_figure,$(KNOWN_ISSUES),tests/cases/slack_negative.txt),slack_other_figure,^FAIL slack: setup/func/SS -3.2 ps: .* without that figure)
 	grep -v '^hold scan_shift FF' tests/cases/slack_negative.txt > $(SLACK_CASES)/slack_missing.txt
-	$(call expect-failure,$(call slack_gate,tests/cases/slack_pending_listed,$(SLACK_CASES)/slack_missing.txt),slack_missing,^FAIL slack: hold/scan_shift/FF not timed)
-	$(call slack_gate,tests/cases/slack_pending_listed,tests/cases/slack_negative.txt) > $(SLACK_CASES)/slack_listed.log \
+	$(call expect-failure,$(call slack_gate,tests/cases/slack_pending_listed,$(KNOWN_ISSUES),$(SLACK_CASES)/slack_missing.txt),slack_missing,^FAIL slack: hold/scan_shift/FF not timed)
+	grep -v '^capacitance func TT' tests/cases/slack_negative.txt > $(SLACK_CASES)/limit_missing.txt
+	$(call expect-failure,$(call slack_gate,tests/cases/slack_pending_listed,$(KNOWN_ISSUES),$(SLACK_CASES)/limit_missing.txt),limit_missing,^FAIL slack: capacitance/func/TT not read)
+	$(call slack_gate,tests/cases/slack_pending_listed,$(KNOWN_ISSUES),tests/cases/slack_negative.txt) > $(SLACK_CASES)/slack_listed.log \
 	  || { cat $(SLACK_CASES)/slack_listed.log; echo "slack_listed: the gate failed a miss that its pending rows list"; exit 1; }
 	grep 'listed in' $(SLACK_CASES)/slack_listed.log && echo "slack_listed: passed with the miss listed, as expected"
+	$(call expect-failure,$(call slack_gate,$(SLACK_PENDING),tests/cases/no_such_known_issues,tests/cases/slew_rel20.txt),slew_rel20,^FAIL slack: slew/func/SS 84.3 ps at clkbuf_memory_12/Y, not in)
+	$(call expect-failure,$(call slack_gate,$(SLACK_PENDING),tests/cases/known_issues_stale,tests/cases/slew_rel20.txt),known_issues_stale,^FAIL slack: .*electrical:slew/func/FF .* no pin is over)
+	$(call slack_gate,$(SLACK_PENDING),tests/cases/known_issues_listed,tests/cases/slew_rel20.txt) > $(SLACK_CASES)/slew_listed.log \
+	  || { cat $(SLACK_CASES)/slew_listed.log; echo "slew_listed: the gate failed a miss that its known issues list"; exit 1; }
+	grep 'listed in' $(SLACK_CASES)/slew_listed.log && echo "slew_listed: passed with the miss listed, as expected"
 
 # Continuous integration: the flow at full size through detailed routing, and its checks
 ci-flow:

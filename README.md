@@ -119,11 +119,20 @@ mutants), the flow at full size to GDS (the setup repairs at placement, the
 scan reorder after the tree and the routed ECO included), the early sign-off
 on the placed layout, the floorplan and constraint checks, the slack gate
 (`make slack`: worst setup and hold slack of the routed, extracted layout in
-both modes at SS, TT and FF), the scan chain check on the tree database, the
+both modes at SS, TT and FF, and its pins over the SDC's and the libraries'
+slew and capacitance limits there), the scan chain check on the tree database, the
 bad cases of these checks, and the equivalence proof of the routed netlist. CI
 fails on an unconstrained endpoint, a constraint that matches nothing, a
-router violation or an unrouted net, and on negative setup or hold slack that
-signoff/pending does not list under its key with its figure. Other targets: `make synth`, `make place`, `make cts`,
+router violation or an unrouted net, on negative setup or hold slack that
+signoff/pending does not list under its key with its figure, and on a pin over
+a slew or capacitance limit at any corner that the known issues do not list.
+The sign-off command's electrical check passed run rel20's layout, whose four
+BUFx4f SRAM leaves drove 84 ps edges at SS against the SDC's 60 ps limit on
+clock pins, so a miss of these limits is not a pending row: it stands in
+`signoff/known_issues`, a row each, keyed
+`rfi_canceller:electrical:slew/MODE/CORNER` (or `capacitance`) with the
+worst figure, and the gate fails on a row under which no pin is over. There is
+no such file now: no pin is over. Other targets: `make synth`, `make place`, `make cts`,
 `make early`, `make floorplan-check`, `make chain-check`, `make views` (the
 hand-off views of the routed layout), `make check-own` (the project's own
 checks of the targets that sign-off does not measure), `make check-cases-own`
