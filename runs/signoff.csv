@@ -11,11 +11,11 @@ rfi_canceller,core_area_um2,76098.5
 rfi_canceller,die_area_um2,120099
 rfi_canceller,excepted_endpoints,1670
 rfi_canceller,exceptions,15
-rfi_canceller,hold_slack_ns,0.009874
+rfi_canceller,hold_slack_ns,0.00993
 rfi_canceller,max_delays_ns,0.709
 rfi_canceller,period_ns,0.709
 rfi_canceller,power_mw,165.422
-rfi_canceller,setup_slack_ns,0.003981
+rfi_canceller,setup_slack_ns,0.018673
 rfi_canceller,synth_cells,82708
 rfi_canceller,timed_endpoints,73089
 rfi_canceller,wire_length_um,993935
