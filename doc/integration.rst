@@ -9,8 +9,12 @@ clocks and the resets are on the north edge. The supply is taken on M9 over
 the whole block. Ports, registers and stream rules are in :doc:`interface`,
 the behaviour in :doc:`spec`.
 
-The layout described here is release 2.0, run rel20. The block is
-implemented again from the RTL, which now holds ECO 2's count clear and 80
+The layout described here is release 2.0's RTL, constraints and floorplan,
+with each SRAM's clock leaf buffer sized for the 60 ps clock-pin slew limit
+at every corner (runs sl2 and sl3, commits 79bc9ab and c102bef; against
+release 2.0's run rel20 the routed layout, its GDS, netlist, parasitics and
+Liberty models change, and the LEF differs only in the layout hash it
+names). Release 2.0 implemented the block again from the RTL, which now holds ECO 2's count clear and 80
 write clock gates in the register file (:doc:`spec`, Release 2.0 and
 Clocking). COMMIT bit 2 asks a commit to clear both ECC counts, and the ID
 register's version field (bits 7 to 4) reads 2, as in release 1.4
@@ -19,14 +23,14 @@ The ports, the pin positions, the outline, the macro placement and the spare
 grid are those of release 1.4, and the LEF's 348 pins equal release 1.4's.
 The parent takes new base layers with a new GDS, routed netlist, Liberty
 models and LEF (`Views`_). Standard-cell power at full load falls from
-57.587 mW in release 1.4 (run rel14) to 41.697 mW (`Power`_). The held
+57.587 mW in release 1.4 (run rel14) to 41.469 mW (`Power`_). The held
 count-clear bit and its waiting copy, which release 1.4 keeps in two spare
 flops outside the chains, are scan flops of chain 15, which now holds 767
 flops. The write gates take ``scan_en`` as their test enable, not
 ``test_mode``, and pattern generation must model them that way (`Scan`_).
-Run rel20's full sign-off gives setup slack +4.0 ps at SS, on a path from a
-bank SRAM's read data and so an estimate (`SRAMs`_), and hold slack +9.9 ps
-at worst over SS and FF. Every measured figure below names the report it
+Run sl3's full sign-off gives setup slack +18.7 ps at SS, on a path in lane
+0's datapath, and hold slack +9.9 ps at worst over SS and FF. Paths through
+the SRAMs are estimates (`SRAMs`_). Every measured figure below names the report it
 comes from.
 
 Earlier releases
@@ -148,8 +152,8 @@ The block's share of the static IR-drop budget is 3% of the supply on each
 rail. It was measured from an ideal supply on all 23 M9 straps of each net,
 with 5 mW for each bank and 3 mW for the scale memory, so the drop in the
 parent's grid up to the straps comes on top and is the parent's to budget.
-Run rel20 measured 0.79% (5.51 mV) on VDD and
-0.53% (3.74 mV) on VSS, static, at the full-load power below (IR
+Run sl3 measured 0.78% (5.47 mV) on VDD and
+0.52% (3.63 mV) on VSS, static, at the full-load power below (IR
 group of its full sign-off, reports ``ir/VDD.log`` and ``ir/VSS.log``). Both
 are estimates, because the SRAM power rests on their Liberty and the fixed
 figures above.
@@ -176,16 +180,16 @@ block should see their clock at about the block's mean insertion delay.
 Insertion delay is the mean arrival at the register clock pins from the clock
 pin, and skew the spread over every clock pin of that clock, SRAMs included.
 They come from the project's own clock check on the routed netlist of run
-rel20, with the layout's parasitics, each corner's cells and
+sl2, with the layout's parasitics, each corner's cells and
 no OCV derates (``build/rfi_canceller/checks/own/clocks_SS.txt``,
 ``clocks_TT.txt`` and ``clocks_FF.txt``).
 
 ====== =================== ======== ==================== =========
 Corner clk insertion delay clk skew hclk insertion delay hclk skew
 ====== =================== ======== ==================== =========
-SS     337.1 ps            30.3 ps  228.1 ps             3.7 ps
-TT     247.8 ps            23.2 ps  171.2 ps             3.0 ps
-FF     197.2 ps            20.9 ps  138.8 ps             3.2 ps
+SS     335.8 ps            28.6 ps  226.4 ps             3.8 ps
+TT     246.7 ps            19.4 ps  170.0 ps             3.0 ps
+FF     196.2 ps            20.4 ps  137.7 ps             3.5 ps
 ====== =================== ======== ==================== =========
 
 Resets
@@ -302,7 +306,7 @@ shift simulation of the routed netlist
 ``checks/scan_chains.py``), compares them with the reorder's report and
 reports whether each chain inverts. Its capture case shifts in a pattern that
 holds every write-gate enable low, gives one capture edge with ``scan_en``
-low and shifts out. In run rel20 all 7,168 storage flops kept their values.
+low and shifts out. In run sl2 all 7,168 storage flops kept their values.
 
 ======== ===== ========================== ========== =========
 Chains   Clock Ports                      Flops      Inverting
@@ -368,14 +372,14 @@ Full load is the workload symbol (4,096 tones, 2,048 windowed) at TT, and
 idle is a symbol's time with no input and both clocks running.
 
 =========================================== ========= ============================
-Figure (run rel20, release 2.0)             Value     Report
+Figure (runs sl2 and sl3)                   Value     Report
 =========================================== ========= ============================
-block at full load, estimate                165.42 mW sign-off record (power_mw)
-standard cells at full load, limit 46.0 mW  41.697 mW own checks (power/power.txt)
-standard cells idle, limit 2.45 mW          2.384 mW  own checks (power/power.txt)
-idle against full load, limit 15%           5.7%      own checks (power/power.txt)
-standard cells idle with a commit pending   3.732 mW  own checks (power/power.txt)
-the same against full load                  9.0%      own checks (power/power.txt)
+block at full load, estimate                165.18 mW sign-off record (power_mw)
+standard cells at full load, limit 46.0 mW  41.469 mW own checks (power/power.txt)
+standard cells idle, limit 2.45 mW          2.291 mW  own checks (power/power.txt)
+idle against full load, limit 15%           5.5%      own checks (power/power.txt)
+standard cells idle with a commit pending   3.638 mW  own checks (power/power.txt)
+the same against full load                  8.8%      own checks (power/power.txt)
 =========================================== ========= ============================
 
 The block figure is an estimate, because the SRAMs' share rests on their
@@ -393,7 +397,7 @@ Not checked
   and vias to the cells' pins without extracting devices, and no antenna
   check was made.
 - DRC ran on 245 of the die's 1,225 windows, and
-  140,479 markers in 16 rules that the kit's stock blocks
+  140,520 markers in 16 rules that the kit's stock blocks
   break too were not judged.
 - One set of RC rules serves the slow and the fast corner.
 - Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` low
@@ -410,8 +414,9 @@ Not checked
 Figures and their reports
 -------------------------
 
-Each figure above is from run rel20, the release run on a clean clone of the
-release commit, and is read from one report. The exceptions are the pin
+Each figure above is from run sl2, ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of commit 79bc9ab, or from run sl3, the sign-off with the
+release bars on sl2's build at commit c102bef, and is read from one report. The exceptions are the pin
 counts, which are those of run rel1, and release 1.4's full-load power in the
 introduction, which is run rel14's (runs/own_checks_rel14.txt). The files
 under runs/ are excerpts of the run's consoles, and the full reports are
@@ -420,19 +425,19 @@ under ``build/rfi_canceller/`` of that run.
 ================================== ==============================================================
 Figures                            Report
 ================================== ==============================================================
-setup and hold slack               runs/signoff_rel20.txt (setup_slack_ns, hold_slack_ns),
+setup and hold slack               runs/signoff_sl3.txt (setup_slack_ns, hold_slack_ns),
                                    slack group of build/rfi_canceller/signoff
-block power at full load           runs/signoff_rel20.txt (power_mw)
+block power at full load           runs/signoff_sl3.txt (power_mw)
 IR drop                            build/rfi_canceller/signoff/ir/VDD.log and ir/VSS.log
-DRC markers not judged             runs/signoff_rel20.txt (drc group)
-standard-cell power and idle share runs/own_checks_rel20.txt
+DRC markers not judged             runs/signoff_sl3.txt (drc group)
+standard-cell power and idle share runs/own_checks_sl2.txt
                                    (build/rfi_canceller/checks/own/power/power.txt)
-clock insertion delay and skew     runs/own_checks_rel20.txt (build/rfi_canceller/checks/own/
+clock insertion delay and skew     runs/own_checks_sl2.txt (build/rfi_canceller/checks/own/
                                    clocks_SS.txt, clocks_TT.txt, clocks_FF.txt)
-scan chains and capture            runs/own_checks_rel20.txt (build/rfi_canceller/checks/own/
+scan chains and capture            runs/own_checks_sl2.txt (build/rfi_canceller/checks/own/
                                    scan.log, read by checks/scan_chains.py)
 scan chain order                   ``4_1_scan_order.txt`` in the flow's results
-LEF pins against release 1.4's     runs/own_checks_rel20.txt
+LEF pins against release 1.4's     runs/own_checks_sl2.txt
                                    (build/rfi_canceller/checks/own/pins.txt)
 spare cells                        build/rfi_canceller/checks/own/spares.txt
 pin counts and positions           routed DEF of run rel1 (build/rfi_canceller/final/rfi_canceller.def)

@@ -103,6 +103,10 @@ rel20           2     sign-off   +4.0      0          +9.9     n/a       0 (DRC)
 ci-03dc46a      2     final      not read  not read   not read not read  0          not read       README (same DEF)
 ci-94c61fd      2     final      +18.4     0          +10.0    not read  0          not read       this table (same DEF)
 ci-ee47ddd      2     final      +18.4     0          +10.0    not read  0          not read       README (same DEF)
+sl1             2     final      +10.9     0          +9.9     not read  0          not read       sram_leaves.rst
+sl1 sign-off    2     sign-off   +18.7     0          +9.9     n/a       not run    not read       sram_leaves.rst
+sl2             2     final      +10.9     0          +9.9     not read  0          not read       sram_leaves.rst
+sl3             2     sign-off   +18.7     0          +9.9     n/a       0 (DRC)    14,760         sram_leaves.rst; README
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -214,3 +218,13 @@ ci-ee47ddd is the same on commit ee47ddd, whose CI holds the slack gate. It
 passed in 1,296 seconds with the same DEF, the same twelve slack figures
 (worst: setup +18.4 ps at SS, +45.9 ps in scan shift; hold +10.0 ps at FF in
 both modes) and every bad case of the gate failing.
+
+Runs sl1, sl2 and sl3 size the SRAM leaf buffers for the SDC's 60 ps limit on
+clock pins (sram_leaves.rst). sl1 rebuilt the layout from the tree stage in
+the working tree and ran ``make slack`` and ``signoff run --only
+slack,electrical``. sl2 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit 79bc9ab; its sign-off failed rebuilt and record. sl3 is the
+sign-off with the release bars on sl2's build at commit c102bef, after the
+views and the record were committed: SIGNOFF PASS. The final rows give the
+flow's own slack gate (``make slack``), the sign-off rows the sign-off's
+slack.

@@ -18,7 +18,7 @@ parent are in [doc/integration.rst](doc/integration.rst), and the review
 findings with the runs that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Release 2.0
+## Release 2.0 and the head
 
 Release 2.0 is commit df6bf6b. It implements the block again from the RTL,
 with ECO 2's count clear in the RTL and the register file's storage clocked
@@ -26,44 +26,57 @@ through 80 write clock gates, so that a storage flop is clocked only on the
 edges that write it and loses its hold multiplexer
 ([doc/spec.rst](doc/spec.rst), Release 2.0). Function, ID, ports, pin
 positions, outline, macro placement and the spare grid are release 1.4's.
-Run rel20 is `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit df6bf6b with `build/` linked to an empty folder: the flow to GDS, the
-views, the sign-off command with the release bars, every own check and its bad
-case, the hand mutants of the count clear and the register-file mutants of
-the unit bench. It ended in SIGNOFF PASS with every own check passing
+Run rel20, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
+df6bf6b, ended in SIGNOFF PASS with every own check passing
 ([runs/release_2.0.rst](runs/release_2.0.rst),
 [runs/signoff_rel20.txt](runs/signoff_rel20.txt),
-[runs/own_checks_rel20.txt](runs/own_checks_rel20.txt)). The commits after
-df6bf6b hold records and documents, a fix of the cell count's classification
-that its record needed, and CI's slack gate (ee47ddd), which leaves the layout
-as it was: run ci-ee47ddd rebuilt rel20's routed DEF bit for bit. Every figure below is from run rel20,
-commit df6bf6b, unless the row names another run, and the before column is
-release 1.4's run rel14.
+[runs/own_checks_rel20.txt](runs/own_checks_rel20.txt)).
 
-| Target (release 2.0) | Required | Release 1.4 (rel14) | Release 2.0 (rel20) | Source (run rel20, commit df6bf6b) | State |
+The head keeps release 2.0's RTL, constraints, outline, pins, macros and spare
+grid, and sizes each SRAM's leaf buffer so that its clock edge keeps within
+the SDC's 60 ps limit on clock pins at every corner. Release 2.0's layout had
+eight pins over that limit at SS, 84.3 ps at worst, which the sign-off
+command's electrical group did not report
+([runs/sram_leaves.rst](runs/sram_leaves.rst)). Run sl2 is `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit 79bc9ab with `build/`
+linked to an empty folder. Its sign-off failed two groups: rebuilt, since the
+committed views were still release 2.0's, and record, since setup slack had
+moved by 14.7 ps. Commit d250e31 holds run sl2's views, and commit c102bef
+the slack figures that `signoff run --only slack --record` wrote on sl2's
+build. Run sl3, the sign-off command with the release bars on sl2's build at
+commit c102bef, ended in SIGNOFF PASS, 30 groups passed
+([runs/signoff_sl3.txt](runs/signoff_sl3.txt)). The own checks, their bad
+cases, the hand mutants and the unit mutants then passed on the same build
+([runs/own_checks_sl2.txt](runs/own_checks_sl2.txt)). Every figure in the head
+column is from runs sl2 and sl3 (commits 79bc9ab and c102bef, routed DEF
+7e5d1ad6...), and every figure in the release 2.0 column from run rel20
+(commit df6bf6b).
+
+| Target | Required | Release 2.0 (rel20) | Head (sl2, sl3) | Source | State |
 |---|---|---|---|---|---|
-| Function | the locked bench passes; ECO 2's hand mutants fail it; the unit bench passes and is seen failing | bench of release 1.4 | locked bench passes (16 bench items); the four hand mutants fail it and a no-op survives; unit bench passes, its three mutants fail it and a no-op survives; coverage and mutant groups pass (100.0% lines, 99.7% branches, 93.3% of mutants killed by the own bench in the full sign-off of trial cl2 on the same sources) | sign-off bench, coverage and mutants; `make hand-mutants`; `make unit-mutants` ([runs/own_checks_rel20.txt](runs/own_checks_rel20.txt)) | met |
-| Full-load standard-cell power | at most 46.0 mW | 57.587 mW | 41.697 mW | own power check, TT, workload | met |
-| Idle standard-cell power | at most 2.45 mW and 15%, also stated with a commit pending | 2.376 mW, 4.1%; 3.759 mW, 6.5% pending | 2.384 mW, 5.7%; 3.732 mW, 9.0% pending | own power check | met |
-| Register file | at most 4,700 um2; single-cycle read, worst slack at SS | 5,118.6 um2; +49.5 ps | 4,025.7 um2; read +39.9 ps | `make check-regfile` | met |
-| Placed standard cells | at least 5,000 fewer than 114,505, spares included | 114,505 | 99,741 (1,691 spares), 14,764 fewer | `make cell-count RUN=rel20` on the run's build ([runs/cell_count.rst](runs/cell_count.rst)) | met |
-| Setup and hold, both modes, SS/TT/FF | met with the locked limits; worst write-gate enable slack reported | +15.2 ps, +9.5 ps | setup +4.0 ps, hold +9.9 ps; write-gate enables +136.6 ps at SS | sign-off slack; `make check-regfile` | met |
-| `clk` register skew, SS and FF | at most 20 ps | 17.5 and 17.3 ps | 17.4 and 15.4 ps | `make check-clocks` | met |
-| Scan | 16 chains, 0 to 14 within one flop, chain 15 of 767; shift and capture simulated; at most 1,000 shift-path hold buffers; at most 125 gate changes | 765 in chain 15; 115 buffers; 25 changes | chains 0 to 14 of 1,126, chain 15 of 767; shift and capture pass; 130 buffers; 105 changes | `make chain-check`, `make check-scan`, `make cell-count` | met |
-| `in_valid`, `in_sym` | met at their budgets | setup +55.1 and +62.5 ps at SS, hold +29.7 and +26.3 ps at FF | setup +47.8 and +51.6 ps at SS, hold +41.1 and +48.1 ps at FF | `make views` port reports | met |
+| Function | the locked bench passes; ECO 2's hand mutants fail it; the unit bench passes and is seen failing | locked bench passes (16 bench items); the four hand mutants fail it and a no-op survives; unit bench passes, its three mutants fail it and a no-op survives | the same; coverage and mutant groups pass: 100.0% lines, 99.7% branches, 93.3% of mutants killed by the own bench | sign-off bench, coverage and mutants; `make hand-mutants`; `make unit-mutants` | met |
+| Full-load standard-cell power | at most 46.0 mW | 41.697 mW | 41.469 mW | own power check, TT, workload | met |
+| Idle standard-cell power | at most 2.45 mW and 15%, also stated with a commit pending | 2.384 mW, 5.7%; 3.732 mW, 9.0% pending | 2.291 mW, 5.5%; 3.638 mW, 8.8% pending | own power check | met |
+| Register file | at most 4,700 um2; single-cycle read, worst slack at SS | 4,025.7 um2; read +39.9 ps | 4,028.4 um2; read +34.9 ps | `make check-regfile` | met |
+| Placed standard cells | at least 5,000 fewer than 114,505, spares included | 99,741 (1,691 spares), 14,764 fewer | 99,917 (1,691 spares), 14,588 fewer | `make cell-count` ([runs/cell_count.rst](runs/cell_count.rst), [runs/cell_count_sl2.rst](runs/cell_count_sl2.rst)) | met |
+| Setup and hold, both modes, SS/TT/FF | met with the locked limits; worst write-gate enable slack reported | setup +4.0 ps, hold +9.9 ps; write-gate enables +136.6 ps at SS | setup +18.7 ps, hold +9.9 ps; write-gate enables +130.8 ps at SS | sign-off slack; `make check-regfile` | met |
+| Clock-pin slew, both modes, SS/TT/FF | at most 60 ps (the SDC) | 84.3 ps at SS, 8 pins over | 51.2 ps at SS, no pin over | `make slack` | met |
+| `clk` register skew, SS and FF | at most 20 ps | 17.4 and 15.4 ps | 17.2 and 17.2 ps | `make check-clocks` | met |
+| Scan | 16 chains, 0 to 14 within one flop, chain 15 of 767; shift and capture simulated; at most 1,000 shift-path hold buffers; at most 125 gate changes | chains 0 to 14 of 1,126, chain 15 of 767; shift and capture pass; 130 buffers; 105 changes | the same: chains 0 to 14 of 1,126, chain 15 of 767; shift and capture pass; 130 buffers; 105 changes | `make chain-check`, `make check-scan`, `make cell-count` | met |
+| `in_valid`, `in_sym` | met at their budgets | setup +47.8 and +51.6 ps at SS, hold +41.1 and +48.1 ps at FF | setup +32.3 and +40.5 ps at SS, hold +47.1 and +47.1 ps at FF | `make views` port reports, routed column | met |
 | Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30, 31, 24,576 | 30, 31, 24,576 | sign-off bench and goals | met |
-| SLVT share, static IR drop | at most 25%; at most 3% on each rail | 16.3%; 0.73% and 0.53% | 18.7%; 0.79% on VDD, 0.53% on VSS | `make check-slvt`; sign-off ir | met |
-| Outline, pins, macros, spares | release 1.4's; LEF pins equal | release 1.3's | outline and 348 pins equal to release 1.4's; macros pass; 1,691 spares as planned | `make check-pins`, `make check-spares`, sign-off macros | met |
-| Views, sign-off | rebuilt; `make signoff` SIGNOFF PASS from a clean checkout with `--release` | SIGNOFF PASS, `--release` | views rebuilt and held by `[[rebuilt]]`; SIGNOFF PASS with the release bars, 30 groups passed, record included | sign-off ([runs/signoff_rel20.txt](runs/signoff_rel20.txt)) | met |
+| SLVT share, static IR drop | at most 25%; at most 3% on each rail | 18.7%; 0.79% on VDD, 0.53% on VSS | 14.4%; 0.78% on VDD, 0.52% on VSS | `make check-slvt`; sign-off ir | met |
+| Outline, pins, macros, spares | release 1.4's; LEF pins equal | outline and 348 pins equal to release 1.4's; macros pass; 1,691 spares as planned | the same | `make check-pins`, `make check-spares`, sign-off macros | met |
+| Views, sign-off | rebuilt; `make signoff` SIGNOFF PASS from a clean checkout with `--release` | views rebuilt; SIGNOFF PASS with the release bars, 30 groups passed | views rebuilt and committed (d250e31); run sl2's sign-off failed rebuilt and record, run sl3's at c102bef SIGNOFF PASS with the release bars, 30 groups passed | sign-off ([runs/signoff_rel20.txt](runs/signoff_rel20.txt), [runs/signoff_sl3.txt](runs/signoff_sl3.txt)) | met |
 
-Closed: every row, met, so `signoff/pending` is gone and there is no
-`tb/pending`. The free clock tree's growth that raised the trial's idle power
-and its register skew, and the SRAM read path that the first closed trial
-missed by 0.7 ps, are traced to their causes in
-[runs/release_2.0.rst](runs/release_2.0.rst). Open: nothing against a target.
-The setup slack of +4.0 ps is on an SRAM read path, whose timing rests on
-typical-only SRAM models and on a wire derate that the routed ECO applies to
-match the sign-off.
+Closed: every row, met, at the head, so there is no `signoff/pending`, no
+`tb/pending` and no `signoff/known_issues`. Open: nothing against a target.
+A clean clone of the head has not yet run `make signoff` from end to end in
+one pass: run sl2 stopped at the sign-off's two failures, and the views and
+record that mend them were committed after it, which leaves the layout as it
+was. The worst setup paths at SS are now in lane 0's datapath (+18.7 to
++22.1 ps, the sign-off's five worst `clk` paths), and the SRAM read paths lie
+above them.
 
 ## Releases 1.0 to 1.4
 
@@ -101,9 +114,10 @@ gates' test enable on `scan_en`) and what was not checked.
 Release 2.0 keeps release 1.4's spare grid, 1,691 spare cells, for
 metal-only changes. The input stage's port samples and admitted tone (208
 registers) still run on the free clock (doc/spec.rst, Clocking). The SRAM read
-paths hold the least setup slack, +4.0 ps at SS, and rest on typical-only SRAM
-models and a wire derate in the routed ECO; the cause of the difference
-between the flow's and the sign-off's wire delay on those nets was not found.
+paths rest on typical-only SRAM models and a wire derate in the routed ECO;
+the cause of the difference between the flow's and the sign-off's wire delay
+on those nets was not found. The sign-off command's electrical group does not
+report the SDC's clock-pin slew limit at SS, which CI's slack gate reads.
 The order of the 106 gate groups in the scan chains is a nearest-neighbour
 tour, and the chains are not matched to the nearest scan port pair. No parent
 has used the views yet.
@@ -132,7 +146,7 @@ clock pins, so a miss of these limits is not a pending row: it stands in
 `signoff/known_issues`, a row each, keyed
 `rfi_canceller:electrical:slew/MODE/CORNER` (or `capacitance`) with the
 worst figure, and the gate fails on a row under which no pin is over. There is
-no such file now: no pin is over. Other targets: `make synth`, `make place`, `make cts`,
+no such file now: in run sl2 no pin is over. Other targets: `make synth`, `make place`, `make cts`,
 `make early`, `make floorplan-check`, `make chain-check`, `make views` (the
 hand-off views of the routed layout), `make check-own` (the project's own
 checks of the targets that sign-off does not measure), `make check-cases-own`
