@@ -10,7 +10,7 @@ SRAMs (2048 x 39, SEC-DED), one scale SRAM (256 x 128), a register file of
 flip-flops and LANES complex multiply lanes (LANES = 2, see
 [runs/first_synthesis.rst](runs/first_synthesis.rst)).
 
-![routed layout of run rel20](runs/routed_rel20.png)
+![routed layout of run sl2, the head](runs/routed_sl2.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes for the
