@@ -107,6 +107,8 @@ sl1             2     final      +10.9     0          +9.9     not read  0      
 sl1 sign-off    2     sign-off   +18.7     0          +9.9     n/a       not run    not read       sram_leaves.rst
 sl2             2     final      +10.9     0          +9.9     not read  0          not read       sram_leaves.rst
 sl3             2     sign-off   +18.7     0          +9.9     n/a       0 (DRC)    14,760         sram_leaves.rst; README
+ci-8e8c778      2     final      +10.9     0          +9.9     not read  0          not read       README (same DEF as sl2)
+sl4             2     sign-off   +18.7     0          +9.9     n/a       0 (DRC)    14,760         sram_leaves.rst; README
 =============== ===== ========== ========= ========== ======== ========= ========== ============== ===========================
 
 Run ``ci-c46f6b6`` is the CI flow on a fresh clone at commit c46f6b6, after the
@@ -225,6 +227,11 @@ the working tree and ran ``make slack`` and ``signoff run --only
 slack,electrical``. sl2 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
 clone of commit 79bc9ab; its sign-off failed rebuilt and record. sl3 is the
 sign-off with the release bars on sl2's build at commit c102bef, after the
-views and the record were committed: SIGNOFF PASS. The final rows give the
+views and the record were committed: SIGNOFF PASS. Run ci-8e8c778 is
+``.ci/run`` on a fresh clone of commit 8e8c778 with an empty HOME: it passed
+in 824 seconds with sl2's routed DEF. Run sl4 is ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit 8e8c778 in one pass: the
+same DEF, SIGNOFF PASS and every own check passing, in 70 minutes. The two
+ran side by side. The final rows give the
 flow's own slack gate (``make slack``), the sign-off rows the sign-off's
 slack.

@@ -88,6 +88,11 @@ sl2   ``make signoff SIGNOFF_FLAGS=--release`` on a clean     routed DEF 7e5d1ad
 sl3   ``signoff run signoff/rfi_canceller.toml --release``    SIGNOFF PASS, 30 groups passed
       on sl2's build at commit c102bef, after the views
       (d250e31) and ``signoff run --only slack --record``
+sl4   ``make signoff SIGNOFF_FLAGS=--release`` on a clean     routed DEF 7e5d1ad6..., as sl2's;
+      clone of commit 8e8c778, in one pass                    SIGNOFF PASS, 30 groups; every
+                                                              own check, bad case and mutant
+                                                              passes, with sl2's and sl3's
+                                                              figures
 ===== ======================================================= ==================================
 
 Run sl1 took 5 minutes from the tree stage to the slack gate, and run sl2 41
@@ -135,7 +140,8 @@ What was not run
   49.5 ps routed at SS.
 - Run sl2's ``make signoff`` stopped at the sign-off's failures, so its own
   checks ran in a second command on the same build, at commit c102bef, whose
-  changes (views, record) they do not read.
+  changes (views, record) they do not read. Run sl4 then ran the whole of
+  ``make signoff`` in one pass and gave the same figures.
 - The sign-off command's electrical group passed both layouts. On rel20's it
   passed with the SRAM leaves at 84.3 ps at SS against the SDC's 60 ps
   clock-pin limit, and at SS it names as the worst slew a data pin against

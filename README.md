@@ -67,14 +67,14 @@ column is from runs sl2 and sl3 (commits 79bc9ab and c102bef, routed DEF
 | Latency, symbol | 30 and 31 cycles, 24,576 cycles | 30, 31, 24,576 | 30, 31, 24,576 | sign-off bench and goals | met |
 | SLVT share, static IR drop | at most 25%; at most 3% on each rail | 18.7%; 0.79% on VDD, 0.53% on VSS | 14.4%; 0.78% on VDD, 0.52% on VSS | `make check-slvt`; sign-off ir | met |
 | Outline, pins, macros, spares | release 1.4's; LEF pins equal | outline and 348 pins equal to release 1.4's; macros pass; 1,691 spares as planned | the same | `make check-pins`, `make check-spares`, sign-off macros | met |
-| Views, sign-off | rebuilt; `make signoff` SIGNOFF PASS from a clean checkout with `--release` | views rebuilt; SIGNOFF PASS with the release bars, 30 groups passed | views rebuilt and committed (d250e31); run sl2's sign-off failed rebuilt and record, run sl3's at c102bef SIGNOFF PASS with the release bars, 30 groups passed | sign-off ([runs/signoff_rel20.txt](runs/signoff_rel20.txt), [runs/signoff_sl3.txt](runs/signoff_sl3.txt)) | met |
+| Views, sign-off | rebuilt; `make signoff` SIGNOFF PASS from a clean checkout with `--release` | views rebuilt; SIGNOFF PASS with the release bars, 30 groups passed | views rebuilt and committed (d250e31); run sl2's sign-off failed rebuilt and record, run sl3's at c102bef SIGNOFF PASS with the release bars, 30 groups passed; run sl4, `make signoff` with `--release` from a clean clone of 8e8c778, SIGNOFF PASS in one pass | sign-off ([runs/signoff_rel20.txt](runs/signoff_rel20.txt), [runs/signoff_sl3.txt](runs/signoff_sl3.txt)); run sl4 ([runs/sram_leaves.rst](runs/sram_leaves.rst)) | met |
 
 Closed: every row, met, at the head, so there is no `signoff/pending`, no
 `tb/pending` and no `signoff/known_issues`. Open: nothing against a target.
-A clean clone of the head has not yet run `make signoff` from end to end in
-one pass: run sl2 stopped at the sign-off's two failures, and the views and
-record that mend them were committed after it, which leaves the layout as it
-was. The worst setup paths at SS are now in lane 0's datapath (+18.7 to
+Run sl4, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
+8e8c778 in one pass (70 minutes), rebuilt run sl2's routed DEF bit for bit and
+ended in SIGNOFF PASS (30 groups) with every own check, bad case and mutant
+passing, and the same setup, hold, power, register-file and skew figures. The worst setup paths at SS are now in lane 0's datapath (+18.7 to
 +22.1 ps, the sign-off's five worst `clk` paths), and the SRAM read paths lie
 above them.
 
@@ -162,9 +162,10 @@ mutants against the bench, and a no-op mutant that must survive),
 bench, and a no-op mutant that must survive), and `make signoff` (from a
 clean checkout, with the views, the own checks, their bad cases and both sets
 of mutants; `SIGNOFF_FLAGS=--release` adds the release bars). Release 1.4 and earlier releases are rebuilt at their own commits. A fresh
-clone of commit ee47ddd passed `.ci/run` with an empty HOME in 1,296 seconds
-(run ci-ee47ddd in runs/index.rst). Its routed DEF was run rel20's, bit for
-bit, and its slack gate read setup +18.4 ps at SS and hold +10.0 ps at FF.
+clone of commit 8e8c778 passed `.ci/run` with an empty HOME in 824 seconds
+(run ci-8e8c778 in runs/index.rst). Its routed DEF was run sl2's, bit for
+bit, and its slack gate read setup +10.9 ps at SS, hold +9.9 ps at FF and no
+pin over a slew or capacitance limit, the worst clock-pin edge 51.2 ps at SS.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Python 3
