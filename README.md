@@ -50,7 +50,7 @@ cases, the hand mutants and the unit mutants then passed on the same build
 ([runs/own_checks_sl2.txt](runs/own_checks_sl2.txt)). Every figure in the head
 column is from runs sl2 and sl3 (commits 79bc9ab and c102bef, routed DEF
 7e5d1ad6...), and every figure in the release 2.0 column from run rel20
-(commit df6bf6b).
+(commit df6bf6b), apart from the clock-pin slew, which its row names.
 
 | Target | Required | Release 2.0 (rel20) | Head (sl2, sl3) | Source | State |
 |---|---|---|---|---|---|
@@ -60,7 +60,7 @@ column is from runs sl2 and sl3 (commits 79bc9ab and c102bef, routed DEF
 | Register file | at most 4,700 um2; single-cycle read, worst slack at SS | 4,025.7 um2; read +39.9 ps | 4,028.4 um2; read +34.9 ps | `make check-regfile` | met |
 | Placed standard cells | at least 5,000 fewer than 114,505, spares included | 99,741 (1,691 spares), 14,764 fewer | 99,917 (1,691 spares), 14,588 fewer | `make cell-count` ([runs/cell_count.rst](runs/cell_count.rst), [runs/cell_count_sl2.rst](runs/cell_count_sl2.rst)) | met |
 | Setup and hold, both modes, SS/TT/FF | met with the locked limits; worst write-gate enable slack reported | setup +4.0 ps, hold +9.9 ps; write-gate enables +136.6 ps at SS | setup +18.7 ps, hold +9.9 ps; write-gate enables +130.8 ps at SS | sign-off slack; `make check-regfile` | met |
-| Clock-pin slew, both modes, SS/TT/FF | at most 60 ps (the SDC) | 84.3 ps at SS, 8 pins over | 51.2 ps at SS, no pin over | `make slack` | met |
+| Clock-pin slew, both modes, SS/TT/FF | at most 60 ps (the SDC) | 84.3 ps at SS, 8 pins over (read on rel20's routed DEF as rebuilt at commit 2c8c090, [runs/sram_leaves.rst](runs/sram_leaves.rst)) | 51.2 ps at SS, no pin over | `make slack` | met |
 | `clk` register skew, SS and FF | at most 20 ps | 17.4 and 15.4 ps | 17.2 and 17.2 ps | `make check-clocks` | met |
 | Scan | 16 chains, 0 to 14 within one flop, chain 15 of 767; shift and capture simulated; at most 1,000 shift-path hold buffers; at most 125 gate changes | chains 0 to 14 of 1,126, chain 15 of 767; shift and capture pass; 130 buffers; 105 changes | the same: chains 0 to 14 of 1,126, chain 15 of 767; shift and capture pass; 130 buffers; 105 changes | `make chain-check`, `make check-scan`, `make cell-count` | met |
 | `in_valid`, `in_sym` | met at their budgets | setup +47.8 and +51.6 ps at SS, hold +41.1 and +48.1 ps at FF | setup +32.3 and +40.5 ps at SS, hold +47.1 and +47.1 ps at FF | `make views` port reports, routed column | met |
